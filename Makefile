@@ -1,0 +1,29 @@
+# imd_engine build and sign-off
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/imd_engine.toml
+
+.PHONY: help cases model-test function ci
+
+help:
+	@echo "make cases        regenerate tests/cases from the reference model"
+	@echo "make model-test   self-tests of the reference model"
+	@echo "make function     sign-off groups lock, design and bench"
+	@echo "make ci           what CI runs on every landing"
+
+# reference model and its cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# sign-off of the sources alone
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/function
+
+ci: model-test function

@@ -1,0 +1,222 @@
+imd_engine specification
+========================
+
+The engine is the intra mode-decision and reconstruction stage of an SD H.264 interlaced encoder (720x576i25, 4:2:0, 8-bit samples). It takes one macroblock pair at a time, evaluates the pair both as a frame pair and as a field pair (MBAFF), and sends the levels, modes and reconstructed samples of the cheaper structure. The chip carries two engines, one per channel. This document describes the function bit-exactly, then the implementation: units, pipeline, schedule, memories, clocking, floorplan, power grid and clock tree. Ports, stream formats and registers are in the interface document (*imd_engine interface*).
+
+A pair has 16 columns and 32 rows of luma and 8 columns and 16 rows of each chroma component. The picture is 45 pairs wide and 18 pairs high. The reference model (``model/``) is the executable form of the function, and every figure below is the one it uses.
+
+Function
+--------
+
+Structures and macroblocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pair is coded in two structures. In the frame structure the top macroblock holds pair rows 0 to 15 and the bottom one rows 16 to 31. In the field structure the top macroblock holds the even rows (top field) and the bottom one the odd rows. Chroma follows the same rule with 8-row macroblocks.
+
+For each macroblock of each structure the engine evaluates three luma candidates (Intra 16x16, Intra 4x4, Intra 8x8) and one chroma decision, chooses the luma candidate, and reconstructs the macroblock. After both structures the pair decision picks one structure, whose levels, modes and reconstruction are sent and become the neighbors of later pairs.
+
+The modes, prediction processes, transforms and dequantization are those of ITU-T H.264, as used by High profile intra coding: clause 8.3.1.2 (Intra 4x4 prediction), 8.3.2.2 (Intra 8x8 prediction, with the reference sample filtering of 8.3.2.2.1), 8.3.3 (Intra 16x16), 8.3.4 (chroma, 4:2:0), 8.5.12 (4x4 scaling and inverse transform) and 8.5.13 (8x8). Mode numbers are the standard's: 4x4 and 8x8 use 0 vertical, 1 horizontal, 2 DC, 3 diagonal down left, 4 diagonal down right, 5 vertical right, 6 horizontal down, 7 vertical left, 8 horizontal up. Intra 16x16 uses 0 vertical, 1 horizontal, 2 DC, 3 plane. Chroma uses 0 DC, 1 horizontal, 2 vertical, 3 plane. The picture uses ``chroma_qp_index_offset`` 0 and flat scaling matrices.
+
+Neighbor samples
+~~~~~~~~~~~~~~~~
+
+Neighbor samples are reconstructed samples, found by picture geometry. Row ``r`` of a frame macroblock is pair row ``r`` (top) or ``16 + r`` (bottom). Row ``r`` of a field macroblock is pair row ``2r`` (top) or ``2r + 1`` (bottom). Row ``-1`` of a macroblock follows the same formula, so it lies in the pair above for a frame top macroblock (pair row 31 above), for a field top macroblock (row 30 above) and for a field bottom macroblock (row 31 above), and in the same pair for a frame bottom macroblock (row 15). Column ``-1`` is column 15 of the pair to the left, at the rows that the formula gives. These rules are what clause 6.4.12.2 gives for every neighbor sample but one.
+
+The exception is the above-left sample of a frame bottom macroblock when the left pair is a field pair. There the standard takes top-field row 7 of the left pair, which is pair row 14, not row 15. For chroma it is top-field chroma row 3, pair chroma row 6.
+
+The above-right samples of a frame bottom macroblock are never available.
+
+Availability
+~~~~~~~~~~~~
+
+A neighbor pair is available when it lies in the current slice. The engine counts ``n``, the position of the current pair in its slice (0 at a slice start, and 0 for the first pair after a core reset). The left pair is available when the column is above 0 and ``n >= 1``, the above pair when ``n >= 45``, the above-right pair when the column is below 44 and ``n >= 44``, and the above-left pair when the column is above 0 and ``n >= 46``.
+
+Inside a macroblock a block is available once it has been reconstructed in the current candidate, so the above-right neighbor of 4x4 blocks 3, 7, 11, 13 and 15 and of 8x8 block 3 is never available, and that of 4x4 block 5 and 8x8 block 1 comes from the above-right pair. Where the above-right samples are not available but the above samples are, the above-right samples repeat the last above sample (clause 8.3.1.2 and 8.3.2.2).
+
+A mode is evaluated only when the samples it needs are available: vertical, diagonal down left and vertical left need the above samples; horizontal and horizontal up need the left samples; diagonal down right, vertical right, horizontal down and plane need left, above and above-left. DC is always evaluated.
+
+Predicted mode
+~~~~~~~~~~~~~~
+
+The predicted 4x4 or 8x8 mode follows clauses 8.3.1.1 and 8.3.2.1. The neighbor blocks A and B contain the sample left of and above the block's top-left sample, found by the geometry above, and in every case the standard's tables pick the block that contains that sample. A neighbor macroblock that is not available gives DC (2) as the predicted mode. An available neighbor that is Intra 16x16 gives 2 for that neighbor. Where the current and the neighbor block differ in size, the mode is that of the neighbor's 4x4 or 8x8 block that contains the neighbor sample. Inside the current macroblock the neighbor modes are those already chosen in the same candidate. The predicted mode is the lower of the two neighbor modes.
+
+Costs and mode decisions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Costs are integers in units of 1/16, because the header's lambda ``L`` has four fraction bits.
+
+The SATD of a 4x4 difference block ``D`` (source minus prediction) is ``(sum |H * D * H| + 1) >> 1``, with ``H`` the 4x4 Hadamard matrix of rows ``(1 1 1 1)``, ``(1 1 -1 -1)``, ``(1 -1 -1 1)`` and ``(1 -1 1 -1)``. The SATD of a larger block is the sum of the SATDs of its 4x4 blocks.
+
+======================  ============================================================================
+Decision                Cost and rule
+======================  ============================================================================
+4x4 or 8x8 block mode   ``16 * SATD + L * b``, ``b`` = 1 for the predicted mode and 4 otherwise
+Intra 16x16 mode        ``16 * SATD`` over the 16 blocks
+Chroma mode             ``16 * (SATD of Cb + SATD of Cr) + L * c``, ``c`` = 1, 3, 3, 5 for modes 0 to 3
+Luma candidate          Intra 4x4: sum of the chosen block costs ``+ 2 L``. Intra 8x8: likewise ``+ 2 L``. Intra 16x16: the chosen mode's cost ``+ 6 L``
+Pair structure          ``256 * SSD + L * L * B`` (see below)
+======================  ============================================================================
+
+Every decision takes the lowest cost. Ties go to the lower mode number, and among luma candidates to Intra 16x16, then Intra 4x4, then Intra 8x8. Intra 8x8 is evaluated in every macroblock but chosen only while ``CTRL.T8X8_EN`` is 1. The frame structure wins a tie.
+
+For the pair decision, ``SSD`` is the sum of squared differences between source and reconstruction over the whole pair (luma and both chroma components) and ``B`` is the estimate of bits, summed over both macroblocks of the structure: the luma candidate's type bits (2, 2 or 6 as above), the mode bits ``b`` of its chosen blocks (none for Intra 16x16), the chroma mode bits ``c``, and ``2 * bitlength(|level|)`` for each nonzero level of the macroblock (``bitlength(1)`` is 1). ``L * L`` is formed once a pair and has 8 fraction bits, which is why SSD carries a factor of 256.
+
+Transform and quantization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The luma QP is the header's ``QP``. The chroma QP ``QPc`` comes from the standard's table 8-15 with ``qPI = QP``. Below, ``q`` is the QP that applies, ``q6 = q / 6`` and ``m = q % 6``.
+
+Each chosen 4x4 block, and every block of the Intra 16x16 candidate and of chroma, is transformed by the core forward transform ``W = C * X * C^T``, with ``C`` rows ``(1 1 1 1)``, ``(2 1 -1 -2)``, ``(1 -1 -1 1)`` and ``(1 -2 2 -1)``. Each 8x8 block uses the forward 8x8 integer transform in the form below, first on rows, then on columns. For an input vector ``a0..a7``::
+
+    s07 = a0 + a7   s16 = a1 + a6   s25 = a2 + a5   s34 = a3 + a4
+    d07 = a0 - a7   d16 = a1 - a6   d25 = a2 - a5   d34 = a3 - a4
+    e0 = s07 + s34  e1 = s16 + s25  e2 = s07 - s34  e3 = s16 - s25
+    e4 = d16 + d25 + (d07 + (d07 >> 1))
+    e5 = d07 - d34 - (d25 + (d25 >> 1))
+    e6 = d07 + d34 - (d16 + (d16 >> 1))
+    e7 = d16 - d25 + (d34 + (d34 >> 1))
+    y0 = e0 + e1         y4 = e0 - e1
+    y1 = e4 + (e7 >> 2)  y7 = (e4 >> 2) - e7
+    y2 = e2 + (e3 >> 1)  y6 = (e2 >> 1) - e3
+    y3 = e5 + (e6 >> 2)  y5 = e6 - (e5 >> 2)
+
+Shifts are arithmetic.
+
+A coefficient ``w`` is quantized to ``sign(w) * ((|w| * MF + f) >> s)``:
+
+==========================  ==========================  ============  ==========================
+Coefficients                MF                          ``s``         ``f``
+==========================  ==========================  ============  ==========================
+4x4, and 16x16 and chroma   ``MF4[m][position]``        ``15 + q6``   ``R << (5 + q6)``
+AC
+8x8                         ``MF8[m][position]``        ``16 + q6``   ``R << (6 + q6)``
+Luma DC (Intra 16x16)       ``MF4[m][0]``               ``16 + q6``   ``R << (6 + q6)``
+Chroma DC                   ``MF4[m][0]``               ``16 + q6``   ``R << (6 + q6)``
+==========================  ==========================  ============  ==========================
+
+``R`` is the rounding offset of the block class, as a fraction of 1024: luma (every luma coefficient) 341, chroma DC 341, chroma AC 341. The three are separate constants in the hardware (see the metal-only respin), though equal.
+
+``MF4`` has three position classes: class a at positions (0,0), (0,2), (2,0), (2,2); class b at (1,1), (1,3), (3,1), (3,3); class c elsewhere.
+
+===  =====  =====  =====
+m    a      b      c
+===  =====  =====  =====
+0    13107  5243   8066
+1    11916  4660   7490
+2    10082  4194   6554
+3    9362   3647   5825
+4    8192   3355   5243
+5    7282   2893   4559
+===  =====  =====  =====
+
+``MF8`` has six position classes for row ``i`` and column ``j``: v0 where ``i % 4 == 0`` and ``j % 4 == 0``; v1 where both are odd; v2 where ``i % 4 == 2`` and ``j % 4 == 2``; v3 where one of ``i``, ``j`` is a multiple of 4 and the other odd; v4 where one is a multiple of 4 and the other is 2 modulo 4; v5 elsewhere.
+
+===  =====  =====  =====  =====  =====  =====
+m    v0     v1     v2     v3     v4     v5
+===  =====  =====  =====  =====  =====  =====
+0    13107  11428  20972  12222  16777  15481
+1    11916  10826  19174  11058  14980  14290
+2    10082  8943   15978  9675   12710  11985
+3    9362   8228   14913  8931   11984  11259
+4    8192   7346   13159  7740   10486  9777
+5    7282   6428   11570  6830   9118   8640
+===  =====  =====  =====  =====  =====  =====
+
+The DC terms of Intra 16x16 are gathered as a 4x4 matrix ``F``, in which ``F[i][j]`` is coefficient (0,0) of the block in block row ``i`` and block column ``j``. They are transformed as ``(H * F * H) >> 1`` before quantization. Chroma DC terms of each component form a 2x2 matrix and are transformed by the 2x2 Hadamard without scaling. Each quantized DC level returns to position 0 of its own block in the level order of the interface document.
+
+Dequantization, the inverse DC transforms and the inverse 4x4 and 8x8 transforms are exactly the standard's (clauses 8.5.10 to 8.5.13) with flat scaling, ``LevelScale4x4 = 16 * V4`` and ``LevelScale8x8 = 16 * V8``, where ``V4`` and ``V8`` are the standard's normAdjust tables. Reconstruction is ``Clip1(prediction + residual)`` to 0..255.
+
+Levels are 16-bit signed. With 8-bit samples no level exceeds 6,600 in magnitude at QP 0, so no level is clipped.
+
+Reconstruction order
+~~~~~~~~~~~~~~~~~~~~
+
+Each 4x4 block of the Intra 4x4 candidate is reconstructed before the next block of the same macroblock is predicted, and likewise each 8x8 block of the Intra 8x8 candidate. The Intra 16x16 candidate and chroma are reconstructed from their chosen modes after their search. The frame bottom macroblock is predicted from the final reconstruction of the frame top macroblock, after the top's luma decision. Each pair is predicted from the final reconstruction of the winning structure of the pairs around it.
+
+Implementation
+--------------
+
+Units
+~~~~~
+
+The engine is one flat block. Each unit below is one module, and each unit with registers of its own has a clock gate beside them.
+
+=================  ==========================================================================
+Module             Function
+=================  ==========================================================================
+``imd_src_in``     Source stream, header check and error count, write FIFO into the source RAMs, double buffering, ``src_ready``
+``imd_seq``        Pair schedule, context interleave, slot management, decisions, drains, clock enables, status
+``imd_nbr``        MBAFF neighbor derivation, availability, left-pair and above-row neighbors, in-macroblock edges of each candidate, above-row write-back, predicted and available modes
+``imd_pred``       Search predictor and reconstruction predictor, ``LANES`` samples a cycle each
+``imd_cost``       Source block buffers, residual, SATD, lambda times bits, mode compare, candidate costs, SSD and the pair decision
+``imd_xq``         Forward 4x4 and 8x8 transforms, DC Hadamards, quantizer with the kept rounding offsets
+``imd_iqr``        Dequantizer, inverse transforms, reconstruction and clipping, SSD and bit statistics
+``imd_rec_buf``    Reconstruction RAMs, above-row write-back read, reconstruction stream drain
+``imd_lvl_buf``    Levels RAMs in rotation, write FIFOs, side information, levels stream drain
+``imd_apb``        APB registers (``pclk``), configuration sender and status receiver
+``imd_core_link``  Configuration receiver and status sender (``clk``)
+=================  ==========================================================================
+
+The SRAMs (``imd_sram_256x32``, ``imd_sram_512x32``), the clock gate (``imd_clock_gate``), the synchronizers (``imd_sync``, ``imd_reset_sync``) and the kept constants (``imd_tie``) are wrappers around kit cells. Each SRAM wrapper holds a capture register beside each read port, because OpenRAM read data arrives after the falling edge. Read data is therefore available two cycles after the request.
+
+Data flow
+~~~~~~~~~
+
+Samples move in beats of ``LANES`` samples, four columns by ``LANES / 4`` rows of one 4x4 block. Larger blocks are traversed as their 4x4 blocks: an 8x8 block in raster order, a 16x16 macroblock in luma 4x4 block order, chroma as the four Cb blocks and then the four Cr blocks.
+
+The sequencer sends commands to the search port of ``imd_pred``, one beat a cycle. ``imd_cost`` pairs each predicted beat with its source beat, forms the SATD of every mode and picks the mode of each block. The chosen block then enters the reconstruction chain: the reconstruction port of ``imd_pred`` regenerates the chosen mode, ``imd_cost`` forms the residual from its source block buffer, ``imd_xq`` transforms and quantizes, and ``imd_iqr`` dequantizes, inverse-transforms and adds the prediction. The reconstructed beats go to ``imd_nbr``, which updates the candidate's edges for the next block, and to ``imd_rec_buf``. The levels go to ``imd_lvl_buf``.
+
+Schedule
+~~~~~~~~
+
+The two structures are the two contexts of one search datapath. Phase A interleaves the frame top macroblock with the field top macroblock, and phase B the two bottom macroblocks, because the frame bottom macroblock predicts from the frame top's final reconstruction, while both field macroblocks predict only from the pairs around them. While one context searches a block, the other context's chosen block passes through the reconstruction chain, so a 4x4 block's 14-cycle chain hides behind the other context's 18-cycle search.
+
+For each macroblock the order is: Intra 16x16 and chroma search, the sixteen 4x4 blocks with in-loop reconstruction, and the four 8x8 blocks likewise. Intra 16x16 and chroma reconstruction take two passes each (the inverse transform needs every DC term) and run in the background in the cycles that the chains leave, paced by the write FIFOs.
+
+=============================================================  =========
+Work per pair at ``LANES`` = 8                                 Cycles
+=============================================================  =========
+4x4 search, 64 blocks x 9 modes x 2 beats                      1,152
+4x4 loop wait, about one cycle a block while the chain ends    64
+8x8 search, 16 blocks x 9 modes x 8 beats                      1,152
+16x16 search, 4 macroblocks x 4 modes x 32 beats               512
+Chroma search, 4 macroblocks x 4 modes x 16 beats              256
+16x16 and chroma reconstruction (background)                   0
+Phase ends, last chains, luma and pair decisions               120
+Total, against 3,800                                           3,256
+=============================================================  =========
+
+720x576i25 at 27 MHz leaves 4,000 cycles of the 81 MHz clock for each of the 810 pairs of a frame (40 ms), and the budget keeps 3,800. Each levels RAM takes one word (two levels) a cycle, so a structure writes its roughly 450 words of a phase in about 1,600 cycles through a 32-word FIFO.
+
+The 4x4 reconstruction chain, from residual to reconstructed samples at the predictor, takes at most 14 cycles: the quantizer and the dequantizer multiply in two stages each, the forward and the inverse transform take a row pass, a transpose and a column pass each, and the add and clip one stage. With 16 lanes the block searches halve, while the field 16x16 and chroma searches stay bound by the two ports of one source RAM.
+
+Memories
+~~~~~~~~
+
+All nine memories are the kit's OpenRAM macros with one read-write port (port 0) and one read port (port 1).
+
+=========================  ==========  ======================================================  ===============================================
+Instances                  Macro       Use                                                     Ports
+=========================  ==========  ======================================================  ===============================================
+``u_src_even``,            256x32      Source pair, even and odd rows, two buffers of 96       Port 1 and port 0 reads for the search and the
+``u_src_odd``                          words                                                   block buffers, port 0 input writes
+``u_above_0``,             512x32      Pair rows 30 and 31 of the row above, 45 slots of 8     Port 1 reads at pair start, port 0 write-back
+``u_above_1``                          words, and one mode word a pair
+``u_rec_frame``,           512x32      Reconstruction of one structure, two regions of 256     Port 0 writes, port 1 write-back read and drain
+``u_rec_field``                        words (three luma slots and chroma)
+``u_lvl_0``, ``u_lvl_1``,  512x32      Levels, two structures building and one draining        Port 0 writes from the FIFO, port 1 drain
+``u_lvl_2``                            (three luma slots of 128 words, chroma 128 words)
+=========================  ==========  ======================================================  ===============================================
+
+A macroblock has up to three luma candidates. The loser of Intra 16x16 against Intra 4x4 frees its slot for Intra 8x8, and the loser of macroblock 0 becomes a slot of macroblock 1, so three luma slots serve a pair. A slot index for each macroblock records which slot won, so nothing is copied. The mode side information of each levels RAM lives in registers.
+
+No read meets a write on one address. The write-back of pair X overwrites the above-left samples that pair X+1 needs, so ``imd_nbr`` keeps two sets of them, the current pair's and the next pair's, and swaps them at each pair start.
+
+Clocks, resets and modes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` (12.345 ns, three times the 27 MHz video clock) and ``pclk`` (20 ns) are asynchronous. Configuration crosses from ``pclk`` to ``clk``, and status back, by four-phase handshakes through two-flop synchronizers, as the interface document describes. Both resets are asserted asynchronously and released through a reset synchronizer in their own domain.
+
+In scan shift mode ``scan_en`` and ``scan_mode`` are held at 1, both clocks run at 40 ns under their own names, the reset synchronizers are bypassed by ``scan_mode``, and the clock gates pass the clock through their test enable. There are eight scan chains in the ``clk`` domain and one in the ``pclk`` domain, balanced within 10%.
+
+Clock gates sit at unit level beside their registers, one for each unit or pipeline group, so that their delay replaces a tree level instead of adding one near the root. The SRAM clocks are not gated. An idle SRAM has its chip selects high. With no pair in flight and both drains done, only ``imd_src_in``, ``imd_seq``, the crossing and the APB registers are clocked, which keeps the idle power under 15% of full load.
