@@ -76,7 +76,7 @@ Words      Plane    Content
 
 Rows are in frame order, so even rows belong to the top field and odd rows to the bottom field. Pairs arrive in raster order within a slice, and a picture starts a new slice. The engine keeps no picture size beyond the 45 pair columns, so a slice start must be sent at the first pair of every picture.
 
-The header is checked as it is accepted. A QP above 51 or a column above 44 is a header error: the engine accepts and discards the 192 sample words and counts the error in ``STATUS.HDR_ERRORS``. A word with ``src_first`` low where a header is expected is accepted and discarded. A word with ``src_first`` high inside the sample words of a pair ends that pair, which is discarded and counted as a header error, and starts a new pair.
+Reserved header bits are ignored. The header is checked as it is accepted. A QP above 51 or a column above 44 is a header error: the engine accepts and discards the 192 sample words and counts the error in ``STATUS.HDR_ERRORS``. A word with ``src_first`` low where a header is expected is accepted and discarded. A word with ``src_first`` high inside the sample words of a pair ends that pair, which is discarded and counted as a header error, and starts a new pair.
 
 ``src_ready`` is low while ``rst_n`` is asserted, until the core has received the configuration after a core reset, while both source buffers hold pairs, and at a header while ``CTRL.ENABLE`` is 0. A pair that has started is always accepted to its end.
 

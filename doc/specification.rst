@@ -29,7 +29,9 @@ The above-right samples of a frame bottom macroblock are never available.
 Availability
 ~~~~~~~~~~~~
 
-A neighbor pair is available when it lies in the current slice. The engine counts ``n``, the position of the current pair in its slice (0 at a slice start, and 0 for the first pair after a core reset). The left pair is available when the column is above 0 and ``n >= 1``, the above pair when ``n >= 45``, the above-right pair when the column is below 44 and ``n >= 44``, and the above-left pair when the column is above 0 and ``n >= 46``.
+A neighbor pair is available when it lies in the current slice. The engine counts ``n``, the position of the current pair in its slice (0 at a slice start, and 0 for the first pair after a core reset). The left pair is available when the column is above 0 and ``n >= 1``, the above pair when ``n >= 45``, the above-right pair when the column is below 44 and ``n >= 44``, and the above-left pair when the column is above 0 and ``n >= 46``. A pair discarded for a header error does not advance ``n``, writes nothing back and does not use up the slice start that follows a core reset.
+
+The engine keeps its neighbors by column: the left pair is the last pair processed, the above and above-right pairs are the last pairs written back in columns ``c`` and ``c + 1``, and the above-left pair is what column ``c - 1`` held before the left pair's write-back. This equals the picture geometry because pairs arrive in raster order within a slice.
 
 Inside a macroblock a block is available once it has been reconstructed in the current candidate, so the above-right neighbor of 4x4 blocks 3, 7, 11, 13 and 15 and of 8x8 block 3 is never available, and that of 4x4 block 5 and 8x8 block 1 comes from the above-right pair. Where the above-right samples are not available but the above samples are, the above-right samples repeat the last above sample (clause 8.3.1.2 and 8.3.2.2).
 
@@ -38,7 +40,7 @@ A mode is evaluated only when the samples it needs are available: vertical, diag
 Predicted mode
 ~~~~~~~~~~~~~~
 
-The predicted 4x4 or 8x8 mode follows clauses 8.3.1.1 and 8.3.2.1. The neighbor blocks A and B contain the sample left of and above the block's top-left sample, found by the geometry above, and in every case the standard's tables pick the block that contains that sample. A neighbor macroblock that is not available gives DC (2) as the predicted mode. An available neighbor that is Intra 16x16 gives 2 for that neighbor. Where the current and the neighbor block differ in size, the mode is that of the neighbor's 4x4 or 8x8 block that contains the neighbor sample. Inside the current macroblock the neighbor modes are those already chosen in the same candidate. The predicted mode is the lower of the two neighbor modes.
+The predicted 4x4 or 8x8 mode follows clauses 8.3.1.1 and 8.3.2.1. The neighbor blocks A and B contain the sample left of and above the block's top-left sample, found by the geometry above, and in every case the standard's tables pick the block that contains that sample. If either neighbor macroblock is not available, the predicted mode is DC (2). An available neighbor that is Intra 16x16 gives 2 for that neighbor. Where the current and the neighbor block differ in size, the mode is that of the neighbor's 4x4 or 8x8 block that contains the neighbor sample. Inside the current macroblock the neighbor modes are those already chosen in the same candidate. The predicted mode is the lower of the two neighbor modes.
 
 Costs and mode decisions
 ~~~~~~~~~~~~~~~~~~~~~~~~
