@@ -206,11 +206,18 @@ def rows_case():
         runs += [(scene, qp)] * count
     assert len(runs) == model.PAIR_COLUMNS
 
-    # the first row, then two pairs below its first two pairs
-    positions = [(column, 0) for column in range(model.PAIR_COLUMNS)] + [(0, 1), (1, 1)]
+    # a slice that starts three pairs before the end of a row and runs to the end of the next,
+    # so the second row meets every combination of above, above-left and above-right
+    first_row = [
+        (combed(directional(30, 12, 100, 4), directional(150, 12, 110, 4)), 30),
+        (directional(135, 24, 120), 34),
+        (directional(63.4, 16, 160), 34),
+    ]
+    positions = [(column, 0) for column in range(42, model.PAIR_COLUMNS)]
+    positions += [(column, 1) for column in range(model.PAIR_COLUMNS)]
     words = []
     for index, (column, row) in enumerate(positions):
-        scene, qp = runs[column]
+        scene, qp = first_row[column - 42] if row == 0 else runs[column]
         words += pair_words(scene, column, row, qp, slice_start=int(index == 0))
     return words, DEFAULT_CTRL
 
@@ -270,7 +277,7 @@ def after_reset_case():
 
 CASE_BUILDERS = {
     "workload": (workload_case, "Mixed content from column 0, QP 20 to 36"),
-    "rows": (rows_case, "A full row from a slice start and two pairs of the next row"),
+    "rows": (rows_case, "A slice from column 42 to the end of the next row"),
     "slices": (slices_case, "Slice starts mid-row and at columns 44 and 0"),
     "qp_extremes": (qp_extremes_case, "QP 0 and 51 on noise, flat pictures of 0 and 255"),
     "no8x8": (no8x8_case, "Texture where Intra 8x8 would win, with CTRL.T8X8_EN at 0"),
