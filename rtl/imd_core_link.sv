@@ -1,0 +1,86 @@
+// Configuration and status crossing, core side
+module imd_core_link
+  import imd_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        cfg_req,
+  // Bit 1 is reserved for FRAME_FORCE and always 0
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [2:0]  cfg_payload,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        cfg_ack,
+  output logic        cfg_valid,
+  output logic        cfg_enable,
+  output logic        cfg_t8x8,
+
+  input  logic [31:0] status,
+  output logic        sts_req,
+  output logic [31:0] sts_payload,
+  input  logic        sts_ack
+);
+
+  // 86 ns, which covers the APB side's acknowledge of a cut request and its synchronizer
+  localparam int SETTLE_CYCLES = 7;
+
+  logic       cfg_req_sync;
+  logic       sts_ack_sync;
+  logic [2:0] settle_count;
+  logic       sender_settled;
+  logic       sts_send;
+
+  // Copy the configuration when the request rises
+  imd_sync u_cfg_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (cfg_req),
+    .q     (cfg_req_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_ack <= 1'b0;
+      cfg_valid <= 1'b0;
+      cfg_enable <= 1'b0;
+      cfg_t8x8 <= 1'b0;
+    end else begin
+      cfg_ack <= cfg_req_sync;
+      if (cfg_req_sync & ~cfg_ack) begin
+        cfg_valid <= 1'b1;
+        cfg_enable <= cfg_payload[0];
+        cfg_t8x8 <= cfg_payload[2];
+      end
+    end
+  end
+
+  // Send the status by four-phase handshake
+  imd_sync u_sts_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (sts_ack),
+    .q     (sts_ack_sync)
+  );
+
+  // Wait SETTLE_CYCLES after reset before the first request. The APB side may still copy and
+  // acknowledge a request that the reset cut, and that acknowledge must have come and gone.
+  assign sender_settled = settle_count == 3'(SETTLE_CYCLES);
+  assign sts_send = ~sts_req & ~sts_ack_sync & sender_settled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+      sts_req <= 1'b0;
+    end else begin
+      settle_count <= settle_count + 3'(!sender_settled);
+      sts_req <= sts_send | (sts_req & ~sts_ack_sync);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sts_send) begin
+      sts_payload <= status;
+    end
+  end
+
+endmodule

@@ -1,0 +1,93 @@
+// Macroblock edges for the DC and plane terms
+module imd_nbr_prep
+  import imd_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic                         prep_valid,
+  input  logic                         prep_ctx,
+  input  logic                         prep_mb,
+
+  input  logic [3:0][24:0][7:0]        above_view,
+  input  logic [3:0][15:0][7:0]        left_view,
+  input  logic [3:0][1:0][8:0][7:0]    chroma_above_view,
+  input  logic [3:0][1:0][7:0][7:0]    chroma_left_view,
+  input  logic [3:0][3:0]              mb_available,
+
+  // Steps 0 to 3: luma above and left samples 4s to 4s+3 and the luma corner. Steps 4 to 7:
+  // chroma component (s-4)/2, samples 4(s%2) to 4(s%2)+3 above and left, and its corner.
+  output logic                         prep_edge_valid,
+  output logic [2:0]                   prep_edge_step,
+  output logic                         prep_edge_ctx,
+  output logic [7:0][7:0]              prep_edge_samples,
+  output logic [7:0]                   prep_edge_corner,
+  output logic [2:0]                   prep_edge_available
+);
+
+  logic        busy;
+  logic [2:0]  step;
+  logic        busy_ctx;
+  logic        busy_mb;
+  logic        ctx;
+  logic [1:0]  view;
+  logic        component;
+  logic [7:0][7:0] samples;
+  logic [7:0]  corner;
+
+  // the first step goes out in the cycle after the request
+  assign ctx = busy ? busy_ctx : prep_ctx;
+  assign view = {ctx, busy ? busy_mb : prep_mb};
+  assign component = step[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      step <= '0;
+      prep_edge_valid <= 1'b0;
+    end else begin
+      prep_edge_valid <= prep_valid || busy;
+      if (prep_valid && !busy) begin
+        busy <= 1'b1;
+        step <= 3'd1;
+      end else if (busy) begin
+        step <= step + 3'd1;
+        busy <= step != 3'd7;
+      end
+    end
+  end
+
+  // requests come one at a time, at least eight cycles apart
+  assert property (@(posedge clk) !(prep_valid && busy));
+
+  always_ff @(posedge clk) begin
+    if (prep_valid && !busy) begin
+      busy_ctx <= prep_ctx;
+      busy_mb <= prep_mb;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (step[2]) begin
+        samples[i] = chroma_above_view[view][component][4*step[0] + i + 1];
+        samples[4+i] = chroma_left_view[view][component][4*step[0] + i];
+      end else begin
+        samples[i] = above_view[view][4*step[1:0] + i + 1];
+        samples[4+i] = left_view[view][4*step[1:0] + i];
+      end
+    end
+    corner = step[2] ? chroma_above_view[view][component][0] : above_view[view][0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (prep_valid || busy) begin
+      prep_edge_step <= step;
+      prep_edge_ctx <= ctx;
+      prep_edge_samples <= samples;
+      prep_edge_corner <= corner;
+      prep_edge_available <= mb_available[view][2:0];
+    end
+  end
+
+endmodule
