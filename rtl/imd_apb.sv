@@ -55,6 +55,7 @@ module imd_apb
   logic                   sender_settled;
   logic                   cfg_send;
   logic                   sts_req_sync;
+  logic                   request_armed;
 
   // Decode the transfer
   assign word = apb_paddr[11:2];
@@ -135,7 +136,8 @@ module imd_apb
 
   assign cfg_payload[1] = 1'b0;
 
-  // Receive the status
+  // Receive the status when the request rises. After reset, first see the request low,
+  // because a request that was high then may be one the core considers done.
   imd_sync u_sts_req_sync (
     .clk   (pclk),
     .rst_n (presetn),
@@ -146,10 +148,12 @@ module imd_apb
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       sts_ack <= 1'b0;
+      request_armed <= 1'b0;
       status <= '0;
     end else begin
       sts_ack <= sts_req_sync;
-      if (sts_req_sync & ~sts_ack) begin
+      request_armed <= request_armed | ~sts_req_sync;
+      if (sts_req_sync & ~sts_ack & request_armed) begin
         status <= sts_payload[STATUS_BITS-1:0];
       end
     end

@@ -25,12 +25,14 @@ module imd_core_link
   localparam int SETTLE_CYCLES = 7;
 
   logic       cfg_req_sync;
+  logic       request_armed;
   logic       sts_ack_sync;
   logic [2:0] settle_count;
   logic       sender_settled;
   logic       sts_send;
 
-  // Copy the configuration when the request rises
+  // Copy the configuration when the request rises. After reset, first see the request low,
+  // because a request that was high then may be one the APB side considers done.
   imd_sync u_cfg_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -41,12 +43,14 @@ module imd_core_link
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
+      request_armed <= 1'b0;
       cfg_valid <= 1'b0;
       cfg_enable <= 1'b0;
       cfg_t8x8 <= 1'b0;
     end else begin
       cfg_ack <= cfg_req_sync;
-      if (cfg_req_sync & ~cfg_ack) begin
+      request_armed <= request_armed | ~cfg_req_sync;
+      if (cfg_req_sync & ~cfg_ack & request_armed) begin
         cfg_valid <= 1'b1;
         cfg_enable <= cfg_payload[0];
         cfg_t8x8 <= cfg_payload[2];

@@ -3,8 +3,8 @@ module imd_cost
   import imd_pkg::*;
 #(
   parameter int PRED_LATENCY = 3,
-  parameter int SSD_BEAT_BITS = 21,
-  parameter int LEVEL_BITS_BEAT_BITS = 10
+  parameter int SSD_BEAT_BITS = 16 + $clog2(LANES),
+  parameter int LEVEL_BITS_BEAT_BITS = $clog2(26 * LANES + 1)
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -119,7 +119,6 @@ module imd_cost
   localparam int MB_LEVEL_BITS = 13;
   localparam int PAIR_SSD_BITS = 26;
   localparam int PAIR_BITS_BITS = 15;
-  localparam int PRODUCT_BITS = 41;
 
   // search flags carried in the tag
   localparam int FLAG_ITEM_FIRST = 0;
@@ -144,16 +143,17 @@ module imd_cost
     .gated_clk   (gated_clk)
   );
 
-  // ------------------------------------------------------------------
   // Lambda multiples, formed once a pair
-  // ------------------------------------------------------------------
 
   logic [11:0] lambda_x1;
   logic [13:0] lambda_x3;
   logic [14:0] lambda_x5;
-  logic [23:0] lambda_squared;
-  logic [23:0] square_multiplicand;
+  logic [11:0] square_high;
+  logic [11:0] square_low;
   logic [11:0] square_multiplier;
+  logic [12:0] square_sum;
+  logic [3:0]  square_steps;
+  logic [23:0] lambda_squared;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,28 +167,30 @@ module imd_cost
     end
   end
 
-  // Square lambda by shift and add, one multiplier bit a cycle
+  // Square lambda by shift and add, low multiplier bit first, so that the adder stays 12 bits wide
+  assign square_sum = {1'b0, square_high} + (square_multiplier[0] ? {1'b0, lambda_x1} : 13'd0);
+  assign lambda_squared = {square_high, square_low};
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      lambda_squared <= '0;
-      square_multiplicand <= '0;
+      square_high <= '0;
+      square_low <= '0;
       square_multiplier <= '0;
+      square_steps <= '0;
     end else if (pair_start) begin
-      lambda_squared <= '0;
-      square_multiplicand <= {12'd0, lambda};
+      square_high <= '0;
+      square_low <= '0;
       square_multiplier <= lambda;
-    end else if (square_multiplier != '0) begin
-      if (square_multiplier[0]) begin
-        lambda_squared <= lambda_squared + square_multiplicand;
-      end
-      square_multiplicand <= {square_multiplicand[22:0], 1'b0};
+      square_steps <= 4'd12;
+    end else if (square_steps != '0) begin
+      square_high <= square_sum[12:1];
+      square_low <= {square_sum[0], square_low[11:1]};
       square_multiplier <= {1'b0, square_multiplier[11:1]};
+      square_steps <= square_steps - 4'd1;
     end
   end
 
-  // ------------------------------------------------------------------
-  // Source reads: one row pair a cycle from the source RAMs
-  // ------------------------------------------------------------------
+  // Source reads, one row pair a cycle
 
   logic                       read_valid [2];
   logic                       read_ctx [2];
@@ -227,7 +229,7 @@ module imd_cost
     end
   end
 
-  // Assemble the two rows: a frame row pair spans both RAMs, a field row pair one RAM
+  // Assemble the two rows, from both RAMs for a frame row pair and from one RAM for a field row pair
   always_comb begin
     if (read_ctx[1] == STRUCT_FRAME) begin
       row_pair_samples = {source_odd_port1, source_even_port1};
@@ -316,23 +318,45 @@ module imd_cost
     end
   endgenerate
 
-  // ------------------------------------------------------------------
   // Source selection, one cycle ahead of each predictor output
-  // ------------------------------------------------------------------
 
-  localparam int SELECT_BITS = 4 + BEAT_BITS;
+  // The selection travels one-hot, one bit per context, slot and beat, so that the read is a
+  // wide AND-OR rather than a deep multiplexer.
+  localparam int CHOICES = 8 * BEATS_4X4;
 
-  logic [SELECT_BITS-1:0] search_select_pipe [SELECT_DELAY];
-  logic [SELECT_BITS-1:0] recon_select_pipe [SELECT_DELAY];
-  logic [SELECT_BITS-1:0] search_select;
-  logic [SELECT_BITS-1:0] recon_select;
-  logic [BEAT_WIDTH-1:0]  search_source;
-  logic [BEAT_WIDTH-1:0]  recon_source;
-  logic                   ps_from_buffer;
-  logic                   pr_from_buffer;
+  logic [CHOICES-1:0]    search_select_pipe [SELECT_DELAY];
+  logic [CHOICES-1:0]    recon_select_pipe [SELECT_DELAY];
+  logic [CHOICES-1:0]    search_select;
+  logic [CHOICES-1:0]    recon_select;
+  logic [BEAT_WIDTH-1:0] search_source;
+  logic [BEAT_WIDTH-1:0] recon_source;
+  logic [BEAT_WIDTH-1:0] choice_samples [CHOICES];
 
-  assign ps_from_buffer = ps_valid && (ps_kind == KIND_4X4 || ps_kind == KIND_8X8);
-  assign pr_from_buffer = pr_valid && (pr_kind == KIND_4X4 || pr_kind == KIND_8X8);
+  function automatic logic [CHOICES-1:0] choice(input logic from_buffer, input logic ctx, input logic [1:0] slot,
+                                               input logic [BEAT_BITS-1:0] beat);
+    logic [CHOICES-1:0] one_hot;
+    one_hot = '0;
+    one_hot[(4 * int'(ctx) + int'(slot)) * BEATS_4X4 + int'(beat) % BEATS_4X4] = from_buffer;
+    return one_hot;
+  endfunction
+
+  function automatic logic [BEAT_WIDTH-1:0] selected(input logic [CHOICES-1:0] one_hot,
+                                                     input logic [BEAT_WIDTH-1:0] samples [CHOICES]);
+    logic [BEAT_WIDTH-1:0] result;
+    result = '0;
+    for (int i = 0; i < CHOICES; i++) begin
+      result = result | (samples[i] & {BEAT_WIDTH{one_hot[i]}});
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < CHOICES; i++) begin
+      for (int r = 0; r < BEAT_ROWS; r++) begin
+        choice_samples[i][32*r +: 32] = source_buffer[i / (4 * BEATS_4X4)][(i / BEATS_4X4) % 4][BEAT_ROWS * (i % BEATS_4X4) + r];
+      end
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -341,8 +365,8 @@ module imd_cost
         recon_select_pipe[s] <= '0;
       end
     end else begin
-      search_select_pipe[0] <= {ps_from_buffer, ps_ctx, ps_slot, ps_beat};
-      recon_select_pipe[0] <= {pr_from_buffer, pr_ctx, pr_slot, pr_beat};
+      search_select_pipe[0] <= choice(ps_valid && (ps_kind == KIND_4X4 || ps_kind == KIND_8X8), ps_ctx, ps_slot, ps_beat);
+      recon_select_pipe[0] <= choice(pr_valid && (pr_kind == KIND_4X4 || pr_kind == KIND_8X8), pr_ctx, pr_slot, pr_beat);
       for (int s = 1; s < SELECT_DELAY; s++) begin
         search_select_pipe[s] <= search_select_pipe[s-1];
         recon_select_pipe[s] <= recon_select_pipe[s-1];
@@ -353,37 +377,24 @@ module imd_cost
   assign search_select = search_select_pipe[SELECT_DELAY-1];
   assign recon_select = recon_select_pipe[SELECT_DELAY-1];
 
-  function automatic logic [BEAT_WIDTH-1:0] buffer_beat(input logic [BEAT_BITS-1:0] beat,
-                                                         input logic [31:0] rows [4]);
-    logic [BEAT_WIDTH-1:0] samples;
-    for (int r = 0; r < BEAT_ROWS; r++) begin
-      samples[32*r +: 32] = rows[(BEAT_ROWS * int'(beat) + r) % 4];
-    end
-    return samples;
-  endfunction
-
   // Take the buffer or the streamed beat into the source register
   always_ff @(posedge gated_clk) begin
-    if (search_select[SELECT_BITS-1]) begin
-      search_source <= buffer_beat(search_select[BEAT_BITS-1:0],
-                                   source_buffer[search_select[SELECT_BITS-2]][search_select[BEAT_BITS +: 2]]);
+    if (search_select != '0) begin
+      search_source <= selected(search_select, choice_samples);
     end else if (stream_delayed_valid && !stream_delayed_recon) begin
       search_source <= stream_delayed;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (recon_select[SELECT_BITS-1]) begin
-      recon_source <= buffer_beat(recon_select[BEAT_BITS-1:0],
-                                  source_buffer[recon_select[SELECT_BITS-2]][recon_select[BEAT_BITS +: 2]]);
+    if (recon_select != '0) begin
+      recon_source <= selected(recon_select, choice_samples);
     end else if (stream_delayed_valid && stream_delayed_recon) begin
       recon_source <= stream_delayed;
     end
   end
 
-  // ------------------------------------------------------------------
   // Residual into the reconstruction chain
-  // ------------------------------------------------------------------
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -419,9 +430,7 @@ module imd_cost
 
   assign cx_qp = qp;
 
-  // ------------------------------------------------------------------
-  // Search pipeline: Hadamard SATD of each 4x4 sub, then mode cost
-  // ------------------------------------------------------------------
+  // Search pipeline
 
   typedef struct packed {
     logic       valid;
@@ -528,7 +537,7 @@ module imd_cost
     end
   end
 
-  // Ask the neighbor manager about the block in stage 1; the answer comes with stage 2
+  // Ask the neighbor manager about the block in stage 1. The answer comes with stage 2.
   assign mpm_ctx = stage1_control.ctx;
   assign mpm_mb = stage1_control.mb;
   assign mpm_kind = stage1_control.kind;
@@ -686,29 +695,34 @@ module imd_cost
     end
   end
 
-  // Stage 6: sum the subs of a mode and add the mode bits
+  // Stage 6: sum the subs of a mode and add the mode bits, chosen a stage earlier
   logic [ACCUMULATE_BITS-1:0] mode_satd;
   logic [ACCUMULATE_BITS-1:0] mode_satd_base;
-  logic [COST_BITS-1:0]       bit_cost;
+  logic [14:0]                bit_cost;
+  logic [14:0]                stage5_bit_cost;
   logic [COST_BITS-1:0]       stage6_cost;
 
   assign mode_satd_base = stage5_control.mode_first ? '0 : mode_satd;
 
   always_comb begin
     bit_cost = '0;
-    if (stage5_control.mode_last) begin
-      case (stage5_control.kind)
+    if (stage4_control.mode_last) begin
+      case (stage4_control.kind)
         KIND_CHROMA: begin
-          case (stage5_control.mode)
-            4'd0:    bit_cost = COST_BITS'(lambda_x1);
-            4'd3:    bit_cost = COST_BITS'(lambda_x5);
-            default: bit_cost = COST_BITS'(lambda_x3);
+          case (stage4_control.mode)
+            4'd0:    bit_cost = 15'(lambda_x1);
+            4'd3:    bit_cost = lambda_x5;
+            default: bit_cost = 15'(lambda_x3);
           endcase
         end
         KIND_16X16: bit_cost = '0;
-        default: bit_cost = stage5_control.predicted ? COST_BITS'(lambda_x1) : COST_BITS'({lambda_x1, 2'b00});
+        default: bit_cost = stage4_control.predicted ? 15'(lambda_x1) : 15'({lambda_x1, 2'b00});
       endcase
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    stage5_bit_cost <= bit_cost;
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -732,11 +746,11 @@ module imd_cost
 
   always_ff @(posedge gated_clk) begin
     stage6_cost <= {mode_satd_base, 4'b0000} + COST_BITS'({stage5_partial[0], 4'b0000})
-                   + COST_BITS'({stage5_partial[1], 4'b0000}) + bit_cost;
+                   + COST_BITS'({stage5_partial[1], 4'b0000}) + COST_BITS'(stage5_bit_cost);
   end
 
-  // Stage 7: keep the cheapest available mode; ties keep the lower mode. Every item starts
-  // with mode 0, whose result clears the previous item's choice.
+  // Stage 7: keep the cheapest available mode, the lower one on a tie. Every item starts with
+  // mode 0, whose result clears the previous item's choice.
   logic                 best_valid;
   logic [COST_BITS-1:0] best_cost;
   logic [3:0]           best_mode;
@@ -772,57 +786,129 @@ module imd_cost
 
   assign decision_mode = best_mode;
 
-  // ------------------------------------------------------------------
   // Candidate costs of the current macroblock of each context
-  // ------------------------------------------------------------------
+  //
+  // Sums wider than HALF_BITS run as two halves, the high half one cycle behind the low half.
 
-  logic [COST_BITS-1:0] candidate_16x16 [2];
-  logic [COST_BITS-1:0] candidate_4x4 [2];
-  logic [COST_BITS-1:0] candidate_8x8 [2];
+  localparam int HALF_BITS = 12;
+  localparam int HIGH_BITS = COST_BITS - HALF_BITS;
+
+  logic [HALF_BITS-1:0] candidate_low [2][3];
+  logic [HIGH_BITS-1:0] candidate_high [2][3];
   logic [6:0]           mode_bits_4x4 [2];
   logic [4:0]           mode_bits_8x8 [2];
   logic [COST_BITS-1:0] lambda_x2;
   logic [COST_BITS-1:0] lambda_x6;
-  logic [COST_BITS-1:0] luma_best_without_8x8 [2];
   logic [2:0]           block_mode_bits;
+  logic [1:0]           candidate_index;
+  logic [COST_BITS-1:0] candidate_addend;
+  logic [HALF_BITS:0]   candidate_low_sum;
+  logic                 candidate_carry_valid;
+  logic                 candidate_carry_ctx;
+  logic [1:0]           candidate_carry_index;
+  logic [HIGH_BITS-1:0] candidate_carry_addend;
+  logic                 candidate_carry;
+
+  localparam logic [1:0] CANDIDATE_16X16 = 2'd0;
+  localparam logic [1:0] CANDIDATE_4X4 = 2'd1;
+  localparam logic [1:0] CANDIDATE_8X8 = 2'd2;
 
   assign lambda_x2 = COST_BITS'({lambda_x1, 1'b0});
   assign lambda_x6 = COST_BITS'({lambda_x3, 1'b0});
   assign block_mode_bits = best_predicted ? 3'd1 : 3'd4;
 
+  // Add 6L to the best Intra 16x16 mode cost, and each block's cost to its candidate
+  always_comb begin
+    case (decision_kind)
+      KIND_16X16: begin
+        candidate_index = CANDIDATE_16X16;
+        candidate_addend = lambda_x6;
+      end
+      KIND_8X8: begin
+        candidate_index = CANDIDATE_8X8;
+        candidate_addend = {candidate_high[decision_ctx][CANDIDATE_8X8], candidate_low[decision_ctx][CANDIDATE_8X8]};
+      end
+      default: begin
+        candidate_index = CANDIDATE_4X4;
+        candidate_addend = {candidate_high[decision_ctx][CANDIDATE_4X4], candidate_low[decision_ctx][CANDIDATE_4X4]};
+      end
+    endcase
+  end
+
+  assign candidate_low_sum = {1'b0, best_cost[HALF_BITS-1:0]} + {1'b0, candidate_addend[HALF_BITS-1:0]};
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      candidate_carry_valid <= 1'b0;
+      candidate_carry_ctx <= 1'b0;
+      candidate_carry_index <= '0;
+      candidate_carry_addend <= '0;
+      candidate_carry <= 1'b0;
       for (int c = 0; c < 2; c++) begin
-        candidate_16x16[c] <= '0;
-        candidate_4x4[c] <= '0;
-        candidate_8x8[c] <= '0;
         mode_bits_4x4[c] <= '0;
         mode_bits_8x8[c] <= '0;
+        for (int k = 0; k < 3; k++) begin
+          candidate_low[c][k] <= '0;
+          candidate_high[c][k] <= '0;
+        end
       end
     end else if (macroblock_start) begin
+      candidate_carry_valid <= 1'b0;
       for (int c = 0; c < 2; c++) begin
-        candidate_4x4[c] <= lambda_x2;
-        candidate_8x8[c] <= lambda_x2;
         mode_bits_4x4[c] <= '0;
         mode_bits_8x8[c] <= '0;
+        for (int k = 1; k < 3; k++) begin
+          candidate_low[c][k] <= lambda_x2[HALF_BITS-1:0];
+          candidate_high[c][k] <= lambda_x2[COST_BITS-1:HALF_BITS];
+        end
       end
-    end else if (decision_valid) begin
-      case (decision_kind)
-        KIND_16X16: candidate_16x16[decision_ctx] <= best_cost + lambda_x6;
-        KIND_4X4: begin
-          candidate_4x4[decision_ctx] <= candidate_4x4[decision_ctx] + best_cost;
-          mode_bits_4x4[decision_ctx] <= mode_bits_4x4[decision_ctx] + 7'(block_mode_bits);
-        end
-        KIND_8X8: begin
-          candidate_8x8[decision_ctx] <= candidate_8x8[decision_ctx] + best_cost;
-          mode_bits_8x8[decision_ctx] <= mode_bits_8x8[decision_ctx] + 5'(block_mode_bits);
-        end
-        default: ;
-      endcase
+    end else begin
+      candidate_carry_valid <= decision_valid && decision_kind != KIND_CHROMA;
+      candidate_carry_ctx <= decision_ctx;
+      candidate_carry_index <= candidate_index;
+      candidate_carry_addend <= best_cost[COST_BITS-1:HALF_BITS] + candidate_addend[COST_BITS-1:HALF_BITS];
+      candidate_carry <= candidate_low_sum[HALF_BITS];
+      if (decision_valid && decision_kind != KIND_CHROMA) begin
+        candidate_low[decision_ctx][candidate_index] <= candidate_low_sum[HALF_BITS-1:0];
+      end
+      if (candidate_carry_valid) begin
+        candidate_high[candidate_carry_ctx][candidate_carry_index] <= candidate_carry_addend + HIGH_BITS'(candidate_carry);
+      end
+      if (decision_valid && decision_kind == KIND_4X4) begin
+        mode_bits_4x4[decision_ctx] <= mode_bits_4x4[decision_ctx] + 7'(block_mode_bits);
+      end
+      if (decision_valid && decision_kind == KIND_8X8) begin
+        mode_bits_8x8[decision_ctx] <= mode_bits_8x8[decision_ctx] + 5'(block_mode_bits);
+      end
     end
   end
 
-  // Compare the candidates; ties go to Intra 16x16, then Intra 4x4
+  // Compare the candidates in halves, ties going to Intra 16x16, then Intra 4x4
+  function automatic logic less_than(input logic [COST_BITS-1:0] a, input logic [COST_BITS-1:0] b);
+    logic high_less;
+    logic high_equal;
+    logic low_less;
+    high_less = a[COST_BITS-1:HALF_BITS] < b[COST_BITS-1:HALF_BITS];
+    high_equal = a[COST_BITS-1:HALF_BITS] == b[COST_BITS-1:HALF_BITS];
+    low_less = a[HALF_BITS-1:0] < b[HALF_BITS-1:0];
+    return high_less || (high_equal && low_less);
+  endfunction
+
+  logic [COST_BITS-1:0] candidate_16x16 [2];
+  logic [COST_BITS-1:0] candidate_4x4 [2];
+  logic [COST_BITS-1:0] candidate_8x8 [2];
+  logic [COST_BITS-1:0] luma_best_without_8x8 [2];
+  logic [1:0]           prefer_4x4;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      candidate_16x16[c] = {candidate_high[c][CANDIDATE_16X16], candidate_low[c][CANDIDATE_16X16]};
+      candidate_4x4[c] = {candidate_high[c][CANDIDATE_4X4], candidate_low[c][CANDIDATE_4X4]};
+      candidate_8x8[c] = {candidate_high[c][CANDIDATE_8X8], candidate_low[c][CANDIDATE_8X8]};
+      prefer_4x4[c] = less_than(candidate_4x4[c], candidate_16x16[c]);
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       luma_prefer_4x4 <= '0;
@@ -832,47 +918,102 @@ module imd_cost
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
-        luma_prefer_4x4[c] <= candidate_4x4[c] < candidate_16x16[c];
-        luma_best_without_8x8[c] <= (candidate_4x4[c] < candidate_16x16[c]) ? candidate_4x4[c] : candidate_16x16[c];
-        luma_choose_8x8[c] <= t8x8_enable && candidate_8x8[c] < luma_best_without_8x8[c];
+        luma_prefer_4x4[c] <= prefer_4x4[c];
+        luma_best_without_8x8[c] <= prefer_4x4[c] ? candidate_4x4[c] : candidate_16x16[c];
+        luma_choose_8x8[c] <= t8x8_enable && less_than(candidate_8x8[c], luma_best_without_8x8[c]);
       end
     end
   end
 
-  // ------------------------------------------------------------------
   // Distortion and bits of each candidate, from the chain statistics
-  // ------------------------------------------------------------------
 
-  logic [MB_SSD_BITS-1:0]   kind_ssd [2][4];
-  logic [MB_LEVEL_BITS-1:0] kind_level_bits [2][4];
+  localparam int SSD_HIGH_BITS = MB_SSD_BITS - HALF_BITS;
+
+  logic                            stat_valid;
+  logic [2:0]                      stat_index;
+  logic [SSD_BEAT_BITS-1:0]        stat_ssd;
+  logic [LEVEL_BITS_BEAT_BITS-1:0] stat_bits;
+  logic [HALF_BITS:0]              stat_low_sum;
+  logic                            stat_carry_valid;
+  logic [2:0]                      stat_carry_index;
+  logic [SSD_HIGH_BITS-1:0]        stat_carry_addend;
+  logic                            stat_carry;
+  logic [HALF_BITS-1:0]            kind_ssd_low [8];
+  logic [SSD_HIGH_BITS-1:0]        kind_ssd_high [8];
+  logic [MB_LEVEL_BITS-1:0]        kind_level_bits [8];
+
+  // Take each statistics beat into a register, then into the sum of its context and kind
+  assign stat_low_sum = {1'b0, kind_ssd_low[stat_index]} + (HALF_BITS+1)'(stat_ssd[HALF_BITS-1:0]);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < 2; c++) begin
-        for (int k = 0; k < 4; k++) begin
-          kind_ssd[c][k] <= '0;
-          kind_level_bits[c][k] <= '0;
+      stat_valid <= 1'b0;
+      stat_index <= '0;
+      stat_ssd <= '0;
+      stat_bits <= '0;
+      stat_carry_valid <= 1'b0;
+      stat_carry_index <= '0;
+      stat_carry_addend <= '0;
+      stat_carry <= 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        kind_ssd_low[i] <= '0;
+        kind_ssd_high[i] <= '0;
+        kind_level_bits[i] <= '0;
+      end
+    end else begin
+      stat_valid <= st_valid;
+      stat_index <= {st_ctx, st_kind};
+      stat_ssd <= st_ssd;
+      stat_bits <= st_bits;
+      stat_carry_valid <= stat_valid;
+      stat_carry_index <= stat_index;
+      stat_carry_addend <= SSD_HIGH_BITS'(stat_ssd >> HALF_BITS);
+      stat_carry <= stat_low_sum[HALF_BITS];
+      if (macroblock_start) begin
+        for (int i = 0; i < 8; i++) begin
+          kind_ssd_low[i] <= '0;
+          kind_ssd_high[i] <= '0;
+          kind_level_bits[i] <= '0;
+        end
+      end else begin
+        if (stat_valid) begin
+          kind_ssd_low[stat_index] <= stat_low_sum[HALF_BITS-1:0];
+          kind_level_bits[stat_index] <= kind_level_bits[stat_index] + MB_LEVEL_BITS'(stat_bits);
+        end
+        if (stat_carry_valid) begin
+          kind_ssd_high[stat_carry_index] <= kind_ssd_high[stat_carry_index] + stat_carry_addend
+                                             + SSD_HIGH_BITS'(stat_carry);
         end
       end
-    end else if (macroblock_start) begin
-      for (int c = 0; c < 2; c++) begin
-        for (int k = 0; k < 4; k++) begin
-          kind_ssd[c][k] <= '0;
-          kind_level_bits[c][k] <= '0;
-        end
-      end
-    end else if (st_valid) begin
-      kind_ssd[st_ctx][st_kind] <= kind_ssd[st_ctx][st_kind] + MB_SSD_BITS'(st_ssd);
-      kind_level_bits[st_ctx][st_kind] <= kind_level_bits[st_ctx][st_kind] + MB_LEVEL_BITS'(st_bits);
     end
   end
 
-  // Add the chosen candidate and chroma to the structure totals
-  logic [PAIR_SSD_BITS-1:0]  structure_ssd [2];
-  logic [PAIR_BITS_BITS-1:0] structure_bits [2];
-  logic [2:0]                type_bits;
-  logic [6:0]                chosen_mode_bits;
-  logic [2:0]                chroma_mode_bits;
+  // Add the chosen candidate and chroma of a closed macroblock to the structure totals in four steps
+  localparam int STRUCTURE_HIGH_BITS = PAIR_SSD_BITS - HALF_BITS;
+
+  logic [2:0]                     type_bits;
+  logic [6:0]                     chosen_mode_bits;
+  logic [2:0]                     chroma_mode_bits;
+  logic [2:0]                     winner_index;
+  logic [2:0]                     chroma_index;
+  logic                           close_valid [3];
+  logic                           close_ctx [3];
+  logic [HALF_BITS-1:0]           close_winner_low;
+  logic [SSD_HIGH_BITS-1:0]       close_winner_high;
+  logic [HALF_BITS-1:0]           close_chroma_low;
+  logic [SSD_HIGH_BITS-1:0]       close_chroma_high;
+  logic [MB_LEVEL_BITS-1:0]       close_winner_bits;
+  logic [MB_LEVEL_BITS-1:0]       close_chroma_bits;
+  logic [7:0]                     close_side_bits;
+  logic [HALF_BITS:0]             close_low_sum;
+  logic [SSD_HIGH_BITS:0]         close_high_pair;
+  logic [MB_LEVEL_BITS+1:0]       close_bits;
+  logic [SSD_HIGH_BITS:0]         close_high_sum;
+  logic [HALF_BITS:0]             structure_low_sum;
+  logic                           structure_carry;
+  logic [HALF_BITS-1:0]           structure_ssd_low [2];
+  logic [STRUCTURE_HIGH_BITS-1:0] structure_ssd_high [2];
+  logic [PAIR_BITS_BITS-1:0]      structure_bits [2];
 
   always_comb begin
     case (macroblock_close_kind)
@@ -896,82 +1037,203 @@ module imd_cost
     endcase
   end
 
+  assign winner_index = {macroblock_close_ctx, macroblock_close_kind};
+  assign chroma_index = {macroblock_close_ctx, KIND_CHROMA};
+  assign structure_low_sum = {1'b0, structure_ssd_low[close_ctx[1]]} + {1'b0, close_low_sum[HALF_BITS-1:0]};
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int s = 0; s < 3; s++) begin
+        close_valid[s] <= 1'b0;
+        close_ctx[s] <= 1'b0;
+      end
+      close_winner_low <= '0;
+      close_winner_high <= '0;
+      close_chroma_low <= '0;
+      close_chroma_high <= '0;
+      close_winner_bits <= '0;
+      close_chroma_bits <= '0;
+      close_side_bits <= '0;
+      close_low_sum <= '0;
+      close_high_pair <= '0;
+      close_bits <= '0;
+      close_high_sum <= '0;
+      structure_carry <= 1'b0;
       for (int c = 0; c < 2; c++) begin
-        structure_ssd[c] <= '0;
+        structure_ssd_low[c] <= '0;
+        structure_ssd_high[c] <= '0;
         structure_bits[c] <= '0;
       end
-    end else if (pair_start) begin
-      for (int c = 0; c < 2; c++) begin
-        structure_ssd[c] <= '0;
-        structure_bits[c] <= '0;
+    end else begin
+      // pick the chosen candidate's sums
+      close_valid[0] <= macroblock_close_valid;
+      close_ctx[0] <= macroblock_close_ctx;
+      close_winner_low <= kind_ssd_low[winner_index];
+      close_winner_high <= kind_ssd_high[winner_index];
+      close_chroma_low <= kind_ssd_low[chroma_index];
+      close_chroma_high <= kind_ssd_high[chroma_index];
+      close_winner_bits <= kind_level_bits[winner_index];
+      close_chroma_bits <= kind_level_bits[chroma_index];
+      close_side_bits <= 8'(type_bits) + 8'(chosen_mode_bits) + 8'(chroma_mode_bits);
+
+      // add luma and chroma of the macroblock
+      close_valid[1] <= close_valid[0];
+      close_ctx[1] <= close_ctx[0];
+      close_low_sum <= {1'b0, close_winner_low} + {1'b0, close_chroma_low};
+      close_high_pair <= {1'b0, close_winner_high} + {1'b0, close_chroma_high};
+      close_bits <= (MB_LEVEL_BITS+2)'(close_winner_bits) + (MB_LEVEL_BITS+2)'(close_chroma_bits)
+                    + (MB_LEVEL_BITS+2)'(close_side_bits);
+
+      // add to the structure, low half first
+      close_valid[2] <= close_valid[1];
+      close_ctx[2] <= close_ctx[1];
+      close_high_sum <= close_high_pair + (SSD_HIGH_BITS+1)'(close_low_sum[HALF_BITS]);
+      structure_carry <= structure_low_sum[HALF_BITS];
+      if (pair_start) begin
+        for (int c = 0; c < 2; c++) begin
+          structure_ssd_low[c] <= '0;
+          structure_ssd_high[c] <= '0;
+          structure_bits[c] <= '0;
+        end
+      end else begin
+        if (close_valid[1]) begin
+          structure_ssd_low[close_ctx[1]] <= structure_low_sum[HALF_BITS-1:0];
+          structure_bits[close_ctx[1]] <= structure_bits[close_ctx[1]] + PAIR_BITS_BITS'(close_bits);
+        end
+        if (close_valid[2]) begin
+          structure_ssd_high[close_ctx[2]] <= structure_ssd_high[close_ctx[2]]
+                                              + STRUCTURE_HIGH_BITS'(close_high_sum)
+                                              + STRUCTURE_HIGH_BITS'(structure_carry);
+        end
       end
-    end else if (macroblock_close_valid) begin
-      structure_ssd[macroblock_close_ctx] <= structure_ssd[macroblock_close_ctx]
-                                             + PAIR_SSD_BITS'(kind_ssd[macroblock_close_ctx][macroblock_close_kind])
-                                             + PAIR_SSD_BITS'(kind_ssd[macroblock_close_ctx][KIND_CHROMA]);
-      structure_bits[macroblock_close_ctx] <= structure_bits[macroblock_close_ctx]
-                                              + PAIR_BITS_BITS'(type_bits)
-                                              + PAIR_BITS_BITS'(chosen_mode_bits)
-                                              + PAIR_BITS_BITS'(chroma_mode_bits)
-                                              + PAIR_BITS_BITS'(kind_level_bits[macroblock_close_ctx][macroblock_close_kind])
-                                              + PAIR_BITS_BITS'(kind_level_bits[macroblock_close_ctx][KIND_CHROMA]);
     end
   end
 
-  // ------------------------------------------------------------------
-  // Pair decision: the sign of 256 (SSD1 - SSD0) + L*L (B1 - B0)
-  // ------------------------------------------------------------------
+  // Pair decision
+  //
+  // The field structure wins when 256 SSD1 + L*L B1 < 256 SSD0 + L*L B0, that is when
+  // L*L (B1 - B0) < 256 (SSD0 - SSD1). With P = L*L |B1 - B0| and D = SSD0 - SSD1, and P and
+  // 256 |D| compared through P >> 8, this is P < 256 D for B1 >= B0 and P > -256 D otherwise.
+  // P is formed with |B1 - B0| as multiplicand, one bit of L*L a cycle, to keep the adder short.
 
-  logic signed [PRODUCT_BITS-1:0] decision_sum;
-  logic signed [PRODUCT_BITS-1:0] decision_next;
-  logic signed [PRODUCT_BITS-1:0] decision_addend;
-  logic signed [PAIR_SSD_BITS:0]  ssd_difference;
-  logic [PAIR_BITS_BITS:0]        bits_difference;
-  logic [4:0]                     decision_step;
-  logic                           deciding;
-  logic                           last_step;
+  localparam int DIFFERENCE_BITS = PAIR_BITS_BITS;
+  localparam int QUOTIENT_BITS = 32;
 
-  assign ssd_difference = $signed({1'b0, structure_ssd[1]}) - $signed({1'b0, structure_ssd[0]});
-  assign last_step = decision_step == 5'(PAIR_BITS_BITS);
+  typedef enum logic [1:0] {
+    DECIDE_IDLE     = 2'd0,
+    DECIDE_HIGH     = 2'd1,
+    DECIDE_MULTIPLY = 2'd2,
+    DECIDE_COMPARE  = 2'd3
+  } decide_state_t;
 
-  // The top multiplier bit weighs minus its place, as the bits difference is two's complement.
+  decide_state_t                  decide_state;
+  logic [4:0]                     multiply_steps;
+  logic [HALF_BITS:0]             low_forward;
+  logic [HALF_BITS:0]             low_backward;
+  logic [STRUCTURE_HIGH_BITS:0]   high_forward;
+  logic [STRUCTURE_HIGH_BITS-1:0] high_backward;
+  logic [DIFFERENCE_BITS:0]       bits_forward;
+  logic [DIFFERENCE_BITS-1:0]     bits_backward;
+  logic [DIFFERENCE_BITS-1:0]     multiplicand;
+  logic                           bits_fall;
+  logic [23:0]                    multiplier;
+  logic [DIFFERENCE_BITS:0]       product_high;
+  logic [23:0]                    product_low;
+  logic [DIFFERENCE_BITS+1:0]     product_sum;
+  logic                           ssd_negative;
+  logic                           ssd_zero;
+  logic [PAIR_SSD_BITS-1:0]       ssd_magnitude;
+  logic [QUOTIENT_BITS-1:0]       quotient;
+  logic [QUOTIENT_BITS-1:0]       magnitude_wide;
+  logic                           remainder;
+  logic                           quotient_less;
+  logic                           quotient_equal;
+
+  assign product_sum = {1'b0, product_high} + (multiplier[0] ? (DIFFERENCE_BITS+2)'(multiplicand) : '0);
+  assign ssd_negative = high_forward[STRUCTURE_HIGH_BITS];
+  assign ssd_zero = high_forward == '0 && low_forward[HALF_BITS-1:0] == '0;
+  assign ssd_magnitude = ssd_negative ? {high_backward, low_backward[HALF_BITS-1:0]}
+                                      : {high_forward[STRUCTURE_HIGH_BITS-1:0], low_forward[HALF_BITS-1:0]};
+  assign quotient = QUOTIENT_BITS'({product_high, product_low} >> 8);
+  assign remainder = product_low[7:0] != '0;
+  assign magnitude_wide = QUOTIENT_BITS'(ssd_magnitude);
+
+  // Compare the quotient in halves
   always_comb begin
-    decision_next = decision_sum;
-    if (bits_difference[0]) begin
-      decision_next = last_step ? decision_sum - decision_addend : decision_sum + decision_addend;
-    end
+    logic high_less;
+    logic high_equal;
+    high_less = quotient[QUOTIENT_BITS-1:16] < magnitude_wide[QUOTIENT_BITS-1:16];
+    high_equal = quotient[QUOTIENT_BITS-1:16] == magnitude_wide[QUOTIENT_BITS-1:16];
+    quotient_less = high_less || (high_equal && quotient[15:0] < magnitude_wide[15:0]);
+    quotient_equal = high_equal && quotient[15:0] == magnitude_wide[15:0];
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      decision_sum <= '0;
-      decision_addend <= '0;
-      bits_difference <= '0;
-      decision_step <= '0;
-      deciding <= 1'b0;
+      decide_state <= DECIDE_IDLE;
+      multiply_steps <= '0;
+      low_forward <= '0;
+      low_backward <= '0;
+      high_forward <= '0;
+      high_backward <= '0;
+      bits_forward <= '0;
+      bits_backward <= '0;
+      multiplicand <= '0;
+      bits_fall <= 1'b0;
+      multiplier <= '0;
+      product_high <= '0;
+      product_low <= '0;
       decide_done <= 1'b0;
       decide_field <= 1'b0;
     end else begin
       decide_done <= 1'b0;
-      if (decide_start) begin
-        decision_sum <= PRODUCT_BITS'(ssd_difference) <<< 8;
-        decision_addend <= PRODUCT_BITS'(lambda_squared);
-        bits_difference <= {1'b0, structure_bits[1]} - {1'b0, structure_bits[0]};
-        decision_step <= '0;
-        deciding <= 1'b1;
-      end else if (deciding) begin
-        decision_sum <= decision_next;
-        decision_addend <= decision_addend <<< 1;
-        bits_difference <= {1'b0, bits_difference[PAIR_BITS_BITS:1]};
-        decision_step <= decision_step + 5'd1;
-        if (last_step) begin
-          deciding <= 1'b0;
-          decide_done <= 1'b1;
-          decide_field <= decision_next[PRODUCT_BITS-1];
+      case (decide_state)
+        DECIDE_IDLE: begin
+          if (decide_start) begin
+            decide_state <= DECIDE_HIGH;
+            low_forward <= {1'b0, structure_ssd_low[0]} - {1'b0, structure_ssd_low[1]};
+            low_backward <= {1'b0, structure_ssd_low[1]} - {1'b0, structure_ssd_low[0]};
+            bits_forward <= {1'b0, structure_bits[1]} - {1'b0, structure_bits[0]};
+            bits_backward <= structure_bits[0] - structure_bits[1];
+          end
         end
-      end
+
+        // finish the SSD difference and start the product
+        DECIDE_HIGH: begin
+          decide_state <= DECIDE_MULTIPLY;
+          high_forward <= {1'b0, structure_ssd_high[0]} - {1'b0, structure_ssd_high[1]}
+                          - (STRUCTURE_HIGH_BITS+1)'(low_forward[HALF_BITS]);
+          high_backward <= structure_ssd_high[1] - structure_ssd_high[0]
+                           - STRUCTURE_HIGH_BITS'(low_backward[HALF_BITS]);
+          bits_fall <= bits_forward[DIFFERENCE_BITS];
+          multiplicand <= bits_forward[DIFFERENCE_BITS] ? bits_backward : bits_forward[DIFFERENCE_BITS-1:0];
+          multiplier <= lambda_squared;
+          product_high <= '0;
+          product_low <= '0;
+          multiply_steps <= 5'd24;
+        end
+
+        DECIDE_MULTIPLY: begin
+          product_high <= product_sum[DIFFERENCE_BITS+1:1];
+          product_low <= {product_sum[0], product_low[23:1]};
+          multiplier <= {1'b0, multiplier[23:1]};
+          multiply_steps <= multiply_steps - 5'd1;
+          if (multiply_steps == 5'd1) begin
+            decide_state <= DECIDE_COMPARE;
+          end
+        end
+
+        default: begin
+          decide_state <= DECIDE_IDLE;
+          decide_done <= 1'b1;
+          if (bits_fall) begin
+            decide_field <= !ssd_negative && !ssd_zero || !quotient_less && !quotient_equal
+                            || quotient_equal && remainder;
+          end else begin
+            decide_field <= !ssd_negative && !ssd_zero && quotient_less;
+          end
+        end
+      endcase
     end
   end
 

@@ -48,9 +48,7 @@ module imd_engine
 
   assign scan_out = '0;
 
-  // ------------------------------------------------------------------
   // Resets and crossings
-  // ------------------------------------------------------------------
 
   logic core_rst_n;
   logic apb_rst_n;
@@ -114,9 +112,7 @@ module imd_engine
     .sts_ack     (sts_ack)
   );
 
-  // ------------------------------------------------------------------
   // Nets between the units
-  // ------------------------------------------------------------------
 
   // clock enables
   logic nbr_clk_en;
@@ -340,9 +336,7 @@ module imd_engine
   logic        lb_drain_done;
   logic [1:0]  lb_free_count;
 
-  // ------------------------------------------------------------------
   // Source input and source RAMs
-  // ------------------------------------------------------------------
 
   imd_src_in u_src_in (
     .clk              (clk),
@@ -405,9 +399,7 @@ module imd_engine
     .p1_rdata (src_odd_p1_rdata)
   );
 
-  // ------------------------------------------------------------------
   // Sequencer and cost
-  // ------------------------------------------------------------------
 
   imd_seq #(
     .TAG_BITS (TAG_BITS)
@@ -646,9 +638,7 @@ module imd_engine
     .decide_field                 (decide_field)
   );
 
-  // ------------------------------------------------------------------
   // Neighbors and prediction
-  // ------------------------------------------------------------------
 
   logic        above0_p0_en;
   logic        above0_p0_we;
@@ -866,9 +856,7 @@ module imd_engine
     .prep_edge_available (prep_edge_available)
   );
 
-  // ------------------------------------------------------------------
   // Reconstruction chain
-  // ------------------------------------------------------------------
 
   logic                           xq_valid;
   logic                           xq_ctx;
@@ -1001,9 +989,7 @@ module imd_engine
     .st_bits             (st_bits)
   );
 
-  // ------------------------------------------------------------------
   // Reconstruction and levels buffers
-  // ------------------------------------------------------------------
 
   logic        rec_frame_p0_en;
   logic        rec_frame_p0_we;

@@ -83,16 +83,8 @@ module imd_iqr
     .gated_clk   (gated_clk)
   );
 
-  function automatic logic [4:0] qp_scale_dc(input logic [2:0] remainder);
-    case (remainder)
-      3'd0: qp_scale_dc = 5'd10;
-      3'd1: qp_scale_dc = 5'd11;
-      3'd2: qp_scale_dc = 5'd13;
-      3'd3: qp_scale_dc = 5'd14;
-      3'd4: qp_scale_dc = 5'd16;
-      default: qp_scale_dc = 5'd18;
-    endcase
-  endfunction
+  // dequantizer scale V of position 0, by QP remainder
+  localparam logic [4:0] DC_SCALE [6] = '{5'd10, 5'd11, 5'd13, 5'd14, 5'd16, 5'd18};
 
   // One output of the inverse 4x4 core transform, output row k or, for a later
   // beat, row k + BEAT_ROWS. Operands are chosen before one adder tree, and
@@ -422,28 +414,30 @@ module imd_iqr
   assign dc_start_control.period = dc_start_period;
   assign dc_start_control.remainder = dc_start_remainder;
 
-  // luma: row p of the level grid with the signs of the block column (sums up to 26112)
-  // chroma: row p of the component with the signs of the block column
+  // Row p of the level grid with the signs of the block column (sums up to
+  // 26112), or for chroma row p of the component. Negation is an inversion
+  // plus a carry, so each row is one four-operand sum.
+  logic [15:0] dc_row_term [4][4];
+  logic [2:0]  dc_row_carry [4];
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      dc_row_sum[p] = '0;
+      dc_row_carry[p] = '0;
       for (int q = 0; q < 4; q++) begin
+        logic        negative;
+        logic [15:0] level;
         if (dc_start_control.chroma) begin
-          if (p < 2 && q < 2) begin
-            if (q == 1 && dc_start_sub[0]) begin
-              dc_row_sum[p] = dc_row_sum[p] - 16'($signed(xq_chroma_dc[13*(4*int'(dc_start_sub[2])+2*p+q) +: 13]));
-            end else begin
-              dc_row_sum[p] = dc_row_sum[p] + 16'($signed(xq_chroma_dc[13*(4*int'(dc_start_sub[2])+2*p+q) +: 13]));
-            end
-          end
+          negative = q == 1 && dc_start_sub[0];
+          level = (p < 2 && q < 2) ? 16'($signed(xq_chroma_dc[13*(4*int'(dc_start_sub[2])+2*(p%2)+q%2) +: 13])) : '0;
         end else begin
-          if (hadamard_negative({dc_start_sub[2], dc_start_sub[0]}, 2'(q))) begin
-            dc_row_sum[p] = dc_row_sum[p] - 16'($signed(xq_luma_dc[14*(4*p+q) +: 14]));
-          end else begin
-            dc_row_sum[p] = dc_row_sum[p] + 16'($signed(xq_luma_dc[14*(4*p+q) +: 14]));
-          end
+          negative = hadamard_negative({dc_start_sub[2], dc_start_sub[0]}, 2'(q));
+          level = 16'($signed(xq_luma_dc[14*(4*p+q) +: 14]));
         end
+        dc_row_term[p][q] = level ^ {16{negative}};
+        dc_row_carry[p] = dc_row_carry[p] + 3'(negative);
       end
+      dc_row_sum[p] = $signed(dc_row_term[p][0] + dc_row_term[p][1] + dc_row_term[p][2] + dc_row_term[p][3]
+                              + 16'(dc_row_carry[p]));
     end
   end
 
@@ -457,28 +451,36 @@ module imd_iqr
 
   // column of the grid with the signs of the block row (|f| <= 104448)
   logic signed [17:0]                 dc_column_sum;
+  logic [17:0]                        dc_column_term [4];
+  logic [2:0]                         dc_column_carry;
 
   always_comb begin
-    dc_column_sum = '0;
+    dc_column_carry = '0;
     for (int p = 0; p < 4; p++) begin
-      if (dc_sum_control.chroma ? (p == 1 && dc_sum_control.sub[1])
-                                : hadamard_negative({dc_sum_control.sub[3], dc_sum_control.sub[1]}, 2'(p))) begin
-        dc_column_sum = dc_column_sum - 18'(dc_sum_row[p]);
+      logic negative;
+      if (dc_sum_control.chroma) begin
+        negative = p == 1 && dc_sum_control.sub[1];
       end else begin
-        dc_column_sum = dc_column_sum + 18'(dc_sum_row[p]);
+        negative = hadamard_negative({dc_sum_control.sub[3], dc_sum_control.sub[1]}, 2'(p));
       end
+      dc_column_term[p] = 18'(dc_sum_row[p]) ^ {18{negative}};
+      dc_column_carry = dc_column_carry + 3'(negative);
     end
+    dc_column_sum = $signed(dc_column_term[0] + dc_column_term[1] + dc_column_term[2] + dc_column_term[3]
+                            + 18'(dc_column_carry));
   end
 
   dc_control_t                        dc_scale_control;
   logic signed [17:0]                 dc_transformed;
+  logic [4:0]                         dc_scale;
 
   always_ff @(posedge gated_clk) begin
     dc_scale_control <= dc_sum_control;
     dc_transformed <= dc_column_sum;
+    dc_scale <= DC_SCALE[dc_sum_control.remainder];
   end
 
-  // f * V, up to 1044576
+  // f * V, up to 1044576; the last stage reads only apply, chroma and period
   /* verilator lint_off UNUSEDSIGNAL */
   dc_control_t                        dc_shift_control;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -486,7 +488,7 @@ module imd_iqr
 
   always_ff @(posedge gated_clk) begin
     dc_shift_control <= dc_scale_control;
-    dc_product <= 22'(dc_transformed) * 22'($signed({1'b0, qp_scale_dc(dc_scale_control.remainder)}));
+    dc_product <= 22'(dc_transformed) * 22'($signed({1'b0, dc_scale}));
   end
 
   // luma (f * V << qP/6 + 2) >> 2, chroma (f * V << qP/6) >> 1, with the

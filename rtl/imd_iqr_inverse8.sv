@@ -231,7 +231,8 @@ module imd_iqr_inverse8
     end
   end
 
-  // one block at a time: a new block waits for the last beat of the previous one
+  // A new block waits for the last beat of the previous one. Reset only
+  // disables the check, so its synchronous use is waived.
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) !sample_valid || (phase == PHASE_FILL && !column_x_valid));
   /* verilator lint_on SYNCASYNCNET */

@@ -123,12 +123,12 @@ module imd_lvl_buf
   logic                     beat_push;
 
   // side information, one set per RAM
-  logic [1:0]               side_type [3][2];
-  logic [1:0]               side_mode16 [3][2];
-  logic [1:0]               side_chroma_mode [3][2];
-  logic [63:0]              side_block_modes [3][2];
-  logic [1:0]               side_slot [3][2];
-  logic [31:0]              side_header [3];
+  logic [2:0][1:0][1:0]     side_type;
+  logic [2:0][1:0][1:0]     side_mode16;
+  logic [2:0][1:0][1:0]     side_chroma_mode;
+  logic [2:0][1:0][63:0]    side_block_modes;
+  logic [2:0][1:0][1:0]     side_slot;
+  logic [2:0][31:0]         side_header;
 
   // drain
   drain_state_t             drain_state;
@@ -541,8 +541,12 @@ module imd_lvl_buf
       for (int ram = 0; ram < 3; ram++) begin
         read_enable[ram] <= issue_read & (drain_ram == 2'(ram));
       end
-      tag_request <= '{valid: issue, from_ram: issue_read, part: part, macroblock: part_macroblock,
-                       side_word: part_index[1:0], last: issue_last};
+      tag_request.valid <= issue;
+      tag_request.from_ram <= issue_read;
+      tag_request.part <= part;
+      tag_request.macroblock <= part_macroblock;
+      tag_request.side_word <= part_index[1:0];
+      tag_request.last <= issue_last;
       tag_access <= tag_request;
       tag_arrival <= tag_access;
     end

@@ -535,6 +535,9 @@ module imd_nbr
     end
   end
 
+  // the write-back of a pair ends before the next pair decision
+  assert property (@(posedge gated_clk) !(pd_valid && writeback_active));
+
   // Write the mode words in cycles that carry no sample word for that RAM
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -175,19 +175,6 @@ module imd_pred_lanes
     endcase
   endfunction
 
-  // Quarter of the 8x8 edge where the line of a command starts: the first position that
-  // any of its lanes reads, rounded down to a multiple of 4
-  function automatic logic [1:0] window_quarter(input logic [3:0] mode, input int origin_x, input int origin_y);
-    int lowest;
-    lowest = EDGE_SIZE;
-    for (int l = 0; l < LANES; l++) begin
-      if (int'(lane_tap(1'b1, mode, origin_x + l % 4, origin_y + l / 4)) % 32 - 1 < lowest) begin
-        lowest = int'(lane_tap(1'b1, mode, origin_x + l % 4, origin_y + l / 4)) % 32 - 1;
-      end
-    end
-    return (lowest >= 12) ? 2'd3 : 2'(lowest / 4);
-  endfunction
-
   logic                      valid1;
   command_t                  command1;
   logic [1:0]                class1;
@@ -206,6 +193,7 @@ module imd_pred_lanes
   logic [1:0]                command_class;
   logic [1:0]                quarter;
   logic [LANES-1:0][6:0]     lane;
+  int                        lowest;
   int                        origin_x;
   int                        origin_y;
   int                        plane_x;
@@ -252,13 +240,18 @@ module imd_pred_lanes
     end
   end
 
-  // each lane reads three positions from its start: a tap of three, a pair from the second,
-  // or a copy of the second
+  // Each lane reads three positions from its start: a tap of three, a pair from the second,
+  // or a copy of the second. An 8x8 line starts at the first position that any lane reads,
+  // rounded down to a multiple of 4.
   always_comb begin
-    quarter = window_quarter(square_mode, origin_x, origin_y);
+    lowest = EDGE_SIZE;
     for (int l = 0; l < LANES; l++) begin
       lane[l] = lane_tap(size8, square_mode, origin_x + l % 4, origin_y + l / 4);
+      if (int'(lane[l][4:0]) - 1 < lowest) begin
+        lowest = int'(lane[l][4:0]) - 1;
+      end
     end
+    quarter = (lowest >= 12) ? 2'd3 : 2'(lowest / 4);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -312,7 +305,7 @@ module imd_pred_lanes
   logic [BEAT_ROWS-1:0][15:0]  plane_row2;
 
   logic [EDGE_SIZE-1:0][7:0]   edge8_line;
-  logic [LINE_SIZE+1:0][7:0]   line;
+  logic [LINE_SIZE+2:0][7:0]   line;
 
   // 8x8 edges come filtered from the context's registers, 4x4 edges raw from the command's
   always_comb begin
@@ -326,19 +319,24 @@ module imd_pred_lanes
         line[i] = edge_samples[(i == 0) ? 0 : (i == LINE_SIZE - 1) ? 12 : i - 1];
       end
     end
-    line[LINE_SIZE] = line[LINE_SIZE-1];
-    line[LINE_SIZE+1] = line[LINE_SIZE-1];
+    // starts above 12 come only with DC, plane or unused modes
+    for (int i = LINE_SIZE; i < LINE_SIZE + 3; i++) begin
+      line[i] = line[LINE_SIZE-1];
+    end
   end
 
-  function automatic logic [15:0] plane_term(input logic [11:0] value, input factor_t factor);
+  // value times k, plus an addend; negative terms are inverted and their ones added together
+  function automatic logic [15:0] plane_term(input logic [15:0] addend, input logic [11:0] value,
+                                             input factor_t factor);
     logic [15:0] first;
     logic [15:0] second;
+    logic [1:0]  ones;
     first = 16'(signed'(value)) << factor.first_shift;
     second = 16'(signed'(value)) << factor.second_shift;
     first = factor.first_used ? (factor.first_negative ? ~first : first) : '0;
     second = factor.second_used ? (factor.second_negative ? ~second : second) : '0;
-    return first + second + 16'(factor.first_used && factor.first_negative)
-           + 16'(factor.second_used && factor.second_negative);
+    ones = 2'(factor.first_used && factor.first_negative) + 2'(factor.second_used && factor.second_negative);
+    return addend + first + second + 16'(ones);
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -364,10 +362,10 @@ module imd_pred_lanes
     available2 <= edge_available;
     dc2 <= dc1;
     for (int i = 0; i < 4; i++) begin
-      plane_column2[i] <= {3'd0, plane_a1} + plane_term(plane_b1, factor_x1[i]);
+      plane_column2[i] <= plane_term({3'd0, plane_a1}, plane_b1, factor_x1[i]);
     end
     for (int j = 0; j < BEAT_ROWS; j++) begin
-      plane_row2[j] <= plane_term(plane_c1, factor_y1[j]);
+      plane_row2[j] <= plane_term('0, plane_c1, factor_y1[j]);
     end
   end
 

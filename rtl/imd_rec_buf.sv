@@ -374,7 +374,9 @@ module imd_rec_buf
       issue_kind = ITEM_WRITE_BACK;
     end else if (drain_state == DRAIN_PACKET) begin
       issue = occupancy < 4'(OUTPUT_DEPTH);
-      issue_kind = (item_index == 8'd0) ? ITEM_HEADER : ITEM_SAMPLE;
+      if (item_index == 8'd0) begin
+        issue_kind = ITEM_HEADER;
+      end
       issue_last = item_index == 8'(REC_PACKET_WORDS - 1);
     end
   end
@@ -443,7 +445,10 @@ module imd_rec_buf
     end else begin
       frame_read <= issue_read & ~drain_field;
       field_read <= issue_read & drain_field;
-      tag_request <= '{valid: issue, kind: issue_kind, last: issue_last, write_back_index: item_index[3:0]};
+      tag_request.valid <= issue;
+      tag_request.kind <= issue_kind;
+      tag_request.last <= issue_last;
+      tag_request.write_back_index <= item_index[3:0];
       tag_access <= tag_request;
       tag_arrival <= tag_access;
     end

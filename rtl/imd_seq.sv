@@ -3,7 +3,8 @@ module imd_seq
   import imd_pkg::*;
 #(
   parameter int TAG_BITS = 8,
-  parameter int PASS_DISTANCE = 16 - 2 * (BEATS_4X4 - 1),
+  parameter int PASS_DISTANCE = 4 - (BEATS_4X4 - 1),
+  parameter int DC_GAP = 2,
   parameter int CHAIN_FLUSH = 62
 ) (
   input  logic                 clk,
@@ -178,14 +179,14 @@ module imd_seq
   localparam int ENABLE_TAIL = 3;
   localparam int CHAIN_LATENCY_4X4_LIMIT = 14;
 
-  // search tag: flags of the sub and the buffer slot
+  // search tag fields
   localparam int FLAG_ITEM_FIRST = 0;
   localparam int FLAG_MODE_FIRST = 1;
   localparam int FLAG_MODE_LAST = 2;
   localparam int FLAG_ITEM_LAST = 3;
   localparam int TAG_SLOT = 4;
 
-  // reconstruction tag: pass, luma slot, last beat of a block, buffer slot
+  // reconstruction tag fields
   localparam int FLAG_PASS = 0;
   localparam int FLAG_LUMA_SLOT = 1;
 
@@ -204,8 +205,9 @@ module imd_seq
     PAIR_HANDOFF   = 3'd6
   } pair_state_t;
 
-  // 4x4 blocks run out of raster order so that a block seldom waits for the one searched just
-  // before it in the same context; the order keeps every block after its A, B, C and D neighbors.
+  // Run the 4x4 blocks out of the standard order, so that a block seldom waits for the block
+  // searched just before it in the same context. Every block still follows its A, B, C and D
+  // neighbors.
   function automatic logic [3:0] block_in_order(input logic [3:0] index);
     case (index)
       4'd3:    return 4'd4;
@@ -247,20 +249,19 @@ module imd_seq
     return {block[3], block[1], block[2], block[0]};
   endfunction
 
-  // ------------------------------------------------------------------
   // Pair state
-  // ------------------------------------------------------------------
 
   // search decisions kept for the macroblock close
   logic [1:0]  mode16 [2];
   logic [1:0]  chroma_mode [2];
-  logic [63:0] modes_4x4 [2];
-  logic [15:0] modes_8x8 [2];
+  logic [1:0][15:0][3:0] modes_4x4;
+  logic [1:0][3:0][3:0]  modes_8x8;
   logic        background_continue;
+  logic [1:0]  dc_hold;
 
   pair_state_t pair_state;
   logic        phase;
-  logic [1:0]  step_count;
+  logic [2:0]  step_count;
   logic        first_after_reset;
   logic [5:0]  slice_position;
   logic [5:0]  next_position;
@@ -405,7 +406,7 @@ module imd_seq
 
         // Give the neighbor manager two cycles to drop its ready flag
         PAIR_START: begin
-          step_count <= step_count + 2'd1;
+          step_count <= step_count + 3'd1;
           if (step_count[0]) begin
             pair_state <= PAIR_NEIGHBORS;
           end
@@ -426,10 +427,11 @@ module imd_seq
           end
         end
 
-        // Close both macroblocks of the phase, one context a cycle
+        // Close both macroblocks of the phase, one context a cycle, and let the cost unit's
+        // four-step close settle before the next phase or the pair decision.
         PAIR_CLOSE: begin
-          step_count <= step_count + 2'd1;
-          if (step_count[1] == 1'b0) begin
+          step_count <= step_count + 3'd1;
+          if (step_count[2:1] == 2'd0) begin
             mbd_valid <= 1'b1;
             mbd_ctx <= step_count[0];
             mbd_kind <= luma_kind[step_count[0]];
@@ -451,7 +453,7 @@ module imd_seq
               KIND_8X8: begin
                 si_type <= MB_I8X8;
                 for (int b = 0; b < 16; b++) begin
-                  si_block_modes[4*b +: 4] <= modes_8x8[step_count[0]][4*(b/4) +: 4];
+                  si_block_modes[4*b +: 4] <= modes_8x8[step_count[0]][b/4];
                 end
                 si_slot <= slot_8x8[step_count[0]];
                 final_slot[step_count[0]][phase] <= slot_8x8[step_count[0]];
@@ -463,7 +465,7 @@ module imd_seq
                 final_slot[step_count[0]][phase] <= slot_16x16[step_count[0]];
               end
             endcase
-          end else if (step_count[0]) begin
+          end else if (step_count == 3'd7) begin
             // the two slots left by macroblock 0 serve macroblock 1
             for (int c = 0; c < 2; c++) begin
               slot_16x16[c] <= (final_slot[c][0] == 2'd0) ? 2'd1 : 2'd0;
@@ -515,9 +517,7 @@ module imd_seq
   assign lb_header = output_header;
   assign rb_drain_header = output_header;
 
-  // ------------------------------------------------------------------
   // Drains, status and configuration
-  // ------------------------------------------------------------------
 
   logic rec_draining_next;
   logic lvl_draining_next;
@@ -549,7 +549,7 @@ module imd_seq
     end
   end
 
-  // Clock enables follow the work of each unit, with a short tail for its last pulses
+  // Enable each unit's clock while it has work, with a short tail for its last pulses
   logic       processing_next;
   logic       nbr_active;
   logic       rec_active;
@@ -589,12 +589,10 @@ module imd_seq
     end
   end
 
-  // ------------------------------------------------------------------
-  // Phase state: preparation, decisions and the chain
-  // ------------------------------------------------------------------
+  // Phase preparation, decisions and chain
 
   logic        phase_running;
-  logic [1:0]  prep_issued;
+  logic [1:0]  prep_launched;
   logic [1:0]  prep_ready;
   logic        prep_busy;
   logic [5:0]  decisions;
@@ -605,10 +603,12 @@ module imd_seq
   logic [15:0] done_4x4 [2];
   logic [3:0]  done_8x8 [2];
   logic [2:0]  rc_8x8_beats [2];
+  logic        block_8x8_done;
   logic        in_loop_decision;
   logic [3:0]  decided_block;
 
   assign phase_running = pair_state == PAIR_PHASE;
+  assign block_8x8_done = rc_valid && rc_kind == KIND_8X8 && rc_8x8_beats[rc_ctx] == 3'(4 * BEATS_4X4 - 1);
   assign in_loop_decision = decision_valid && (decision_kind == KIND_4X4 || decision_kind == KIND_8X8);
   assign decided_block = (decision_kind == KIND_4X4) ? block_in_order(decided_4x4[decision_ctx][3:0])
                                                      : {2'b00, decided_8x8[decision_ctx][1:0]};
@@ -616,7 +616,7 @@ module imd_seq
   // Prepare the 16x16 and chroma terms of both contexts, one after the other
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prep_issued <= '0;
+      prep_launched <= '0;
       prep_ready <= '0;
       prep_busy <= 1'b0;
       prep_valid <= 1'b0;
@@ -624,12 +624,12 @@ module imd_seq
     end else begin
       prep_valid <= 1'b0;
       if (phase_begin) begin
-        prep_issued <= '0;
+        prep_launched <= '0;
         prep_ready <= '0;
-      end else if (phase_running && !prep_busy && prep_issued != 2'b11) begin
+      end else if (phase_running && !prep_busy && prep_launched != 2'b11) begin
         prep_valid <= 1'b1;
-        prep_ctx <= prep_issued[0];
-        prep_issued[prep_issued[0]] <= 1'b1;
+        prep_ctx <= prep_launched[0];
+        prep_launched[prep_launched[0]] <= 1'b1;
         prep_busy <= 1'b1;
       end else if (prep_done) begin
         prep_busy <= 1'b0;
@@ -685,11 +685,11 @@ module imd_seq
             search_decided_chroma[decision_ctx] <= 1'b1;
           end
           KIND_4X4: begin
-            modes_4x4[decision_ctx][4*decided_block +: 4] <= decision_mode;
+            modes_4x4[decision_ctx][decided_block] <= decision_mode;
             decided_4x4[decision_ctx] <= decided_4x4[decision_ctx] + 5'd1;
           end
           default: begin
-            modes_8x8[decision_ctx][4*decided_block[1:0] +: 4] <= decision_mode;
+            modes_8x8[decision_ctx][decided_block[1:0]] <= decision_mode;
             decided_8x8[decision_ctx] <= decided_8x8[decision_ctx] + 3'd1;
           end
         endcase
@@ -718,7 +718,7 @@ module imd_seq
       end
       if (rc_kind == KIND_8X8) begin
         rc_8x8_beats[rc_ctx] <= rc_8x8_beats[rc_ctx] + 3'd1;
-        if (rc_8x8_beats[rc_ctx] == 3'(4 * BEATS_4X4 - 1)) begin
+        if (block_8x8_done) begin
           done_8x8[rc_ctx][rc_blk] <= 1'b1;
           rc_8x8_beats[rc_ctx] <= '0;
         end
@@ -726,9 +726,7 @@ module imd_seq
     end
   end
 
-  // ------------------------------------------------------------------
-  // Source reads: search, block buffer loads and background, in that order
-  // ------------------------------------------------------------------
+  // Source reads, search first, then buffer loads, then background
 
   typedef struct packed {
     logic       valid;
@@ -759,7 +757,7 @@ module imd_seq
     end
   end
 
-  // Word addresses of the two rows; a frame row pair reads both RAMs at one address
+  // Word addresses of the two rows, one address in both RAMs for a frame row pair
   always_comb begin
     if (chosen_read.chroma) begin
       if (chosen_read.ctx) begin
@@ -817,16 +815,17 @@ module imd_seq
     end
   end
 
-  // ------------------------------------------------------------------
-  // Search: 44 items a phase on the search port
-  // ------------------------------------------------------------------
+  // Search items
   //
-  // Items 0 to 3 are Intra 16x16 of context 0 and 1, then chroma of both (4 modes x 16 or 8 subs,
-  // one source row pair read a beat). Items 4 to 35 alternate the contexts over the sixteen 4x4
-  // blocks (9 modes x 1 sub) and items 36 to 43 over the four 8x8 blocks (9 modes x 4 subs), both
-  // from the source block buffers. At LANES = 8 a phase is 2 x (128 + 64 + 288 + 288) = 1,536
-  // beats, so a pair spends 512 cycles on 16x16, 256 on chroma, 1,152 on 4x4 and 1,152 on 8x8
-  // search. A 4x4 block waits when a block it predicts from is still in the chain.
+  // Items 0 to 3 are Intra 16x16 of context 0 and 1, then chroma of both, 4 modes of 16 or 8
+  // subs read from the source RAMs. Items 4 to 35 alternate the contexts over the sixteen 4x4
+  // blocks (9 modes of 1 sub) and items 36 to 43 over the four 8x8 blocks (9 modes of 4 subs),
+  // read from the source block buffers. At LANES = 8 a sub is 2 beats, so a pair spends
+  // 4 x 4 x 32 = 512 cycles on 16x16 search, 4 x 4 x 16 = 256 on chroma, 64 x 9 x 2 = 1,152 on
+  // 4x4 and 16 x 9 x 8 = 1,152 on 8x8 blocks, 3,072 in all. With PRED_LATENCY 3 and a 13-cycle
+  // 4x4 chain, 4x4 blocks wait about 57 cycles a phase for their neighbors and 8x8 blocks about
+  // 22, and each phase ends with about 95 cycles of last decisions, chain flush and macroblock
+  // close. A pair then takes about 3,490 cycles.
 
   logic [5:0]           item;
   logic [3:0]           search_mode;
@@ -842,7 +841,7 @@ module imd_seq
   logic                 item_from_sram;
   logic                 item_ready;
   logic                 at_item_start;
-  logic                 search_issue;
+  logic                 search_launch;
   logic                 search_command;
   logic                 beat_last;
   logic                 sub_last;
@@ -885,8 +884,8 @@ module imd_seq
   end
 
   assign at_item_start = search_mode == '0 && search_sub == '0 && search_beat == '0 && !search_row_pair;
-  assign search_issue = phase_running && !phase_begin && item < 6'(ITEM_COUNT) && (!at_item_start || item_ready);
-  assign search_command = search_issue && (!item_from_sram || search_row_pair == 1'(ROW_PAIRS - 1));
+  assign search_launch = phase_running && !phase_begin && item < 6'(ITEM_COUNT) && (!at_item_start || item_ready);
+  assign search_command = search_launch && (!item_from_sram || search_row_pair == 1'(ROW_PAIRS - 1));
   assign beat_last = search_beat == BEAT_BITS'(BEATS_4X4 - 1);
   assign sub_last = search_sub == item_last_sub;
   assign mode_last = search_mode == item_last_mode;
@@ -916,7 +915,7 @@ module imd_seq
 
   always_comb begin
     search_read = '0;
-    search_read.valid = search_issue && item_from_sram;
+    search_read.valid = search_launch && item_from_sram;
     search_read.ctx = item_ctx;
     search_read.chroma = item_kind == KIND_CHROMA;
     search_read.component = search_sub[2];
@@ -961,7 +960,7 @@ module imd_seq
         search_sub <= '0;
         search_beat <= '0;
         search_row_pair <= 1'b0;
-      end else if (search_issue) begin
+      end else if (search_launch) begin
         if (!search_command) begin
           search_row_pair <= 1'b1;
         end else begin
@@ -983,9 +982,7 @@ module imd_seq
 
   assign ps_mb = phase;
 
-  // ------------------------------------------------------------------
   // Block buffer loads, at most four subs ahead of their reconstruction
-  // ------------------------------------------------------------------
 
   logic [5:0] load_sub [2];
   logic       load_row_pair [2];
@@ -1026,7 +1023,7 @@ module imd_seq
     load_read.slot = load_slot;
   end
 
-  // A sub counts as loaded one cycle after its last read, which keeps its first search command
+  // Count a sub as loaded one cycle after its last read, which keeps its first search command
   // far enough behind the buffer write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1067,12 +1064,10 @@ module imd_seq
     end
   end
 
-  // ------------------------------------------------------------------
-  // Reconstruction port: chosen blocks first, background 16x16 and chroma in the gaps
-  // ------------------------------------------------------------------
+  // Reconstruction port
   //
   // The chain takes the beats of one 4x4 sub on consecutive cycles, so both users of the port
-  // claim it for a whole sub; the pacing and the source read port are judged at its first beat.
+  // claim it for a whole sub. Pacing and the source read port are judged at its first beat.
 
   typedef struct packed {
     logic       ctx;
@@ -1092,7 +1087,7 @@ module imd_seq
   logic [BEAT_BITS-1:0] recon_beat;
   logic                 recon_candidate;
   logic                 recon_continue;
-  logic                 recon_issue;
+  logic                 recon_launch;
   logic                 recon_last;
   logic [5:0]           level_debt [2];
   logic [5:0]           rec_debt [2];
@@ -1106,12 +1101,36 @@ module imd_seq
   assign recon_last = recon_beat == BEAT_BITS'(BEATS_4X4 - 1) && (next_job.kind == KIND_4X4 || recon_sub == 2'd3);
 
   // An 8x8 block may take over the slot of a 16x16 candidate only after that candidate's
-  // background reconstruction has entered the chain.
-  assign recon_issue = recon_continue
-                       || (recon_candidate && !background_continue
+  // background reconstruction has entered the chain. The chain transforms one 8x8 block at a
+  // time, so a new block also waits until the last beat of the one before has come out.
+  // Its 64 levels leave the chain in one burst that fills a levels queue, so the block starts
+  // on an empty queue and no background level write of its context enters meanwhile.
+  logic block_8x8_start;
+  logic block_8x8_in_chain;
+  logic block_8x8_ctx;
+
+  assign block_8x8_start = !recon_active || (recon_sub == '0 && recon_beat == '0);
+  assign recon_launch = recon_continue
+                       || (recon_candidate && !background_continue && dc_hold == '0
+                           && !lb_almost_full[next_job.ctx] && !rb_almost_full[next_job.ctx]
                            && level_debt[next_job.ctx] <= 6'(IN_LOOP_LEVEL_LIMIT)
                            && rec_debt[next_job.ctx] <= 6'(IN_LOOP_REC_LIMIT)
-                           && (next_job.kind == KIND_4X4 || background_16x16_done[next_job.ctx]));
+                           && (next_job.kind == KIND_4X4
+                               || (background_16x16_done[next_job.ctx]
+                                   && (!block_8x8_start
+                                       || (!block_8x8_in_chain && level_debt[next_job.ctx] == '0)))));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_8x8_in_chain <= 1'b0;
+      block_8x8_ctx <= 1'b0;
+    end else if (recon_launch && block_8x8_start && next_job.kind == KIND_8X8) begin
+      block_8x8_in_chain <= 1'b1;
+      block_8x8_ctx <= next_job.ctx;
+    end else if (block_8x8_done) begin
+      block_8x8_in_chain <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1122,7 +1141,7 @@ module imd_seq
       recon_sub <= '0;
       recon_beat <= '0;
     end else begin
-      if (recon_issue) begin
+      if (recon_launch) begin
         recon_beat <= (recon_beat == BEAT_BITS'(BEATS_4X4 - 1)) ? '0 : recon_beat + BEAT_BITS'(1);
         if (recon_beat == BEAT_BITS'(BEATS_4X4 - 1)) begin
           recon_sub <= recon_last ? '0 : recon_sub + 2'd1;
@@ -1131,9 +1150,9 @@ module imd_seq
 
       // Keep the block in progress, then the one waiting, then a new decision
       if (!recon_active) begin
-        recon_active <= in_loop_decision && !(recon_issue && recon_last);
+        recon_active <= in_loop_decision && !(recon_launch && recon_last);
         recon_job <= decided_job;
-      end else if (recon_issue && recon_last) begin
+      end else if (recon_launch && recon_last) begin
         recon_active <= pending_valid || in_loop_decision;
         recon_job <= pending_valid ? pending_job : decided_job;
         pending_valid <= pending_valid && in_loop_decision;
@@ -1147,7 +1166,8 @@ module imd_seq
 
   // Background jobs of a phase: 16x16 of context 0 and 1, then chroma of both, two passes each.
   // They start once the search has left the source RAMs, and a second pass keeps
-  // PASS_DISTANCE cycles behind the last beat of its first pass.
+  // PASS_DISTANCE cycles behind the last beat of its first pass. The chain fills the DC_GAP
+  // cycles after that beat with DC terms, so no beat at all enters then.
   logic [2:0]           background_job;
   logic                 background_pass;
   logic [3:0]           background_sub;
@@ -1162,7 +1182,7 @@ module imd_seq
   logic                 background_paced;
   logic                 background_start;
   logic                 background_step;
-  logic                 background_issue;
+  logic                 background_launch;
   logic                 background_beat_last;
   logic                 background_pass_last;
   logic [3:0]           background_position;
@@ -1178,10 +1198,11 @@ module imd_seq
                             && (!background_pass || rec_debt[background_ctx] < 6'(REC_WORDS));
   assign background_continue = background_beat != '0 || background_row_pair;
   assign background_start = phase_running && !phase_begin && item >= 6'(FIRST_4X4_ITEM)
-                            && background_ready && background_paced && background_gap == '0
-                            && !recon_issue && !load_wanted_any;
+                            && background_ready && background_paced && background_gap == '0 && dc_hold == '0
+                            && !(block_8x8_in_chain && block_8x8_ctx == background_ctx)
+                            && !recon_launch && !load_wanted_any;
   assign background_step = background_continue || background_start;
-  assign background_issue = background_step && background_row_pair == 1'(ROW_PAIRS - 1);
+  assign background_launch = background_step && background_row_pair == 1'(ROW_PAIRS - 1);
   assign background_beat_last = background_beat == BEAT_BITS'(BEATS_4X4 - 1);
   assign background_pass_last = background_beat_last && background_sub == background_last_sub;
   assign background_position = background_job[1] ? {1'b0, background_sub[1], 1'b0, background_sub[0]}
@@ -1208,6 +1229,7 @@ module imd_seq
       background_row_pair <= 1'b0;
       background_gap <= '0;
       background_16x16_done <= '0;
+      dc_hold <= '0;
     end else if (phase_begin) begin
       background_job <= '0;
       background_pass <= 1'b0;
@@ -1216,12 +1238,16 @@ module imd_seq
       background_row_pair <= 1'b0;
       background_gap <= '0;
       background_16x16_done <= '0;
+      dc_hold <= '0;
     end else begin
       if (background_gap != '0) begin
         background_gap <= background_gap - 4'd1;
       end
+      if (dc_hold != '0) begin
+        dc_hold <= dc_hold - 2'd1;
+      end
       if (background_step) begin
-        if (!background_issue) begin
+        if (!background_launch) begin
           background_row_pair <= 1'b1;
         end else begin
           background_row_pair <= 1'b0;
@@ -1233,6 +1259,7 @@ module imd_seq
             background_pass <= !background_pass;
             if (!background_pass) begin
               background_gap <= 4'(PASS_DISTANCE - 1);
+              dc_hold <= 2'(DC_GAP);
             end else begin
               background_job <= background_job + 3'd1;
               if (!background_job[1]) begin
@@ -1255,10 +1282,10 @@ module imd_seq
       level_words[c] = '0;
       rec_words[c] = '0;
     end
-    if (recon_issue) begin
+    if (recon_launch) begin
       level_words[next_job.ctx] = 6'(LEVEL_WORDS);
       rec_words[next_job.ctx] = 6'(REC_WORDS);
-    end else if (background_issue) begin
+    end else if (background_launch) begin
       if (!background_pass) begin
         level_words[background_ctx] = 6'(LEVEL_WORDS);
       end else begin
@@ -1287,9 +1314,9 @@ module imd_seq
         level_debt[c] <= ((level_debt[c] == '0) ? '0 : level_debt[c] - 6'd1) + level_words[c];
         rec_debt[c] <= ((rec_debt[c] == '0) ? '0 : rec_debt[c] - 6'd1) + rec_words[c];
       end
-      pr_valid <= recon_issue || background_issue;
+      pr_valid <= recon_launch || background_launch;
       pr_tag <= '0;
-      if (recon_issue) begin
+      if (recon_launch) begin
         pr_ctx <= next_job.ctx;
         pr_kind <= next_job.kind;
         pr_mode <= next_job.mode;
@@ -1321,35 +1348,31 @@ module imd_seq
 
   assign pr_mb = phase;
 
-  // Hold the end of a phase until the chain has let out its last beat
+  // Wait for the chain's last beat
   logic [5:0] chain_quiet;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chain_quiet <= '0;
-    end else if (recon_issue || background_issue) begin
+    end else if (recon_launch || background_launch) begin
       chain_quiet <= 6'(CHAIN_FLUSH);
     end else if (chain_quiet != '0) begin
       chain_quiet <= chain_quiet - 6'd1;
     end
   end
 
-  // ------------------------------------------------------------------
   // End of a phase
-  // ------------------------------------------------------------------
 
   assign phase_complete = item == 6'(ITEM_COUNT) && decisions == 6'(ITEM_COUNT) && !recon_active
                           && background_job[2] && chain_quiet == '0 && !prep_busy;
 
   assign macroblock_start = phase_begin;
 
-  // ------------------------------------------------------------------
   // Checks
-  // ------------------------------------------------------------------
 
-  // The 4x4 loop relies on the chain returning a block's last reconstructed beat within
-  // CHAIN_LATENCY_4X4_LIMIT cycles of its first residual beat. The chain keeps its order, so the
-  // start times of the 4x4 blocks in flight wait in a short queue.
+  // Check that a 4x4 block's last reconstructed beat leaves the chain within
+  // CHAIN_LATENCY_4X4_LIMIT cycles of its first residual beat, which the 4x4 loop relies on. The
+  // chain keeps its order, so the start times of the 4x4 blocks in flight wait in a short queue.
   localparam int STAMP_DEPTH = 4;
 
   logic [4:0] chain_clock;

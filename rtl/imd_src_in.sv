@@ -227,7 +227,7 @@ module imd_src_in
 
   always_ff @(posedge gated_clk) begin
     if (push) begin
-      fifo_entry[fifo_write_index] <= '{odd: fifo_odd_word, addr: fifo_addr, data: src_data, last: last_sample};
+      fifo_entry[fifo_write_index] <= {fifo_odd_word, fifo_addr, src_data, last_sample};
     end
   end
 

@@ -63,10 +63,13 @@ module imd_xq
   output logic [LANES*SAMPLE_BITS-1:0]     xq_block_prediction
 );
 
-  // The 4x4 chain takes 10 cycles plus 3 for the second beat of a block (one
-  // wait in each transform and the beat itself). The chain keeps CHAIN_DC_GAP
-  // cycles free after the last beat of a first pass for its DC terms, and the
-  // second pass starts CHAIN_PASS_DISTANCE cycles after that beat or later.
+  // Chain rules for the sender. The 4x4 chain takes CHAIN_LATENCY_4X4 cycles
+  // from the first beat of a block to rc_valid of its last beat, and the beats
+  // of a 4x4 block follow each other. After the last beat of a 16x16 or chroma
+  // first pass the chain takes no beat for CHAIN_DC_GAP cycles, whose quantizer
+  // slots carry the DC terms, and the second pass starts CHAIN_PASS_DISTANCE
+  // cycles after that beat or later. An 8x8 block starts only after rc_valid
+  // of the last beat of the previous 8x8 block, because its rows use free slots.
   localparam int CHAIN_LATENCY_4X4 = 10 + 3 * (BEATS_4X4 - 1);
   localparam int CHAIN_DC_GAP = 2;
   localparam int CHAIN_PASS_DISTANCE = 4 - (BEATS_4X4 - 1);
@@ -75,8 +78,8 @@ module imd_xq
   localparam int BURST_BITS = $clog2(BURST_BEATS);
   localparam int BURST_ROWS = LANES / 8;
 
-  // widths: forward 4x4 rows reach 1530, coefficients 16320 (8x8), levels 3264,
-  // luma DC levels 6528
+  // widths: 4x4 rows reach 1530, coefficients 16320 (8x8), luma DC terms 32640,
+  // levels 3264, luma DC levels 6528
   localparam int ROW_WIDTH = 12;
   localparam int COEFFICIENT_WIDTH = 15;
   localparam int QUANT_WIDTH = 16;
@@ -119,33 +122,49 @@ module imd_xq
 
   // tables
 
-  function automatic logic [5:0] chroma_qp(input logic [5:0] qp);
-    case (qp)
-      6'd30: chroma_qp = 6'd29;
-      6'd31: chroma_qp = 6'd30;
-      6'd32: chroma_qp = 6'd31;
-      6'd33: chroma_qp = 6'd32;
-      6'd34: chroma_qp = 6'd32;
-      6'd35: chroma_qp = 6'd33;
-      6'd36: chroma_qp = 6'd34;
-      6'd37: chroma_qp = 6'd34;
-      6'd38: chroma_qp = 6'd35;
-      6'd39: chroma_qp = 6'd35;
-      6'd40: chroma_qp = 6'd36;
-      6'd41: chroma_qp = 6'd36;
-      6'd42: chroma_qp = 6'd37;
-      6'd43: chroma_qp = 6'd37;
-      6'd44: chroma_qp = 6'd37;
-      6'd45: chroma_qp = 6'd38;
-      6'd46: chroma_qp = 6'd38;
-      6'd47: chroma_qp = 6'd38;
-      6'd48: chroma_qp = 6'd39;
-      6'd49: chroma_qp = 6'd39;
-      6'd50: chroma_qp = 6'd39;
-      6'd51: chroma_qp = 6'd39;
-      default: chroma_qp = qp;
-    endcase
-  endfunction
+  // chroma QP for luma QP 30 to 51 (table 8-15)
+  localparam logic [5:0] CHROMA_QP [22] = '{
+    6'd29, 6'd30, 6'd31, 6'd32, 6'd32, 6'd33, 6'd34, 6'd34, 6'd35, 6'd35, 6'd36,
+    6'd36, 6'd37, 6'd37, 6'd37, 6'd38, 6'd38, 6'd38, 6'd39, 6'd39, 6'd39, 6'd39
+  };
+
+  // quantizer factors MF by QP remainder and position class
+  localparam logic [14:0] FACTOR_4X4 [6][3] = '{
+    '{15'd13107, 15'd5243, 15'd8066},
+    '{15'd11916, 15'd4660, 15'd7490},
+    '{15'd10082, 15'd4194, 15'd6554},
+    '{15'd9362,  15'd3647, 15'd5825},
+    '{15'd8192,  15'd3355, 15'd5243},
+    '{15'd7282,  15'd2893, 15'd4559}
+  };
+
+  localparam logic [14:0] FACTOR_8X8 [6][6] = '{
+    '{15'd13107, 15'd11428, 15'd20972, 15'd12222, 15'd16777, 15'd15481},
+    '{15'd11916, 15'd10826, 15'd19174, 15'd11058, 15'd14980, 15'd14290},
+    '{15'd10082, 15'd8943,  15'd15978, 15'd9675,  15'd12710, 15'd11985},
+    '{15'd9362,  15'd8228,  15'd14913, 15'd8931,  15'd11984, 15'd11259},
+    '{15'd8192,  15'd7346,  15'd13159, 15'd7740,  15'd10486, 15'd9777},
+    '{15'd7282,  15'd6428,  15'd11570, 15'd6830,  15'd9118,  15'd8640}
+  };
+
+  // dequantizer scales V, picked here beside the factors for imd_iqr
+  localparam logic [5:0] SCALE_4X4 [6][3] = '{
+    '{6'd10, 6'd16, 6'd13},
+    '{6'd11, 6'd18, 6'd14},
+    '{6'd13, 6'd20, 6'd16},
+    '{6'd14, 6'd23, 6'd18},
+    '{6'd16, 6'd25, 6'd20},
+    '{6'd18, 6'd29, 6'd23}
+  };
+
+  localparam logic [5:0] SCALE_8X8 [6][6] = '{
+    '{6'd20, 6'd18, 6'd32, 6'd19, 6'd25, 6'd24},
+    '{6'd22, 6'd19, 6'd35, 6'd21, 6'd28, 6'd26},
+    '{6'd26, 6'd23, 6'd42, 6'd24, 6'd33, 6'd31},
+    '{6'd28, 6'd25, 6'd45, 6'd26, 6'd35, 6'd33},
+    '{6'd32, 6'd28, 6'd51, 6'd30, 6'd40, 6'd38},
+    '{6'd36, 6'd32, 6'd58, 6'd34, 6'd46, 6'd43}
+  };
 
   function automatic logic [3:0] qp_period(input logic [5:0] qp);
     qp_period = 4'd0;
@@ -156,6 +175,7 @@ module imd_xq
     end
   endfunction
 
+  // position classes: 4x4 a, b, c as 0, 1, 2; 8x8 v0 to v5
   function automatic logic [1:0] class_4x4(input int row, input int column);
     if (row % 2 == 0 && column % 2 == 0) begin
       class_4x4 = 2'd0;
@@ -180,135 +200,6 @@ module imd_xq
     end else begin
       class_8x8 = 3'd5;
     end
-  endfunction
-
-  function automatic logic [14:0] factor_4x4(input logic [2:0] remainder, input logic [1:0] position_class);
-    case ({remainder, position_class})
-      {3'd0, 2'd0}: factor_4x4 = 15'd13107;
-      {3'd0, 2'd1}: factor_4x4 = 15'd5243;
-      {3'd0, 2'd2}: factor_4x4 = 15'd8066;
-      {3'd1, 2'd0}: factor_4x4 = 15'd11916;
-      {3'd1, 2'd1}: factor_4x4 = 15'd4660;
-      {3'd1, 2'd2}: factor_4x4 = 15'd7490;
-      {3'd2, 2'd0}: factor_4x4 = 15'd10082;
-      {3'd2, 2'd1}: factor_4x4 = 15'd4194;
-      {3'd2, 2'd2}: factor_4x4 = 15'd6554;
-      {3'd3, 2'd0}: factor_4x4 = 15'd9362;
-      {3'd3, 2'd1}: factor_4x4 = 15'd3647;
-      {3'd3, 2'd2}: factor_4x4 = 15'd5825;
-      {3'd4, 2'd0}: factor_4x4 = 15'd8192;
-      {3'd4, 2'd1}: factor_4x4 = 15'd3355;
-      {3'd4, 2'd2}: factor_4x4 = 15'd5243;
-      {3'd5, 2'd0}: factor_4x4 = 15'd7282;
-      {3'd5, 2'd1}: factor_4x4 = 15'd2893;
-      default: factor_4x4 = 15'd4559;
-    endcase
-  endfunction
-
-  function automatic logic [14:0] factor_8x8(input logic [2:0] remainder, input logic [2:0] position_class);
-    case ({remainder, position_class})
-      {3'd0, 3'd0}: factor_8x8 = 15'd13107;
-      {3'd0, 3'd1}: factor_8x8 = 15'd11428;
-      {3'd0, 3'd2}: factor_8x8 = 15'd20972;
-      {3'd0, 3'd3}: factor_8x8 = 15'd12222;
-      {3'd0, 3'd4}: factor_8x8 = 15'd16777;
-      {3'd0, 3'd5}: factor_8x8 = 15'd15481;
-      {3'd1, 3'd0}: factor_8x8 = 15'd11916;
-      {3'd1, 3'd1}: factor_8x8 = 15'd10826;
-      {3'd1, 3'd2}: factor_8x8 = 15'd19174;
-      {3'd1, 3'd3}: factor_8x8 = 15'd11058;
-      {3'd1, 3'd4}: factor_8x8 = 15'd14980;
-      {3'd1, 3'd5}: factor_8x8 = 15'd14290;
-      {3'd2, 3'd0}: factor_8x8 = 15'd10082;
-      {3'd2, 3'd1}: factor_8x8 = 15'd8943;
-      {3'd2, 3'd2}: factor_8x8 = 15'd15978;
-      {3'd2, 3'd3}: factor_8x8 = 15'd9675;
-      {3'd2, 3'd4}: factor_8x8 = 15'd12710;
-      {3'd2, 3'd5}: factor_8x8 = 15'd11985;
-      {3'd3, 3'd0}: factor_8x8 = 15'd9362;
-      {3'd3, 3'd1}: factor_8x8 = 15'd8228;
-      {3'd3, 3'd2}: factor_8x8 = 15'd14913;
-      {3'd3, 3'd3}: factor_8x8 = 15'd8931;
-      {3'd3, 3'd4}: factor_8x8 = 15'd11984;
-      {3'd3, 3'd5}: factor_8x8 = 15'd11259;
-      {3'd4, 3'd0}: factor_8x8 = 15'd8192;
-      {3'd4, 3'd1}: factor_8x8 = 15'd7346;
-      {3'd4, 3'd2}: factor_8x8 = 15'd13159;
-      {3'd4, 3'd3}: factor_8x8 = 15'd7740;
-      {3'd4, 3'd4}: factor_8x8 = 15'd10486;
-      {3'd4, 3'd5}: factor_8x8 = 15'd9777;
-      {3'd5, 3'd0}: factor_8x8 = 15'd7282;
-      {3'd5, 3'd1}: factor_8x8 = 15'd6428;
-      {3'd5, 3'd2}: factor_8x8 = 15'd11570;
-      {3'd5, 3'd3}: factor_8x8 = 15'd6830;
-      {3'd5, 3'd4}: factor_8x8 = 15'd9118;
-      default: factor_8x8 = 15'd8640;
-    endcase
-  endfunction
-
-  // dequantizer scale V for imd_iqr, picked here beside the factor
-  function automatic logic [5:0] scale_4x4(input logic [2:0] remainder, input logic [1:0] position_class);
-    case ({remainder, position_class})
-      {3'd0, 2'd0}: scale_4x4 = 6'd10;
-      {3'd0, 2'd1}: scale_4x4 = 6'd16;
-      {3'd0, 2'd2}: scale_4x4 = 6'd13;
-      {3'd1, 2'd0}: scale_4x4 = 6'd11;
-      {3'd1, 2'd1}: scale_4x4 = 6'd18;
-      {3'd1, 2'd2}: scale_4x4 = 6'd14;
-      {3'd2, 2'd0}: scale_4x4 = 6'd13;
-      {3'd2, 2'd1}: scale_4x4 = 6'd20;
-      {3'd2, 2'd2}: scale_4x4 = 6'd16;
-      {3'd3, 2'd0}: scale_4x4 = 6'd14;
-      {3'd3, 2'd1}: scale_4x4 = 6'd23;
-      {3'd3, 2'd2}: scale_4x4 = 6'd18;
-      {3'd4, 2'd0}: scale_4x4 = 6'd16;
-      {3'd4, 2'd1}: scale_4x4 = 6'd25;
-      {3'd4, 2'd2}: scale_4x4 = 6'd20;
-      {3'd5, 2'd0}: scale_4x4 = 6'd18;
-      {3'd5, 2'd1}: scale_4x4 = 6'd29;
-      default: scale_4x4 = 6'd23;
-    endcase
-  endfunction
-
-  function automatic logic [5:0] scale_8x8(input logic [2:0] remainder, input logic [2:0] position_class);
-    case ({remainder, position_class})
-      {3'd0, 3'd0}: scale_8x8 = 6'd20;
-      {3'd0, 3'd1}: scale_8x8 = 6'd18;
-      {3'd0, 3'd2}: scale_8x8 = 6'd32;
-      {3'd0, 3'd3}: scale_8x8 = 6'd19;
-      {3'd0, 3'd4}: scale_8x8 = 6'd25;
-      {3'd0, 3'd5}: scale_8x8 = 6'd24;
-      {3'd1, 3'd0}: scale_8x8 = 6'd22;
-      {3'd1, 3'd1}: scale_8x8 = 6'd19;
-      {3'd1, 3'd2}: scale_8x8 = 6'd35;
-      {3'd1, 3'd3}: scale_8x8 = 6'd21;
-      {3'd1, 3'd4}: scale_8x8 = 6'd28;
-      {3'd1, 3'd5}: scale_8x8 = 6'd26;
-      {3'd2, 3'd0}: scale_8x8 = 6'd26;
-      {3'd2, 3'd1}: scale_8x8 = 6'd23;
-      {3'd2, 3'd2}: scale_8x8 = 6'd42;
-      {3'd2, 3'd3}: scale_8x8 = 6'd24;
-      {3'd2, 3'd4}: scale_8x8 = 6'd33;
-      {3'd2, 3'd5}: scale_8x8 = 6'd31;
-      {3'd3, 3'd0}: scale_8x8 = 6'd28;
-      {3'd3, 3'd1}: scale_8x8 = 6'd25;
-      {3'd3, 3'd2}: scale_8x8 = 6'd45;
-      {3'd3, 3'd3}: scale_8x8 = 6'd26;
-      {3'd3, 3'd4}: scale_8x8 = 6'd35;
-      {3'd3, 3'd5}: scale_8x8 = 6'd33;
-      {3'd4, 3'd0}: scale_8x8 = 6'd32;
-      {3'd4, 3'd1}: scale_8x8 = 6'd28;
-      {3'd4, 3'd2}: scale_8x8 = 6'd51;
-      {3'd4, 3'd3}: scale_8x8 = 6'd30;
-      {3'd4, 3'd4}: scale_8x8 = 6'd40;
-      {3'd4, 3'd5}: scale_8x8 = 6'd38;
-      {3'd5, 3'd0}: scale_8x8 = 6'd36;
-      {3'd5, 3'd1}: scale_8x8 = 6'd32;
-      {3'd5, 3'd2}: scale_8x8 = 6'd58;
-      {3'd5, 3'd3}: scale_8x8 = 6'd34;
-      {3'd5, 3'd4}: scale_8x8 = 6'd46;
-      default: scale_8x8 = 6'd43;
-    endcase
   endfunction
 
   // One output of the core transform C = (1 1 1 1), (2 1 -1 -2), (1 -1 -1 1),
@@ -369,7 +260,7 @@ module imd_xq
   logic [LANES*SAMPLE_BITS-1:0]        input_source;
 
   always_comb begin
-    input_qp = (cx_kind == KIND_CHROMA) ? chroma_qp(cx_qp) : cx_qp;
+    input_qp = (cx_kind == KIND_CHROMA && cx_qp >= 6'd30) ? CHROMA_QP[5'(cx_qp - 6'd30)] : cx_qp;
     input_beat.kind = cx_kind;
     input_beat.ctx = cx_ctx;
     input_beat.mb = cx_mb;
@@ -396,7 +287,7 @@ module imd_xq
     end
   end
 
-  logic                                row_valid;
+  logic                                row_valid_4x4;
   beat_t                               row_beat;
   block_class_t                        row_class;
   logic signed [ROW_WIDTH-1:0]         row_pass [LANES];
@@ -405,9 +296,11 @@ module imd_xq
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_valid <= 1'b0;
+      row_valid_4x4 <= 1'b0;
+      xq_block_valid <= 1'b0;
     end else begin
-      row_valid <= cx_valid;
+      row_valid_4x4 <= cx_valid && cx_kind != KIND_8X8;
+      xq_block_valid <= cx_valid && cx_kind == KIND_8X8;
     end
   end
 
@@ -419,12 +312,7 @@ module imd_xq
     row_prediction <= cx_pred;
   end
 
-  logic row_valid_4x4;
-
-  assign row_valid_4x4 = row_valid && row_beat.kind != KIND_8X8;
-
   // 8x8 beats leave for imd_iqr here
-  assign xq_block_valid = row_valid && row_beat.kind == KIND_8X8;
   assign xq_block_ctx = row_beat.ctx;
   assign xq_block_mb = row_beat.mb;
   assign xq_block_blk = row_beat.blk;
@@ -437,7 +325,7 @@ module imd_xq
   // Collect the rows of a 4x4 block. The column pass runs once per output
   // beat, from the last input beat on, so every beat leaves the transform at
   // the same distance from its arrival.
-  logic                                wait_valid;
+  logic                                wait_valid_4x4;
   beat_t                               wait_beat;
   block_class_t                        wait_class;
   logic [LANES*SAMPLE_BITS-1:0]        wait_source;
@@ -451,9 +339,9 @@ module imd_xq
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        wait_valid <= 1'b0;
+        wait_valid_4x4 <= 1'b0;
       end else begin
-        wait_valid <= row_valid;
+        wait_valid_4x4 <= row_valid_4x4;
       end
     end
 
@@ -484,7 +372,7 @@ module imd_xq
     end
   end else begin : g_single
     always_comb begin
-      wait_valid = row_valid;
+      wait_valid_4x4 = row_valid_4x4;
       wait_beat = row_beat;
       wait_class = row_class;
       wait_source = row_source;
@@ -513,7 +401,6 @@ module imd_xq
   logic [BURST_BITS-1:0]               burst_beat;
   logic [LANES*15-1:0]                 burst_coefficients;
   logic                                burst_take;
-  logic                                wait_valid_4x4;
 
   // 8x8 block fields, taken from its beats
   logic                                block_ctx;
@@ -536,7 +423,6 @@ module imd_xq
   logic [16*16-1:0]                    luma_dc_terms;
   logic [8*16-1:0]                     chroma_dc_terms;
 
-  assign wait_valid_4x4 = wait_valid && wait_beat.kind != KIND_8X8;
   assign luma_dc_take = luma_dc_left != '0;
   assign chroma_dc_take = chroma_dc_left && !luma_dc_take;
   assign burst_take = burst_ready && !wait_valid_4x4 && !luma_dc_take && !chroma_dc_take;
@@ -605,16 +491,16 @@ module imd_xq
     end
     for (int l = 0; l < LANES; l++) begin
       if (wait_valid_4x4) begin
-        next_factor[l] = factor_4x4(wait_beat.remainder, class_4x4(l / 4, l % 4));
+        next_factor[l] = FACTOR_4X4[wait_beat.remainder][class_4x4(l / 4, l % 4)];
         next_coefficients[l] = QUANT_WIDTH'(beat_coefficients[l]);
       end else if (luma_dc_take) begin
-        next_factor[l] = factor_4x4(luma_dc_remainder, 2'd0);
+        next_factor[l] = FACTOR_4X4[luma_dc_remainder][2'd0];
         next_coefficients[l] = $signed(luma_dc_terms[16*((LANES*int'(luma_dc_beat)+l)%16) +: 16]);
       end else if (chroma_dc_take) begin
-        next_factor[l] = factor_4x4(chroma_dc_remainder, 2'd0);
+        next_factor[l] = FACTOR_4X4[chroma_dc_remainder][2'd0];
         next_coefficients[l] = $signed(chroma_dc_terms[16*(l%8) +: 16]);
       end else begin
-        next_factor[l] = factor_8x8(block_remainder, class_8x8(2'(BURST_ROWS * int'(burst_beat) + l / 8), 2'(l % 8)));
+        next_factor[l] = FACTOR_8X8[block_remainder][class_8x8(2'(BURST_ROWS * int'(burst_beat) + l / 8), 2'(l % 8))];
         next_coefficients[l] = QUANT_WIDTH'($signed(burst_coefficients[15*l +: 15]));
       end
     end
@@ -685,34 +571,6 @@ module imd_xq
       chroma_dc_remainder <= quant_beat.remainder;
     end
   end
-
-  imd_xq_dc #(
-    .CHROMA (1'b0)
-  ) u_luma_dc (
-    .clk          (gated_clk),
-    .gather_valid (luma_gather),
-    .gather_sub   (quant_beat.sub),
-    .gather_dc    (13'(quant_coefficients[0])),
-    .terms        (luma_dc_terms),
-    .store_valid  (sum_valid && sum_beat.dc && sum_beat.kind == KIND_16X16),
-    .store_beat   (sum_beat.beat[0]),
-    .store_levels (next_levels),
-    .levels       (xq_luma_dc)
-  );
-
-  imd_xq_dc #(
-    .CHROMA (1'b1)
-  ) u_chroma_dc (
-    .clk          (gated_clk),
-    .gather_valid (chroma_gather),
-    .gather_sub   (quant_beat.sub),
-    .gather_dc    (13'(quant_coefficients[0])),
-    .terms        (chroma_dc_terms),
-    .store_valid  (sum_valid && sum_beat.dc && sum_beat.kind == KIND_CHROMA),
-    .store_beat   (1'b0),
-    .store_levels (next_levels),
-    .levels       (xq_chroma_dc)
-  );
 
   // rounding offset of the block class: f = R << (5 + shift), s = 15 + shift
   logic [ROUNDING_BITS-1:0]            offset_rounding;
@@ -790,6 +648,35 @@ module imd_xq
     );
   end
 
+  // transform and store the DC terms of first passes
+  imd_xq_dc #(
+    .CHROMA (1'b0)
+  ) u_luma_dc (
+    .clk          (gated_clk),
+    .gather_valid (luma_gather),
+    .gather_sub   (quant_beat.sub),
+    .gather_dc    (13'(quant_coefficients[0])),
+    .terms        (luma_dc_terms),
+    .store_valid  (sum_valid && sum_beat.dc && sum_beat.kind == KIND_16X16),
+    .store_beat   (sum_beat.beat[0]),
+    .store_levels (next_levels),
+    .levels       (xq_luma_dc)
+  );
+
+  imd_xq_dc #(
+    .CHROMA (1'b1)
+  ) u_chroma_dc (
+    .clk          (gated_clk),
+    .gather_valid (chroma_gather),
+    .gather_sub   (quant_beat.sub),
+    .gather_dc    (13'(quant_coefficients[0])),
+    .terms        (chroma_dc_terms),
+    .store_valid  (sum_valid && sum_beat.dc && sum_beat.kind == KIND_CHROMA),
+    .store_beat   (1'b0),
+    .store_levels (next_levels),
+    .levels       (xq_chroma_dc)
+  );
+
   // levels: the second pass of 16x16 and chroma sends the DC level of each
   // block in lane 0 of its first beat, whose slot on the levels bus is free
   logic                                dc_kind;
@@ -826,9 +713,9 @@ module imd_xq
     for (int l = 0; l < LANES; l++) begin
       next_level[l] = (l == 0 && dc_beat && sum_beat.pass) ? dc_level : lane_level[l];
       if (sum_beat.kind == KIND_8X8) begin
-        next_scale[l] = scale_8x8(sum_beat.remainder, class_8x8(2'(BURST_ROWS * int'(sum_beat.beat) + l / 8), 2'(l % 8)));
+        next_scale[l] = SCALE_8X8[sum_beat.remainder][class_8x8(2'(BURST_ROWS * int'(sum_beat.beat) + l / 8), 2'(l % 8))];
       end else begin
-        next_scale[l] = scale_4x4(sum_beat.remainder, class_4x4(l / 4, l % 4));
+        next_scale[l] = SCALE_4X4[sum_beat.remainder][class_4x4(l / 4, l % 4)];
       end
     end
   end

@@ -63,17 +63,20 @@ module imd_xq_dc
     end
   end
 
-  // accumulate the Hadamard transform one block at a time
+  // accumulate the Hadamard transform one block at a time, with the negated
+  // term formed once for all sums
   logic signed [SUM_WIDTH-1:0] sum [COUNT];
+  logic signed [SUM_WIDTH-1:0] term;
+  logic signed [SUM_WIDTH-1:0] negated_term;
+
+  assign term = SUM_WIDTH'(gather_dc);
+  assign negated_term = -term;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < COUNT; k++) begin
       if (gather_valid && (!CHROMA || k / 4 == int'(gather_sub[2]))) begin
-        if (term_negative(k, block_row, block_column)) begin
-          sum[k] <= (first_block ? SUM_WIDTH'(0) : sum[k]) - SUM_WIDTH'(gather_dc);
-        end else begin
-          sum[k] <= (first_block ? SUM_WIDTH'(0) : sum[k]) + SUM_WIDTH'(gather_dc);
-        end
+        sum[k] <= (first_block ? SUM_WIDTH'(0) : sum[k])
+                  + (term_negative(k, block_row, block_column) ? negated_term : term);
       end
     end
   end

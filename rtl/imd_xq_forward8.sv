@@ -226,7 +226,7 @@ module imd_xq_forward8
     end
   end
 
-  // one block at a time
+  // One block at a time. Reset only disables the check, so its synchronous use is waived.
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) !write_valid || (phase == PHASE_FILL && !lower_pending && !lower_active));
   /* verilator lint_on SYNCASYNCNET */
