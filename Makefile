@@ -12,7 +12,7 @@ CONFIG := signoff/imd_engine.toml
 help:
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make model-test   self-tests of the reference model"
-	@echo "make function     sign-off groups lock, design and bench"
+	@echo "make function     sign-off groups lock, design, bench, coverage and mutants"
 	@echo "make ci           what CI runs on every landing"
 
 # reference model and its cases
@@ -24,6 +24,6 @@ model-test:
 
 # sign-off of the sources alone
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci: model-test function
