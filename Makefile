@@ -9,10 +9,15 @@ CONFIG := signoff/imd_engine.toml
 
 .PHONY: help cases model-test function ci
 
+include flow/flow.mk
+
 help:
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make model-test   self-tests of the reference model"
 	@echo "make function     sign-off groups lock, design, bench, coverage and mutants"
+	@echo "make synth ... place, repair   flow stages into build/flow"
+	@echo "make flow-check   floorplan, pin, layer and scan targets on the placed database"
+	@echo "make flow-early   signoff --early on the placed database"
 	@echo "make ci           what CI runs on every landing"
 
 # reference model and its cases
@@ -26,4 +31,4 @@ model-test:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: model-test function
+ci: model-test function flow-check flow-early

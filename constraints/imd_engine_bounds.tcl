@@ -1,0 +1,19 @@
+# imd_engine crossings and asynchronous inputs
+
+# Bound the clk to pclk crossing and drop its hold check
+# The handshake request, acknowledge and payload pass through imd_sync or are held stable while sampled.
+set_max_delay 12.345 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Hold is meaningless between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Bound the pclk to clk crossing and drop its hold check
+# The configuration payload changes only while the request is low, and the request reaches clk through imd_sync.
+set_max_delay 12.345 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Hold is meaningless between asynchronous clocks
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Bound the asynchronous resets and drop their hold checks
+# rst_n and presetn assert asynchronously and release through imd_reset_sync.
+set_max_delay 12.345 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Assertion is asynchronous, so no hold check applies
+set_false_path -hold -from [get_ports {rst_n presetn}]

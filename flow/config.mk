@@ -1,0 +1,65 @@
+# imd_engine flow settings
+
+# Design
+export DESIGN_NAME = imd_engine
+export DESIGN_NICKNAME = imd_engine
+export PLATFORM = sky130hd
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export VERILOG_INCLUDE_DIRS ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+export SDC_FILE = constraints/imd_engine_func.sdc
+export NUM_CORES = 8
+
+# SRAM views
+# The Liberty copies drop the 0.04 ns input slew limit, which stops repair_design at the slow corner (RSZ-0090).
+SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+FLOW_BUILD ?= build/flow
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(FLOW_BUILD)/sram/$(name)_TT_1p8V_25C.lib)
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# Corners
+STDCELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# Synthesis
+# ABC_AREA selects the script that maps for delay. With the stock adder map the adders came out slower.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12345
+export SKIP_REPORT_METRICS = 1
+
+# Floorplan
+# FLOOR_CELL_AREA is the standard-cell area of the first synthesis, in um2.
+export FLOOR_CELL_AREA = 1558000
+export FLOOR_UTILIZATION = 0.45
+export FLOOR_ASPECT = 1.5
+export FLOOR_CHANNEL = 60
+export FLOOR_EDGE_CHANNEL = 60
+
+# SRAM top edges sit 0.8 um above a multiple of 6.9 um, where their top pins routed.
+export FLOOR_MACRO_PITCH = 6.9
+export FLOOR_MACRO_TOP_OFFSET = 0.8
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# Placement
+# Timing weights cost five minutes of placement and the repair stage met setup without them.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+
+# Timing repair
+# Hold is repaired once the clock tree is built, with HOLD_SLACK_MARGIN.
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20

@@ -1,0 +1,148 @@
+# imd_engine physical flow
+
+# Each stage runs in a make of its own, so that the ORFS settings in
+# flow/config.mk are exported only to the flow's recipes.
+FLOW_BUILD ?= build/flow
+export FLOW_BUILD
+FLOW_RESULTS = $(FLOW_BUILD)/results
+FLOW_REPORTS = $(FLOW_BUILD)/reports
+FLOW_STAGE_TARGETS = synth floorplan macros pins scan pdn place repair
+
+.PHONY: $(FLOW_STAGE_TARGETS) flow flow-check flow-early flow-image flow-clean
+
+synth:
+	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/1_synth.odb
+floorplan:
+	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/2_1_floorplan.odb
+macros:
+	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/2_2_macros.odb
+pins:
+	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/2_3_pins.odb
+scan:
+	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/2_4_scan.odb
+pdn:
+	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/2_5_pdn.odb
+place:
+	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/3_1_place.odb
+repair:
+	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/3_2_repair.odb
+
+flow: repair
+
+flow-check: place
+	python3 scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_1_place.odb --config flow/config.mk --reports $(FLOW_REPORTS)
+
+flow-early: place
+	signoff run signoff/imd_engine.toml --early $(FLOW_RESULTS)/3_1_place.odb --out $(FLOW_BUILD)/early
+
+flow-image: repair
+	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_REPORTS)/imd_engine_placed.png
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+ifdef FLOW_INNER
+include flow/config.mk
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+include $(PLATFORM_DIR)/config.mk
+
+export FLOW_REPORTS
+ORFS_WORK = $(FLOW_BUILD)/orfs
+ORFS_RESULTS_DIR = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK)
+OPENROAD_RUN = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
+
+# Write a stage's input checksum, touching the file only when the sum changes
+# $(1) stage, $(2) files, $(3) settings, $(4) prerequisites to build first
+define checksum
+$(FLOW_BUILD)/sums/$(1).sha256: FORCE $(4)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) | sed 's/ .*//'; echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+
+# Run one Tcl stage with a log and a wall-clock time
+# $(1) stage, $(2) script, $(3) input database, $(4) output database
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_REPORTS)
+	@echo "flow: $(1) started"
+	@rm -f $(4) $(basename $(4)).failed.odb
+	@start=$$(date +%s); \
+	FLOW_INPUT=$(3) FLOW_OUTPUT=$(4) $(OPENROAD_RUN) $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$seconds" >> $(FLOW_BUILD)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(FLOW_BUILD)/logs/$(1).log; echo "flow: $(1) failed after $$seconds s"; \
+		if [ -f $(4) ]; then mv $(4) $(basename $(4)).failed.odb; echo "flow: kept $(basename $(4)).failed.odb"; fi; exit 1; fi; \
+	echo "flow: $(1) done in $$seconds s"
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Copy the SRAM Liberty without its pin slew limit
+$(FLOW_BUILD)/sram/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/^ *max_transition *: *0\.04 *;/d' $< > $@
+
+# Synthesis
+SYNTH_SETTINGS = $(VERILOG_FILES) $(SYNTH_HIERARCHICAL) $(ABC_AREA) $(ADDER_MAP_FILE) $(SYNTH_ARGS) $(ABC_CLOCK_PERIOD_IN_PS) $(SYNTH_HDL_FRONTEND)
+$(eval $(call checksum,synth,$(VERILOG_FILES) $(SDC_FILES) $(SRAM_LIBS),$(SYNTH_SETTINGS),| $(SRAM_LIBS)))
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_BUILD)/sums/synth.sha256
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_RESULTS) $(FLOW_REPORTS)
+	@echo "flow: synth started"
+	@start=$$(date +%s); \
+	$(ORFS) clean_synth > $(FLOW_BUILD)/logs/synth.log 2>&1; \
+	$(ORFS) synth >> $(FLOW_BUILD)/logs/synth.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "synth $$seconds" >> $(FLOW_BUILD)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -30 $(FLOW_BUILD)/logs/synth.log; echo "flow: synth failed after $$seconds s"; exit 1; fi; \
+	echo "flow: synth done in $$seconds s"
+	cp $(ORFS_RESULTS_DIR)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+	cp $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt $(FLOW_REPORTS)/synth_stat.txt
+	cp $(ORFS_RESULTS_DIR)/1_synth.odb $@
+
+# Floorplan
+FLOOR_SETTINGS = $(FLOOR_CELL_AREA) $(FLOOR_UTILIZATION) $(FLOOR_ASPECT) $(FLOOR_CHANNEL) $(FLOOR_EDGE_CHANNEL) $(FLOOR_MACRO_PITCH) $(FLOOR_MACRO_TOP_OFFSET)
+$(eval $(call checksum,floorplan,$(FLOW_RESULTS)/1_synth.odb flow/load.tcl flow/floorplan.tcl,$(FLOOR_SETTINGS),| $(FLOW_RESULTS)/1_synth.odb))
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_BUILD)/sums/floorplan.sha256
+	$(call run_stage,floorplan,flow/floorplan.tcl,$(FLOW_RESULTS)/1_synth.odb,$@)
+
+# Macro placement
+$(eval $(call checksum,macros,$(FLOW_RESULTS)/2_1_floorplan.odb flow/load.tcl flow/macros.tcl,$(FLOOR_SETTINGS),| $(FLOW_RESULTS)/2_1_floorplan.odb))
+$(FLOW_RESULTS)/2_2_macros.odb: $(FLOW_BUILD)/sums/macros.sha256
+	$(call run_stage,macros,flow/macros.tcl,$(FLOW_RESULTS)/2_1_floorplan.odb,$@)
+
+# Pins
+$(eval $(call checksum,pins,$(FLOW_RESULTS)/2_2_macros.odb flow/load.tcl flow/pins.tcl,$(IO_PLACER_H) $(IO_PLACER_V),| $(FLOW_RESULTS)/2_2_macros.odb))
+$(FLOW_RESULTS)/2_3_pins.odb: $(FLOW_BUILD)/sums/pins.sha256
+	$(call run_stage,pins,flow/pins.tcl,$(FLOW_RESULTS)/2_2_macros.odb,$@)
+
+# Scan flops
+$(eval $(call checksum,scan,$(FLOW_RESULTS)/2_3_pins.odb flow/load.tcl flow/scan.tcl,,| $(FLOW_RESULTS)/2_3_pins.odb))
+$(FLOW_RESULTS)/2_4_scan.odb: $(FLOW_BUILD)/sums/scan.sha256
+	$(call run_stage,scan,flow/scan.tcl,$(FLOW_RESULTS)/2_3_pins.odb,$@)
+
+# Power grid
+$(eval $(call checksum,pdn,$(FLOW_RESULTS)/2_4_scan.odb flow/load.tcl flow/pdn.tcl,,| $(FLOW_RESULTS)/2_4_scan.odb))
+$(FLOW_RESULTS)/2_5_pdn.odb: $(FLOW_BUILD)/sums/pdn.sha256
+	$(call run_stage,pdn,flow/pdn.tcl,$(FLOW_RESULTS)/2_4_scan.odb,$@)
+
+# Global placement
+PLACE_SETTINGS = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN)
+$(eval $(call checksum,place,$(FLOW_RESULTS)/2_5_pdn.odb flow/load.tcl flow/checks.tcl flow/place.tcl $(SDC_FILES),$(PLACE_SETTINGS),| $(FLOW_RESULTS)/2_5_pdn.odb))
+$(FLOW_RESULTS)/3_1_place.odb: $(FLOW_BUILD)/sums/place.sha256
+	$(call run_stage,place,flow/place.tcl,$(FLOW_RESULTS)/2_5_pdn.odb,$@)
+
+# Timing repair
+REPAIR_SETTINGS = $(SETUP_SLACK_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN)
+$(eval $(call checksum,repair,$(FLOW_RESULTS)/3_1_place.odb flow/load.tcl flow/checks.tcl flow/repair.tcl $(SDC_FILES),$(REPAIR_SETTINGS),| $(FLOW_RESULTS)/3_1_place.odb))
+$(FLOW_RESULTS)/3_2_repair.odb: $(FLOW_BUILD)/sums/repair.sha256
+	$(call run_stage,repair,flow/repair.tcl,$(FLOW_RESULTS)/3_1_place.odb,$@)
+
+# Layout picture
+$(FLOW_REPORTS)/imd_engine_placed.png: $(FLOW_RESULTS)/3_2_repair.odb flow/image.tcl flow/image.py
+	FLOW_INPUT=$< FLOW_OUTPUT=$(FLOW_REPORTS)/imd_engine_placed.def $(OPENROAD_RUN) flow/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1
+	$(PYTHON_EXE) flow/image.py $(FLOW_REPORTS)/imd_engine_placed.def $@
+endif

@@ -1,0 +1,43 @@
+# imd_engine global placement
+
+source flow/load.tcl
+source flow/checks.tcl
+load_stage 1
+
+check_macros
+check_supplies 0
+check_constraints
+
+# Buffer the ports and the high-fanout nets
+# Done before placement, because repair_design after placement spent over ten minutes
+# re-estimating a reset net of 1,800 loads while it buffered it. It leaves nets that a port
+# drives alone, so the ports get their buffers first (scan_en has 27,000 loads).
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+repair_design -pre_placement
+
+# Place the cells
+# With timing weights, they are taken once at 30% overflow from a virtual repair. A kept
+# repair at 63% overflow took ten minutes on nets that the placer had not yet shortened.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {$::env(GPL_TIMING_DRIVEN)} {
+    global_placement -density $::env(PLACE_DENSITY) -timing_driven \
+        -timing_driven_net_reweight_overflow {30} -keep_resize_below_overflow 0
+} else {
+    global_placement -density $::env(PLACE_DENSITY)
+}
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Connect the supplies of the new buffers
+global_connect
+
+# Check the result
+# The database is written first, so that a failed check can be looked at.
+save_stage
+check_macros
+check_supplies
+check_constraints
+estimate_parasitics -placement
+report_stage place

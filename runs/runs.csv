@@ -1,0 +1,10 @@
+run,netlist,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+flow-01,bring-up,place failed,,,,,,,13744 supply pins of placement buffers on no net
+flow-02,bring-up,place failed,,,,,,,PSM-0069 on cells before legalization
+flow-03,bring-up,repair stopped,-163.787,-482483.169,0.067,0.10,,301125,figures at placement; repair_design ran over 10 min
+flow-04,bring-up,repair failed,0.020,0.0,,0.10,,,supplies of repair buffers; 31 probe cells off the rails
+flow-05,bring-up,repair,-1.645,-317.441,0.086,0.10,,398572,scan_en tree set the worst slack
+rtl-01,rtl,synth,,,,,,310000,36468 cells; 4 of 9 SRAMs kept
+rtl-02,rtl,pdn,,,,,,1566581,218866 cells at first full synthesis; floorplan sized from it; signoff --early on the grid database: SIGNOFF PARTIAL with lock sdc constrained exceptions and taps passing
+rtl-03,rtl,place,-1029.862,-25916949.648,0.112,0.10,,2020672,scan_en port net of 27077 loads unbuffered; repair stopped
+rtl-04,rtl,place (repair unfinished),-9.218,-1854.358,0.165,0.10,,2048511,figures at placement before repair; repair_design stopped after 18 min on 243817 nets
