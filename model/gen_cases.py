@@ -97,6 +97,24 @@ def mix(*scenes):
                  lambda x, y: sum(s.cr(x, y) for s in scenes) - 128 * (len(scenes) - 1))
 
 
+def tiles(amplitude):
+    """Flat 4x4 tiles whose Intra 16x16 residual holds a single DC frequency, (1, 2) in the
+    frame structure and (3, 2) in the field structure."""
+    row_signs = (1, 1, -1, -1)
+    column_signs = (1, -1, -1, 1)
+    return Scene(lambda x, y: 128 + amplitude * row_signs[y % 16 // 4] * column_signs[x % 16 // 4],
+                 constant(128), constant(128))
+
+
+def chroma_step(scene, low=104, high=152):
+    """The scene's luma, with both chroma planes stepping from low to high between chroma
+    columns 3 and 4 of every pair. The two levels differ in all four high bits and keep them
+    through reconstruction, so a sample taken from the wrong side of the step shows."""
+    def step(x, y):
+        return low if x % 8 < 4 else high
+    return Scene(scene.luma, step, step)
+
+
 def combed(top_field, bottom_field):
     """Interlaced content: even rows from one scene, odd rows from the other."""
     def pick(plane):
@@ -218,19 +236,26 @@ def rows_case():
     words = []
     for index, (column, row) in enumerate(positions):
         scene, qp = first_row[column - 42] if row == 0 else runs[column]
+        # column 42 of the second row predicts its chroma across the step of the row above
+        if column == 42:
+            scene = chroma_step(scene)
         words += pair_words(scene, column, row, qp, slice_start=int(index == 0))
     return words, DEFAULT_CTRL
 
 
 def slices_case():
-    # column, pair row and slice start of every pair; the last two start a new picture
-    layout = [(44, 2, 1), (0, 3, 0), (1, 3, 0), (2, 3, 1), (3, 3, 0), (0, 0, 1), (1, 0, 0)]
+    # column, pair row and slice start of every pair; the last three start a new picture
+    layout = [(44, 2, 1), (0, 3, 0), (1, 3, 0), (2, 3, 1), (3, 3, 0), (0, 0, 1), (1, 0, 0),
+              (2, 0, 0)]
     words = []
     for index, (column, row, slice_start) in enumerate(layout):
         scene = mix(stripes(20 + 25 * index, 11, 32), noise(6, 300 + index))
         # a flat 128 picture start predicts exactly in both structures, so their costs tie
         if index == 5:
             scene = flat(128)
+        # tiles that Intra 16x16 codes with nonzero luma DC levels only
+        if index == 7:
+            scene = tiles(24)
         words += pair_words(scene, column, row, 28, slice_start=slice_start)
     return words, DEFAULT_CTRL
 
@@ -277,8 +302,8 @@ def after_reset_case():
 
 CASE_BUILDERS = {
     "workload": (workload_case, "Mixed content from column 0, QP 20 to 36"),
-    "rows": (rows_case, "A slice from column 42 to the end of the next row"),
-    "slices": (slices_case, "Slice starts mid-row and at columns 44 and 0"),
+    "rows": (rows_case, "A slice from column 42 to the end of the next row, chroma step at 42"),
+    "slices": (slices_case, "Slice starts mid-row and at columns 44 and 0, luma DC tiles"),
     "qp_extremes": (qp_extremes_case, "QP 0 and 51 on noise, flat pictures of 0 and 255"),
     "no8x8": (no8x8_case, "Texture where Intra 8x8 would win, with CTRL.T8X8_EN at 0"),
     "hdr_errors": (hdr_errors_case, "Good pairs mixed with header errors and stray words"),
