@@ -7,7 +7,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/imd_engine.toml
 
-.PHONY: help cases model-test function ci
+.PHONY: help cases model-test function kept-constants ci
 
 include flow/flow.mk
 
@@ -16,6 +16,7 @@ help:
 	@echo "make model-test   self-tests of the reference model"
 	@echo "make function     sign-off groups lock, design, bench, coverage and mutants"
 	@echo "make synth ... place, repair   flow stages into build/flow"
+	@echo "make kept-constants  tie cells and block-class tag in the synthesized netlist"
 	@echo "make flow-check   floorplan, pin, layer and scan targets on the placed database"
 	@echo "make flow-early   signoff --early on the placed database"
 	@echo "make ci           what CI runs on every landing"
@@ -31,4 +32,8 @@ model-test:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: model-test function flow-check flow-early
+# kept rounding constants after synthesis
+kept-constants: synth
+	$(PYTHON) scripts/check_kept_constants.py --netlist build/flow/results/1_synth.v --package rtl/imd_pkg.sv
+
+ci: model-test function kept-constants flow-check flow-early

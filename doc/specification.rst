@@ -222,3 +222,46 @@ Clocks, resets and modes
 In scan shift mode ``scan_en`` and ``scan_mode`` are held at 1, both clocks run at 40 ns under their own names, the reset synchronizers are bypassed by ``scan_mode``, and the clock gates pass the clock through their test enable. There are eight scan chains in the ``clk`` domain and one in the ``pclk`` domain, balanced within 10%.
 
 Clock gates sit at unit level beside their registers, one for each unit or pipeline group, so that their delay replaces a tree level instead of adding one near the root. The SRAM clocks are not gated. An idle SRAM has its chip selects high. With no pair in flight and both drains done, only ``imd_src_in``, ``imd_seq``, the crossing and the APB registers are clocked, which keeps the idle power under 15% of full load.
+
+Floorplan
+~~~~~~~~~
+
+The core is a rectangle of 1.5 to 1, sized at 45% utilization from the synthesized cell area and the nine SRAMs. The SRAMs stand in a north row and a south row, with the levels SRAMs in a column at the east end, and the logic lies in a spine between the rows that runs from the source and APB pins in the west to the output pins in the east.
+
+========================  ==============================  ======================================
+Place                     West to east (or south to       Orientation
+                          north)
+========================  ==============================  ======================================
+North row                 ``u_src_even``, ``u_above_0``,  FS, FS, N
+                          ``u_rec_frame``
+South row                 ``u_src_odd``, ``u_above_1``,   N, N, FS
+                          ``u_rec_field``
+East column               ``u_lvl_0``, ``u_lvl_1``,       FS, N, N
+                          ``u_lvl_2``
+========================  ==============================  ======================================
+
+The data pins of each SRAM are met4 on its horizontal edges, and the address and control pins are met3 on its vertical edges, port 0 on the left. Each SRAM turns its busier data port to the spine: the read port of the source and above-row SRAMs, and the write port of the reconstruction and levels SRAMs. No SRAM is rotated. The channels between SRAMs are at least 60 um wide and carry the second port and the address pins, and soft blockages keep the placer from filling them. The SRAMs sit against the core edge, with each top edge 0.8 um above a multiple of 6.9 um, where their top pins route.
+
+The sizes follow from the first synthesis of the whole RTL (run rtl-02 in ``runs/``):
+
+====================================  ===================
+Item                                  Value
+====================================  ===================
+Standard-cell area at synthesis       1,558,484 um2
+SRAM area (2 x 256x32, 7 x 512x32)    2,373,194 um2
+Core area at 45%                      8,715,924 um2
+Die                                   3,770.07 x 2,513.38 um
+Core                                  60.26, 62.56 to 3,709.90, 2,450.72 um
+====================================  ===================
+
+The source stream, APB, ``pclk``, ``presetn`` and the scan inputs are on the west edge between the SRAM rows, the output streams and scan outputs on the east edge between the levels SRAMs, and ``clk`` and ``rst_n`` on the north edge in the channel between ``u_above_0`` and ``u_rec_frame``. Signals route on met1 to met4.
+
+Power grid
+~~~~~~~~~~
+
+Power uses met1 rails under the cell rows, met4 straps of 1.6 um at a 27.14 um pitch, and met5 straps of 1.6 um at a 27.2 um pitch that run to the west and east die edges, where the chip's ring feeds them. Every SRAM ring has met4 sides, which the met5 straps cross and join. Sign-off is given the feed points at the two edges, with each SRAM counted at 8 mW, and holds the static drop to 3% of the supply on each rail. In the chip the drop of the top level adds to the engine's, so the 3% is the engine's share.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk`` enters at the north edge in the channel between ``u_above_0`` and ``u_rec_frame`` and runs about 1.2 mm down to the middle of the spine. The unit clock gates sit beside their registers, one for each unit or pipeline group, so that their delay takes the place of a tree level. The SRAM clock pins hang on the register tree without a gate. The targets are 3.5 ns of insertion delay and 0.6 ns of skew at the slow corner. ``pclk`` has its own small tree at the west end, beside the APB registers.
