@@ -97,7 +97,7 @@
   },
   "goal": {
     "figure": "bench_pair_cycles",
-    "claimed": 3256
+    "claimed": 3490
   },
   "lineage": {
     "kind": "own",

@@ -18,82 +18,82 @@ The plan of the engine was checked against concrete failing cases before any des
      - In phase A the field top context uses both ports of the even source RAM and the predictor, so the frame top context's chosen 4x4 block has neither source nor prediction for its reconstruction chain. Predicting again in the search slot costs 256 cycles a pair.
      - A source block buffer for each context (one 8x8 block) and a reconstruction predictor port that regenerates the chosen mode.
      - Bench run ``workload`` with field-heavy pairs, ``FIGURE pair_cycles`` at most 3,800. RTL assertion in the sequencer that the 4x4 chain from residual to reconstructed samples at the predictor takes at most 14 cycles.
-     - open
+     - covered: ``workload`` gives 3,490 cycles, and the 4x4 chain takes 13 cycles under the assertion (signoff bench at a9dc7d9)
    * - R2
      - high
      - A pair in which Intra 16x16 wins every macroblock of both structures writes 192 levels words a macroblock through one 32-bit port. The 16x16 and chroma inverse transforms need every DC term first, so one pass cannot reconstruct them. The schedule reached 3,776 to 3,984 cycles.
      - A levels write FIFO for each structure, two-pass 16x16 and chroma reconstruction in the background, and a schedule budgeted from the write ports (3,256 cycles).
      - Bench run ``workload`` with all-16x16 pairs (flat content) and all-4x4 pairs (noise) in both structures, ``FIGURE pair_cycles`` at most 3,800.
-     - open
+     - covered: ``workload`` gives 3,490 cycles with flat and noisy pairs in both structures (signoff bench at a9dc7d9)
    * - R3
      - medium
      - Pair (10,5): the predicted mode of the frame top macroblock's block 0 needs block 10 of the bottom macroblock of pair (10,4), coded 45 pairs earlier. With samples alone kept, the bits and the sent modes of every top-row 4x4 and 8x8 block are wrong.
      - One word a pair in each above-row RAM holds the bottom-row modes, the macroblock type and the field flag.
      - Bench run ``rows``: the second row's pairs have above pairs with non-DC bottom-row modes in both structures, checked against the model.
-     - open
+     - covered: ``rows`` passes (signoff bench at a9dc7d9)
    * - R4
      - medium
      - Pair X reads its above row at its start and latches column 15 for pair X+1, which overwrites the above-left samples of pair X-1 that pair X still needs in phase B.
      - Two sets of above-left samples, current and next, swapped at each pair start.
      - Bench run ``rows``: adjacent above pairs whose column-15 samples differ, checked against the model.
-     - open
+     - covered: ``rows`` passes (signoff bench at a9dc7d9)
    * - R5
      - medium
      - One pair followed by silence: if idle gating stops the drains and the write-back, both wait for the next pair.
      - The engine stays busy until both last words are accepted and the write-back is done.
      - Bench run ``workload`` ends in an idle window after the last pair, with both packets complete; that window gives the idle power.
-     - open
+     - covered: ``workload`` ends in a 3,200-cycle idle window with both packets complete (signoff bench at a9dc7d9); idle power not yet measured
    * - R6
      - high
      - ``rst_n`` alone in mid-pair: the next word after release is taken as a header and every later pair is out of step; neighbor registers are cleared while the header says the pair is not at an edge.
      - ``src_first`` marks the header, words are discarded until one has it, the header is range-checked with an error count, and the first pair after a core reset is processed as a slice start.
      - Bench runs ``core_reset`` (reset at several word offsets, header in the first cycle after release) and ``hdr_errors``.
-     - open
+     - covered: ``core_reset`` and ``hdr_errors`` pass (signoff bench at a9dc7d9)
    * - R7
      - high
      - After ``rst_n`` alone the core's configuration returns to defaults while the APB registers keep the written value. After ``presetn`` alone the payload changes while the core may sample it, and a toggle handshake can miss or repeat a transfer.
      - Four-phase handshake with a payload that changes only while the request is low and has no reset, the core fetches the configuration again after its reset and keeps ``src_ready`` low until then, the APB side sends its defaults after its reset, ``apb_pready`` low until the APB synchronizer releases.
      - Bench runs ``core_reset`` and ``apb_reset`` (non-default configuration, read-back, first access after ``presetn``).
-     - open
+     - covered: ``core_reset`` and ``apb_reset`` pass (signoff bench at a9dc7d9)
    * - R8
      - high
      - The chroma AC rounding offset of one third equals the luma offset, so synthesis merges them and folds the constant. Moving chroma AC to one sixth then needs about 14 muxes, a class decode and a class flag, over 30 gates.
      - Kept tie-cell constants for each block class, and a block-class tag carried to the quantizer in registers.
      - Netlist query after synthesis that the 30 tie cells and the class tag survive. The metal-only respin with its frozen base layers.
-     - open
+     - netlist query passes on the synthesis of faa605f (``make kept-constants``); respin not yet run
    * - R9
      - medium
      - A spare flop behind a unit's clock gate misses the capture while the engine idles, a spare flop without reset is unknown after reset, and an 80 um grid leaves cells 80 um away by Manhattan distance.
      - Reset-capable spare flops on a ``pclk`` leaf beside the APB registers and on the ungated ``clk`` leaf beside the crossing, with groups placed so that every cell is within 60 um after legalization.
      - Spare-cell script on the routed database, seen once to fail on a bad placement. The respin run for the frame-force bit.
-     - open
+     - open: spare cells come with the routed database
    * - R10
      - medium
      - With one lambda for SATD and SSD carried as the SSD lambda, at QP 51 three extra mode bits cost more than any 4x4 SATD, so every block takes the predicted mode. Flat content ties every cost and there was no tie rule.
      - The header carries the SATD lambda and the SSD lambda is its square, formed once a pair. Widths and tie rules are in the specification.
      - Bench run ``qp_extremes``: QP 0 and 51, flat pictures of 0 and 255, against the model.
-     - open
+     - covered: ``qp_extremes`` passes (signoff bench at a9dc7d9)
    * - R11
      - medium
      - With 10 ns in and 10 ns out on a 20 ns ``pclk`` and 0.6 ns of uncertainty, a path from an APB input to an APB output has -0.6 ns before any logic.
      - ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from registers.
      - Timing at placement shows no path from an APB input to an APB output. Bench run ``apb_regs`` checks transfer timing.
-     - open
+     - bench part covered: ``apb_regs`` passes (signoff bench at a9dc7d9); timing part open until placed timing is repaired
    * - R12
      - low
      - The plan had every SRAM pin as met4 on the horizontal edges. Address and control pins are met3 on the vertical edges.
      - Floorplan corrected; the channels carry the address pins.
      - Floorplan run and its CI check of macro orientation.
-     - open
+     - covered: the floorplan check holds every SRAM orientation (``make flow-check``)
    * - R13
      - low
      - The clock trunk from the north edge to the logic is about 1.2 mm, not 1 mm.
      - Floorplan text corrected.
      - Clock-tree script for insertion delay and skew.
-     - open
+     - open: the clock tree is not built yet
    * - R14
      - low
      - At 16 lanes a field beat needs four words a cycle from one two-port source RAM, so the field 16x16 and chroma searches do not halve.
      - Schedule corrected; the block searches use the source block buffers.
      - Throughput run at the chosen ``LANES``.
-     - open
+     - covered: 3,490 cycles at 8 lanes and 2,832 at 16 (run rtl-05)

@@ -1,27 +1,68 @@
 # imd_engine
 
-`imd_engine` is the MBAFF intra mode-decision and reconstruction engine of an SD H.264 interlaced broadcast encoder (720x576i25, 4:2:0). For each macroblock pair it evaluates the frame and the field structure with Intra 4x4, 8x8 and 16x16 luma and four chroma modes, reconstructs every chosen block in the loop, and sends the levels, modes and reconstruction of the cheaper structure. It is one flat block in sky130hd (sky130A), with a 81 MHz core clock, an APB slave on its own 50 MHz clock, about 37,000 standard cells and nine OpenRAM SRAMs.
+`imd_engine` is the MBAFF intra mode-decision and reconstruction engine of an SD H.264 interlaced broadcast encoder (720x576i25, 4:2:0). For each macroblock pair it evaluates the frame and the field structure with Intra 4x4, 8x8 and 16x16 luma and four chroma modes, reconstructs every chosen block in the loop, and sends the levels, modes and reconstruction of the cheaper structure. It is one flat block in sky130hd (sky130A), with an 81 MHz core clock, an APB slave on its own 50 MHz clock and nine OpenRAM SRAMs.
+
+![Placed imd_engine](runs/imd_engine_placed.png)
+
+The picture shows the SRAM rows, the levels column at the east end and the placed logic of run rtl-04.
+
+The design is not signed off. It has reached placement; its cells are about six times the plan, and placed timing is not yet repaired.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Pair throughput | at most 3,800 cycles | not yet measured | |
-| Core clock at ss, 1.60 V, 100 C | 12.345 ns | not yet measured | |
-| Utilization at the first floorplan | 45% | not yet measured | |
+| Pair throughput | at most 3,800 cycles | 3,490 cycles | bench `workload`, a9dc7d9 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 runs pass; coverage passes; 28 of 30 and 19 of 20 | `make function`, a9dc7d9 |
+| 4x4 reconstruction chain | at most 14 cycles | 13 cycles (RTL assertion) | bench, a9dc7d9 |
+| Cells | about 37,000 planned, 74,000 in the limits | 219,966 (209,870 logic cells) | rtl-05, faa605f |
+| `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
+| Outline | rectangle, 1.5:1, 45% at the first floorplan | 3,770.07 x 2,513.38 um, 45.1% | rtl-02 |
+| Core clock at ss, 1.60 V, 100 C | 12.345 ns | -9.218 ns worst slack at placement before repair | rtl-04 |
+| Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, faa605f |
+| Static IR drop, clock tree, idle power, spare cells | 3%; 3.5 ns and 0.6 ns; 15% of full load; 2% | not yet measured | |
+
+Open items stand in `signoff/pending`.
 
 ## Documents
 
-- `doc/specification.rst`: the function, bit-exact, and the implementation
-- `doc/interface.rst`: ports, streams, registers, resets
+- `doc/specification.rst`: the function, bit-exact, and the implementation (units, schedule, memories, clocks, floorplan, power grid, clock structure)
+- `doc/interface.rst`: ports, streams, registers, resets and where requests meet
 - `doc/design_review.rst`: faults found in the plan and the tests that cover them
+- `tb/README.rst`: the bench runs
+- `runs/`: the run table (`runs.csv`) and a record of each run that decided something
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `imd_pkg.sv` holds `LANES` |
+| `tb/` | the self-checking top-level bench |
+| `model/` | the bit-exact reference model and the case generator |
+| `tests/cases/` | test inputs and expected outputs written by the model |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | ORFS synthesis settings and the project's own Tcl stages |
+| `scripts/` | the floorplan check and the kept-constant check |
+| `signoff/` | the sign-off configuration, its locked limits and the open items |
 
 ## Tools
 
-The project needs the installed `signoff` command (its sign-off), Verilator, Yosys, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Magic, Netgen and the sky130A kit in `$PDK_ROOT`. Python 3.11 runs the reference model with its standard library alone.
+The project needs the installed `signoff` command, which is its sign-off, together with Verilator, Yosys, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Magic, Netgen and the sky130A kit in `$PDK_ROOT`. Python 3.11 runs the reference model with its standard library alone.
+
+## Use
+
+    make cases          # regenerate tests/cases from the model
+    make function       # signoff lock, design, bench, coverage and mutants
+    make place          # synthesis through legalized global placement, in build/flow
+    make repair         # timing repair at placement
+    make flow-check     # floorplan, pin, layer and scan targets on the placed database
+
+Each flow stage saves a database in `build/flow/results` and reruns only when the checksum of its inputs changes.
 
 ## Test
 
 The test command, which CI runs on a clean checkout, is:
 
     make ci
+
+It runs the model's self-tests, `signoff run signoff/imd_engine.toml --only lock,design,bench,coverage,mutants`, the flow through legalized global placement with its checks (no illegal SRAM, no unconnected supply, no unconstrained endpoint, no constraint that matches nothing), the kept-constant check, the floorplan check and `signoff run --early` on the placed database. It takes about 40 minutes on 8 threads.
