@@ -9,3 +9,4 @@ rtl-02,rtl,pdn,,,,,,1566581,218866 cells at first full synthesis; floorplan size
 rtl-03,rtl,place,-1029.862,-25916949.648,0.112,0.10,,2020672,scan_en port net of 27077 loads unbuffered; repair stopped
 rtl-04,rtl,place (repair unfinished),-9.218,-1854.358,0.165,0.10,,2048511,figures at placement before repair; repair_design stopped after 18 min on 243817 nets
 rtl-05,rtl,synth,,,,,,1567541,LANES 8 219966 cells; LANES 16 303142 cells and 2009322 um2; LANES stays 8
+fn-01,rtl,bench,,,,,,,design as Yosys reads it failed the workload on block modes; packed mode arrays; mutants then 27 of 30 and 18 of 20
