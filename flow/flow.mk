@@ -35,7 +35,7 @@ flow-check: place
 flow-early: place
 	signoff run signoff/imd_engine.toml --early $(FLOW_RESULTS)/3_1_place.odb --out $(FLOW_BUILD)/early
 
-flow-image: repair
+flow-image: place
 	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_REPORTS)/imd_engine_placed.png
 
 flow-clean:
@@ -142,7 +142,7 @@ $(FLOW_RESULTS)/3_2_repair.odb: $(FLOW_BUILD)/sums/repair.sha256
 	$(call run_stage,repair,flow/repair.tcl,$(FLOW_RESULTS)/3_1_place.odb,$@)
 
 # Layout picture
-$(FLOW_REPORTS)/imd_engine_placed.png: $(FLOW_RESULTS)/3_2_repair.odb flow/image.tcl flow/image.py
+$(FLOW_REPORTS)/imd_engine_placed.png: $(FLOW_RESULTS)/3_1_place.odb flow/image.tcl flow/image.py
 	FLOW_INPUT=$< FLOW_OUTPUT=$(FLOW_REPORTS)/imd_engine_placed.def $(OPENROAD_RUN) flow/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1
 	$(PYTHON_EXE) flow/image.py $(FLOW_REPORTS)/imd_engine_placed.def $@
 endif
