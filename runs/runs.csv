@@ -10,3 +10,4 @@ rtl-03,rtl,place,-1029.862,-25916949.648,0.112,0.10,,2020672,scan_en port net of
 rtl-04,rtl,place (repair unfinished),-9.218,-1854.358,0.165,0.10,,2048511,figures at placement before repair; repair_design stopped after 18 min on 243817 nets
 rtl-05,rtl,synth,,,,,,1567541,LANES 8 219966 cells; LANES 16 303142 cells and 2009322 um2; LANES stays 8
 fn-01,rtl,bench,,,,,,,design as Yosys reads it failed the workload on block modes; packed mode arrays; mutants then 27 of 30 and 18 of 20
+rtl-06,rtl,place (legal),-12.705,-5929.242,0.167,,,2048149,before repair; floorplan check and signoff --early pass on the legal placement
