@@ -4,7 +4,7 @@
 
 ![Placed imd_engine](runs/imd_engine_placed.png)
 
-The picture shows the SRAM rows, the levels column at the east end and the placed logic of run rtl-04.
+The picture shows the SRAM rows, the levels column at the east end and the legalized placement of run rtl-06.
 
 The design is not signed off. It has reached placement; its cells are about six times the plan, and placed timing is not yet repaired.
 
@@ -18,7 +18,9 @@ The design is not signed off. It has reached placement; its cells are about six 
 | Cells | about 37,000 planned, 74,000 in the limits | 219,966 (209,870 logic cells) | rtl-05, faa605f |
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
 | Outline | rectangle, 1.5:1, 45% at the first floorplan | 3,770.07 x 2,513.38 um, 45.1% | rtl-02 |
-| Core clock at ss, 1.60 V, 100 C | 12.345 ns | -9.218 ns worst slack at placement before repair | rtl-04 |
+| Core clock at ss, 1.60 V, 100 C | 12.345 ns | -12.705 ns worst slack at placement, before repair | rtl-06, a9dc7d9 |
+| Floorplan, pins, layers, scan flops | the plan's rows and column, pin sides, met1 to met4, scan flops only | all pass | `make flow-check`, rtl-06 |
+| Constraints before routing | `signoff --early` | lock, sdc, constrained, exceptions and taps pass | rtl-06 |
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, faa605f |
 | Static IR drop, clock tree, idle power, spare cells | 3%; 3.5 ns and 0.6 ns; 15% of full load; 2% | not yet measured | |
 
