@@ -78,7 +78,7 @@ The plan of the engine was checked against concrete failing cases before any des
      - With 10 ns in and 10 ns out on a 20 ns ``pclk`` and 0.6 ns of uncertainty, a path from an APB input to an APB output has -0.6 ns before any logic.
      - ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from registers.
      - Timing at placement shows no path from an APB input to an APB output. Bench run ``apb_regs`` checks transfer timing.
-     - bench part covered: ``apb_regs`` passes (signoff bench at a9dc7d9); timing part open until placed timing is repaired
+     - covered: ``apb_regs`` passes (signoff bench at a9dc7d9), and the repaired placement of rtl-07 has no path from an APB input to an APB output
    * - R12
      - low
      - The plan had every SRAM pin as met4 on the horizontal edges. Address and control pins are met3 on the vertical edges.

@@ -16,8 +16,10 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 
 # Legalize
+# Repair drops buffers at SRAM pins, deep inside the rows cut around the macro, and the default
+# search left one of them unplaced (DPL-0036), so the search may reach past the macro halo.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {600 600}
 check_placement -verbose
 
 # Connect the supplies of the new buffers

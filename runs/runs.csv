@@ -11,3 +11,4 @@ rtl-04,rtl,place (repair unfinished),-9.218,-1854.358,0.165,0.10,,2048511,figure
 rtl-05,rtl,synth,,,,,,1567541,LANES 8 219966 cells; LANES 16 303142 cells and 2009322 um2; LANES stays 8
 fn-01,rtl,bench,,,,,,,design as Yosys reads it failed the workload on block modes; packed mode arrays; mutants then 27 of 30 and 18 of 20
 rtl-06,rtl,place (legal),-12.705,-5929.242,0.167,,,2048149,before repair; floorplan check and signoff --early pass on the legal placement
+rtl-07,rtl,repair (legal),-0.076,-0.220,0.165,,,2228915,placed slack within 5% of the period; worst paths are u_lvl_0 read-port capture registers

@@ -6,7 +6,7 @@
 
 The picture shows the SRAM rows, the levels column at the east end and the legalized placement of run rtl-06.
 
-The design is not signed off. It has reached placement; its cells are about six times the plan, and placed timing is not yet repaired.
+The design is not signed off. It has reached repaired placement with its slack within 5% of the period, and its cells are about six times the plan.
 
 ## Targets and results
 
@@ -18,7 +18,7 @@ The design is not signed off. It has reached placement; its cells are about six 
 | Cells | about 37,000 planned, 74,000 in the limits | 219,966 (209,870 logic cells) | rtl-05, faa605f |
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
 | Outline | rectangle, 1.5:1, 45% at the first floorplan | 3,770.07 x 2,513.38 um, 45.1% | rtl-02 |
-| Core clock at ss, 1.60 V, 100 C | 12.345 ns | -12.705 ns worst slack at placement, before repair | rtl-06, a9dc7d9 |
+| Core clock at ss, 1.60 V, 100 C | 12.345 ns; placed worst slack no worse than -0.62 ns | -0.076 ns worst, -0.220 ns total, at placement after repair (ideal clocks) | rtl-07, a9dc7d9 |
 | Floorplan, pins, layers, scan flops | the plan's rows and column, pin sides, met1 to met4, scan flops only | all pass | `make flow-check`, rtl-06 |
 | Constraints before routing | `signoff --early` | lock, sdc, constrained, exceptions and taps pass | rtl-06 |
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, faa605f |
