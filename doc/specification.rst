@@ -188,6 +188,8 @@ Phase ends, last chains, luma and pair decisions               120
 Total, against 3,800                                           3,256
 =============================================================  =========
 
+The sequencer as built takes 3,490 cycles a pair on the bench's workload. Against the plan, its 4x4 loop waits take 114 cycles instead of 64, the 8x8 chains add 44, and the phase ends take 169, because the last 8x8 block of a phase leaves the chain up to 59 cycles after its last command. Macroblock closes, preparation of the 16x16 and chroma terms, pair start and the pair decision add 83 more.
+
 720x576i25 at 27 MHz leaves 4,000 cycles of the 81 MHz clock for each of the 810 pairs of a frame (40 ms), and the budget keeps 3,800. Each levels RAM takes one word (two levels) a cycle, so a structure writes its roughly 450 words of a phase in about 1,600 cycles through a 32-word FIFO.
 
 The 4x4 reconstruction chain, from residual to reconstructed samples at the predictor, takes at most 14 cycles: the quantizer and the dequantizer multiply in two stages each, the forward and the inverse transform take a row pass, a transpose and a column pass each, and the add and clip one stage. With 16 lanes the block searches halve, while the field 16x16 and chroma searches stay bound by the two ports of one source RAM.

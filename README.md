@@ -31,6 +31,7 @@ Open items stand in `signoff/pending`.
 - `doc/specification.rst`: the function, bit-exact, and the implementation (units, schedule, memories, clocks, floorplan, power grid, clock structure)
 - `doc/interface.rst`: ports, streams, registers, resets and where requests meet
 - `doc/design_review.rst`: faults found in the plan and the tests that cover them
+- `doc/integration.rst`: what the chip around the block must provide
 - `tb/README.rst`: the bench runs
 - `runs/`: the run table (`runs.csv`) and a record of each run that decided something
 
