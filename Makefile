@@ -36,4 +36,12 @@ function:
 kept-constants: synth
 	$(PYTHON) scripts/check_kept_constants.py --netlist build/flow/results/1_synth.v --package rtl/imd_pkg.sv
 
-ci: model-test function kept-constants flow-check flow-early
+# The function checks run beside the flow, and their log follows the flow's.
+ci: model-test
+	@mkdir -p build
+	@{ $(MAKE) --no-print-directory function > build/ci-function.log 2>&1; echo $$? > build/ci-function.status; } & \
+	flow_status=0; $(MAKE) --no-print-directory kept-constants flow-check flow-early || flow_status=$$?; \
+	wait; cat build/ci-function.log; \
+	function_status=$$(cat build/ci-function.status); \
+	echo "ci: function checks exit $$function_status, flow exit $$flow_status"; \
+	test "$$function_status" = 0 && test "$$flow_status" = 0
