@@ -14,6 +14,7 @@
     "rtl/imd_nbr_edge8.sv",
     "rtl/imd_nbr_prep.sv",
     "rtl/imd_nbr_query.sv",
+    "rtl/imd_out_queue.sv",
     "rtl/imd_pred.sv",
     "rtl/imd_pred_filter8.sv",
     "rtl/imd_pred_lanes.sv",

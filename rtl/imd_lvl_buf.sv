@@ -154,13 +154,9 @@ module imd_lvl_buf
   logic                     drain_complete;
 
   // output queue, entry 0 drives the stream
-  logic [OUTPUT_DEPTH-1:0]  output_valid;
-  logic [OUTPUT_DEPTH-1:0]  output_last;
-  logic [31:0]              output_data [OUTPUT_DEPTH];
   logic                     depart;
   logic                     arrive;
   logic [2:0]               output_count;
-  logic [2:0]               push_slot;
 
   imd_clock_gate u_clock_gate (
     .clk         (clk),
@@ -574,44 +570,21 @@ module imd_lvl_buf
   assign arrive = tag_arrival.valid;
 
   // Queue the packet words so that a stalled receiver loses none
-  always_comb begin
-    output_count = '0;
-    for (int slot = 0; slot < OUTPUT_DEPTH; slot++) begin
-      output_count = output_count + 3'(output_valid[slot]);
-    end
-  end
-  assign push_slot = output_count - 3'(depart);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      output_valid <= '0;
-      output_last <= '0;
-    end else begin
-      for (int slot = 0; slot < OUTPUT_DEPTH; slot++) begin
-        if (arrive && push_slot == 3'(slot)) begin
-          output_valid[slot] <= 1'b1;
-          output_last[slot] <= tag_arrival.last;
-        end else if (depart) begin
-          output_valid[slot] <= (slot < OUTPUT_DEPTH - 1) ? output_valid[(slot + 1) % OUTPUT_DEPTH] : 1'b0;
-          output_last[slot] <= (slot < OUTPUT_DEPTH - 1) ? output_last[(slot + 1) % OUTPUT_DEPTH] : 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    for (int slot = 0; slot < OUTPUT_DEPTH; slot++) begin
-      if (arrive && push_slot == 3'(slot)) begin
-        output_data[slot] <= arrival_data;
-      end else if (depart && slot < OUTPUT_DEPTH - 1) begin
-        output_data[slot] <= output_data[(slot + 1) % OUTPUT_DEPTH];
-      end
-    end
-  end
-
-  assign lvl_valid = output_valid[0];
-  assign lvl_last = output_last[0];
-  assign lvl_data = output_data[0];
+  imd_out_queue #(
+    .DEPTH (OUTPUT_DEPTH)
+  ) u_out_queue (
+    .clk          (clk),
+    .data_clk     (gated_clk),
+    .rst_n        (rst_n),
+    .arrive       (arrive),
+    .arrival_last (tag_arrival.last),
+    .arrival_data (arrival_data),
+    .ready        (lvl_ready),
+    .valid        (lvl_valid),
+    .last         (lvl_last),
+    .data         (lvl_data),
+    .count        (output_count)
+  );
 
   // Reset only disables these checks, so its synchronous use is waived.
   /* verilator lint_off SYNCASYNCNET */
