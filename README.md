@@ -68,4 +68,4 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the model's self-tests, `signoff run signoff/imd_engine.toml --only lock,design,bench,coverage,mutants`, the flow through legalized global placement with its checks (no illegal SRAM, no unconnected supply, no unconstrained endpoint, no constraint that matches nothing), the kept-constant check, the floorplan check and `signoff run --early` on the placed database. The function checks run beside the flow, which uses 8 threads. A run from a clean checkout took 43 minutes with the two in sequence.
+It runs the model's self-tests, `signoff run signoff/imd_engine.toml --only lock,design,bench,coverage,mutants`, the flow through legalized global placement with its checks (no illegal SRAM, no unconnected supply, no unconstrained endpoint, no constraint that matches nothing), the kept-constant check, the floorplan check and `signoff run --early` on the placed database. The function checks run beside the flow, which uses 8 threads. A run from a clean checkout with an empty HOME took 28 minutes.
