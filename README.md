@@ -13,7 +13,7 @@ The design is not signed off. It has reached repaired placement with its slack w
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Pair throughput | at most 3,800 cycles | 3,490 cycles | bench `workload`, a9dc7d9 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 runs pass; coverage passes; 28 of 30 and 19 of 20 | `make function`, a9dc7d9 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 runs pass; coverage passes; 28 of 30 and 19 of 20 (27 of 30 at 424eba8, where one SRAM-enable mutant went unproved under load) | `make function`, a9dc7d9 and 424eba8 |
 | 4x4 reconstruction chain | at most 14 cycles | 13 cycles (RTL assertion) | bench, a9dc7d9 |
 | Cells | about 37,000 planned, 74,000 in the limits | 219,966 (209,870 logic cells) | rtl-05, faa605f |
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
