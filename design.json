@@ -80,7 +80,8 @@
       "+test=src_stalls +seed=2",
       "+test=core_reset +seed=3",
       "+test=apb_reset +seed=4",
-      "+test=apb_regs +seed=5"
+      "+test=apb_regs +seed=5",
+      "+test=cdc_reset +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,7 +41,7 @@ set_output_delay {*}$core_clock -max 5.6 [get_ports src_ready]
 set_output_delay {*}$core_clock -min 0.0 [get_ports src_ready]
 
 # Levels and reconstruction streams
-set stream_outputs [get_ports {lvl_data[*] lvl_valid lvl_last rec_data[*] rec_valid rec_last}]
+set stream_outputs [get_ports {lvl_data[*] lvl_valid lvl_first lvl_last rec_data[*] rec_valid rec_first rec_last}]
 set_output_delay {*}$core_clock -max 4.9 $stream_outputs
 set_output_delay {*}$core_clock -min 0.0 $stream_outputs
 set_input_delay {*}$core_clock -max 4.9 [get_ports {lvl_ready rec_ready}]

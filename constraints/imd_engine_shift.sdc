@@ -24,7 +24,7 @@ set apb_clock [at_mean_arrival pclk]
 
 # Core-side ports, half a shift period each way
 set core_inputs [get_ports {src_data[*] src_first src_valid lvl_ready rec_ready scan_en scan_mode rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_outputs [get_ports {src_ready lvl_data[*] lvl_valid lvl_last rec_data[*] rec_valid rec_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_outputs [get_ports {src_ready lvl_data[*] lvl_valid lvl_first lvl_last rec_data[*] rec_valid rec_first rec_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_clock -max 20.0 $core_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_inputs
 set_output_delay {*}$core_clock -max 20.0 $core_outputs

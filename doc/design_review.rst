@@ -97,3 +97,15 @@ The plan of the engine was checked against concrete failing cases before any des
      - Schedule corrected; the block searches use the source block buffers.
      - Throughput run at the chosen ``LANES``.
      - covered: 3,490 cycles at 8 lanes and 2,832 at 16 (run rtl-05)
+   * - R15
+     - high
+     - A reset of one side cuts a configuration or status handshake while the other side may still sample or acknowledge it. A stale acknowledge can end the restarted sender's next request early, and the sender then reloads its payload while the receiver's synchronizer still holds the cut request, so the receiver can copy a value as it changes.
+     - Payload registers without reset, and a wait before every request until the synchronized acknowledge has been low for eight cycles of the sender's clock.
+     - RTL assertions ``cfg_payload_receiver_idle`` and ``sts_payload_receiver_idle``. Bench run ``cdc_reset`` with reset pulses around ``CTRL`` writes and status transfers. Run rtl-08 with 1,000 short reset pulses a seed.
+     - covered: the assertions held over 6,000 pulses on the committed RTL and failed on the earlier waits (run rtl-08)
+   * - R16
+     - medium
+     - After a core reset alone, an open output packet ends without its last word, and the next packet starts with no marker. A receiver that is not reset joins the rest of the old packet to the new one.
+     - ``lvl_first`` and ``rec_first`` mark word 0 of every packet, and a receiver discards an unfinished packet when it sees one.
+     - Every bench run checks both flags on every word. Bench run ``core_reset`` keeps its receivers out of reset and has them discard the cut packets.
+     - covered: see the bench runs in the testbench description

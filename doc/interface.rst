@@ -19,10 +19,12 @@ Port                 Dir    Clock  Description
 ``src_ready``        out    clk    Engine accepts the source word
 ``lvl_data[31:0]``   out    clk    Levels stream word
 ``lvl_valid``        out    clk    Levels word valid
+``lvl_first``        out    clk    First word of a levels packet
 ``lvl_last``         out    clk    Last word of a levels packet
 ``lvl_ready``        in     clk    Receiver accepts the levels word
 ``rec_data[31:0]``   out    clk    Reconstruction stream word
 ``rec_valid``        out    clk    Reconstruction word valid
+``rec_first``        out    clk    First word of a reconstruction packet
 ``rec_last``         out    clk    Last word of a reconstruction packet
 ``rec_ready``        in     clk    Receiver accepts the reconstruction word
 ``apb_psel``         in     pclk   APB select
@@ -39,7 +41,7 @@ Port                 Dir    Clock  Description
 ``scan_out[8:0]``    out    --     Scan chain outputs, low until the chains are stitched
 ===================  =====  =====  ==========================================================
 
-Every output changes only after a rising edge of its clock and comes from a register, except ``src_ready``, ``lvl_valid``/``lvl_data``/``lvl_last`` and ``rec_valid``/``rec_data``/``rec_last``, which also come from registers but are held while the receiver keeps ready low.
+Every output changes only after a rising edge of its clock and comes from a register, except ``src_ready``, ``lvl_valid``/``lvl_first``/``lvl_data``/``lvl_last`` and ``rec_valid``/``rec_first``/``rec_data``/``rec_last``, which also come from registers but are held while the receiver keeps ready low.
 
 Streams
 -------
@@ -83,7 +85,7 @@ Reserved header bits are ignored. The header is checked as it is accepted. A QP 
 Levels stream
 ~~~~~~~~~~~~~
 
-Each pair gives one packet of 391 words, for the structure that won the pair: the pair header, then for the top and then the bottom macroblock three side-information words and 192 levels words. ``lvl_last`` marks word 390.
+Each pair gives one packet of 391 words, for the structure that won the pair: the pair header, then for the top and then the bottom macroblock three side-information words and 192 levels words. ``lvl_first`` marks word 0 and ``lvl_last`` marks word 390.
 
 The top macroblock of a frame pair holds rows 0 to 15 and the bottom one rows 16 to 31. The top macroblock of a field pair holds the even rows (top field) and the bottom one the odd rows.
 
@@ -129,7 +131,7 @@ Within a block, the levels are in raster order of frequency position (row times 
 Reconstruction stream
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each pair gives one packet of 193 words: the output pair header, then the 192 reconstructed sample words of the winning structure, in the source's word order (frame rows). ``rec_last`` marks word 192.
+Each pair gives one packet of 193 words: the output pair header, then the 192 reconstructed sample words of the winning structure, in the source's word order (frame rows). ``rec_first`` marks word 0 and ``rec_last`` marks word 192.
 
 Order and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -137,6 +139,11 @@ Order and back-pressure
 The two output packets of a pair may overlap in time in any order, and each stream keeps pair order. The engine holds up to three pairs: one in the source buffers, one being processed, and the winner of the pair before it draining. A pair starts processing only when both packets of the pair two before it have been sent, so a receiver that holds its ready low stops the engine after one more pair, and then ``src_ready`` falls when the source buffers are full. Nothing is dropped.
 
 The engine is busy (``STATUS.BUSY``) from the header of a pair until both packets of the last accepted pair have been sent and its above-row write-back is done.
+
+Packet boundaries
+~~~~~~~~~~~~~~~~~
+
+If your receiver sees a word with ``lvl_first`` or ``rec_first`` high while it holds an unfinished packet of that stream, it must discard the unfinished packet and start a new one with this word. This happens only after a core reset (see Resets), because that is the only event that ends a packet without its last word.
 
 APB registers
 -------------
@@ -161,9 +168,13 @@ A write to ``ID`` or ``STATUS`` is ignored and completes without error. An acces
 Configuration and status transfers
 ----------------------------------
 
-The APB side sends ``CTRL`` to the core over and over, each time by a four-phase handshake: it loads a payload register from ``CTRL`` while its request is low, raises the request, waits for the synchronized acknowledge, drops the request, and waits for the acknowledge to fall. The payload register has no reset, so an APB reset never changes it while the core may be sampling it. The core copies the payload when it sees the synchronized request rise, and adopts the copy at the start of the next pair. A written ``CTRL`` value therefore reaches the core within one handshake round trip and takes effect at the next pair that starts after that.
+The APB side sends ``CTRL`` to the core over and over, each time by a four-phase handshake: it loads a payload register from ``CTRL`` in the cycle that raises its request, waits for the synchronized acknowledge, drops the request, and waits for the acknowledge to fall. The core copies the payload when it sees the synchronized request rise, and adopts the copy at the start of the next pair. A written ``CTRL`` value therefore reaches the core within one handshake round trip and takes effect at the next pair that starts after that.
 
 Status flows the other way in the same manner, with the core as sender.
+
+A reset of one side cuts a request that the other side may still be sampling or acknowledging. Each sender therefore holds every request, the first after its own reset included, until its synchronized acknowledge has been low for eight consecutive cycles of its own clock, and a cycle with the acknowledge or its own request high restarts the count. Without this wait a stale acknowledge could end the next request early, and the reloaded payload could meet the receiver while its synchronizer still holds the cut request. The payload registers have no reset, so a reset never changes them. After its own reset a receiver copies nothing until it has seen the request low, because a request that was high then may be one that the sender considers done.
+
+The payload must change only while the receiving side's request synchronizer (both stages) and its acknowledge flop are all low. Two assertions in ``imd_engine`` check this, ``cfg_payload_receiver_idle`` for ``CTRL`` and ``sts_payload_receiver_idle`` for ``STATUS``. A wait before the first request alone left one case open: a core reset that cut the core's acknowledge let the APB side reload the payload while the core's synchronizer still held the cut request. The wait before every request closes it.
 
 Resets
 ------
@@ -171,7 +182,7 @@ Resets
 =========================  ==========================================================================
 Event                      Behaviour
 =========================  ==========================================================================
-``rst_n`` alone            The pair in flight is dropped. An open output packet ends at once without its last word. Source words in flight are lost, and the engine discards words until one with ``src_first``. ``src_ready``, ``lvl_valid`` and ``rec_valid`` stay low until the reset synchronizer releases and the core has received the configuration. The first pair after the reset is processed as a slice start, so no neighbor from before the reset is used. ``STATUS`` restarts from 0. The APB registers keep their values.
+``rst_n`` alone            The pair in flight is dropped. An open output packet ends at once without its last word, and the next packet on that stream starts with its first flag high. Source words in flight are lost, and the engine discards words until one with ``src_first``. ``src_ready``, ``lvl_valid`` and ``rec_valid`` stay low until the reset synchronizer releases and the core has received the configuration. The first pair after the reset is processed as a slice start, so no neighbor from before the reset is used. ``STATUS`` restarts from 0. The APB registers keep their values.
 ``presetn`` alone          ``CTRL`` and ``SCRATCH`` return to their defaults and ``apb_pready`` stays low until the APB reset synchronizer releases. The defaults reach the core by an ordinary transfer and take effect at the next pair start. Pairs in flight are not affected.
 Both                       As both rows above. The core waits for the APB side's first transfer.
 =========================  ==========================================================================

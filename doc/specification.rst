@@ -166,7 +166,7 @@ Data flow
 
 Samples move in beats of ``LANES`` samples, four columns by ``LANES / 4`` rows of one 4x4 block. Larger blocks are traversed as their 4x4 blocks: an 8x8 block in raster order, a 16x16 macroblock in luma 4x4 block order, chroma as the four Cb blocks and then the four Cr blocks.
 
-The sequencer sends commands to the search port of ``imd_pred``, one beat a cycle. ``imd_cost`` pairs each predicted beat with its source beat, forms the SATD of every mode and picks the mode of each block. The chosen block then enters the reconstruction chain: the reconstruction port of ``imd_pred`` regenerates the chosen mode, ``imd_cost`` forms the residual from its source block buffer, ``imd_xq`` transforms and quantizes, and ``imd_iqr`` dequantizes, inverse-transforms and adds the prediction. The reconstructed beats go to ``imd_nbr``, which updates the candidate's edges for the next block, and to ``imd_rec_buf``. The levels go to ``imd_lvl_buf``.
+The sequencer sends commands to the search port of ``imd_pred``, one beat a cycle. ``imd_cost`` pairs each predicted beat with its source beat, forms the SATD of every mode and picks the mode of each block. The chosen block then enters the reconstruction chain: the reconstruction port of ``imd_pred`` regenerates the chosen mode, ``imd_cost`` forms the residual from its source block buffer, ``imd_xq`` transforms and quantizes, and ``imd_iqr`` dequantizes, inverse-transforms and adds the prediction. The reconstructed beats go to ``imd_nbr``, which updates the candidate's edges for the next block, and to ``imd_rec_buf``. The levels go to ``imd_lvl_buf``. Each buffer drains its packets through a five-word output queue (``imd_out_queue``), which registers the word with its first and last flags and holds them while the receiver keeps ready low. The first flag is kept for the head of the queue alone, because the word behind a last word always starts the next packet.
 
 Schedule
 ~~~~~~~~
@@ -219,7 +219,7 @@ No read meets a write on one address. The write-back of pair X overwrites the ab
 Clocks, resets and modes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk`` (12.345 ns, three times the 27 MHz video clock) and ``pclk`` (20 ns) are asynchronous. Configuration crosses from ``pclk`` to ``clk``, and status back, by four-phase handshakes through two-flop synchronizers, as the interface document describes. Both resets are asserted asynchronously and released through a reset synchronizer in their own domain.
+``clk`` (12.345 ns, three times the 27 MHz video clock) and ``pclk`` (20 ns) are asynchronous. Configuration crosses from ``pclk`` to ``clk``, and status back, by four-phase handshakes through two-flop synchronizers, as the interface document describes. Each payload register has no reset and loads only in the cycle that raises its request. After its own reset, each sender holds its first request until its synchronized acknowledge has stayed low for the count that the interface document gives, so that the acknowledge of a request cut by the reset cannot end the next one. Both resets are asserted asynchronously and released through a reset synchronizer in their own domain.
 
 In scan shift mode ``scan_en`` and ``scan_mode`` are held at 1, both clocks run at 40 ns under their own names, the reset synchronizers are bypassed by ``scan_mode``, and the clock gates pass the clock through their test enable. There are eight scan chains in the ``clk`` domain and one in the ``pclk`` domain, balanced within 10%.
 

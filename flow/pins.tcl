@@ -28,6 +28,10 @@ proc bus {name} {
     return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
 }
 
+proc present {names} {
+    return [lmap name $names {expr {[[ord::get_db_block] findBTerm $name] ne "NULL" ? $name : [continue]}}]
+}
+
 # Find the free stretches of each edge
 # West and east pins sit between the SRAM rows, so that no signal has to pass a macro.
 lassign [sram_box u_src_odd] - - - west_low
@@ -53,8 +57,8 @@ set_io_pin_constraint -group -order -pin_names $apb_pins
 set_io_pin_constraint -group -order -pin_names $test_pins
 
 # Output streams, east
-set rec_pins [concat rec_valid rec_last rec_ready [bus rec_data]]
-set lvl_pins [concat lvl_valid lvl_last lvl_ready [bus lvl_data]]
+set rec_pins [concat rec_valid [present rec_first] rec_last rec_ready [bus rec_data]]
+set lvl_pins [concat lvl_valid [present lvl_first] lvl_last lvl_ready [bus lvl_data]]
 set scan_out_pins [bus scan_out]
 set_io_pin_constraint -region [span right $lower_gap_low $lower_gap_high $margin] -pin_names [concat $rec_pins $scan_out_pins]
 set_io_pin_constraint -region [span right $upper_gap_low $upper_gap_high $margin] -pin_names $lvl_pins

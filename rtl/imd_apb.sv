@@ -31,8 +31,7 @@ module imd_apb
 
   localparam logic [31:0] BLOCK_ID = 32'h494D4401;
   localparam int STATUS_BITS = 27;
-  // 60 ns, which covers the core's acknowledge of a cut request and its synchronizer
-  localparam int SETTLE_CYCLES = 3;
+  localparam int SETTLE_CYCLES = 8;
 
   localparam logic [9:0] WORD_ID = 10'd0;
   localparam logic [9:0] WORD_CTRL = 10'd1;
@@ -51,7 +50,7 @@ module imd_apb
   logic [STATUS_BITS-1:0] status;
 
   logic                   cfg_ack_sync;
-  logic [1:0]             settle_count;
+  logic [3:0]             settle_count;
   logic                   sender_settled;
   logic                   cfg_send;
   logic                   sts_req_sync;
@@ -111,10 +110,10 @@ module imd_apb
     .q     (cfg_ack_sync)
   );
 
-  // Load the payload only in the cycle that raises the request. Wait SETTLE_CYCLES after reset
-  // before the first one, because the core may still copy and acknowledge a request that the
-  // reset cut, and that acknowledge must have come and gone.
-  assign sender_settled = settle_count == 2'(SETTLE_CYCLES);
+  // Hold every request until the acknowledge has been low for SETTLE_CYCLES cycles in a row.
+  // A reset on either side can cut a handshake while the other side's synchronizer still holds
+  // it, and the payload must not change until that has drained.
+  assign sender_settled = settle_count == 4'(SETTLE_CYCLES);
   assign cfg_send = ~cfg_req & ~cfg_ack_sync & sender_settled;
 
   always_ff @(posedge pclk or negedge presetn) begin
@@ -122,11 +121,16 @@ module imd_apb
       settle_count <= '0;
       cfg_req <= 1'b0;
     end else begin
-      settle_count <= settle_count + 2'(!sender_settled);
+      if (cfg_req | cfg_ack_sync) begin
+        settle_count <= '0;
+      end else if (!sender_settled) begin
+        settle_count <= settle_count + 4'd1;
+      end
       cfg_req <= cfg_send | (cfg_req & ~cfg_ack_sync);
     end
   end
 
+  // Load the payload only in the cycle that raises the request
   always_ff @(posedge pclk) begin
     if (cfg_send) begin
       cfg_payload[0] <= ctrl_enable;

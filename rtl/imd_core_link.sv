@@ -21,13 +21,12 @@ module imd_core_link
   input  logic        sts_ack
 );
 
-  // 86 ns, which covers the APB side's acknowledge of a cut request and its synchronizer
-  localparam int SETTLE_CYCLES = 7;
+  localparam int SETTLE_CYCLES = 8;
 
   logic       cfg_req_sync;
   logic       request_armed;
   logic       sts_ack_sync;
-  logic [2:0] settle_count;
+  logic [3:0] settle_count;
   logic       sender_settled;
   logic       sts_send;
 
@@ -66,9 +65,10 @@ module imd_core_link
     .q     (sts_ack_sync)
   );
 
-  // Wait SETTLE_CYCLES after reset before the first request. The APB side may still copy and
-  // acknowledge a request that the reset cut, and that acknowledge must have come and gone.
-  assign sender_settled = settle_count == 3'(SETTLE_CYCLES);
+  // Hold every request until the acknowledge has been low for SETTLE_CYCLES cycles in a row.
+  // A reset on either side can cut a handshake while the other side's synchronizer still holds
+  // it, and the payload must not change until that has drained.
+  assign sender_settled = settle_count == 4'(SETTLE_CYCLES);
   assign sts_send = ~sts_req & ~sts_ack_sync & sender_settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -76,11 +76,16 @@ module imd_core_link
       settle_count <= '0;
       sts_req <= 1'b0;
     end else begin
-      settle_count <= settle_count + 3'(!sender_settled);
+      if (sts_req | sts_ack_sync) begin
+        settle_count <= '0;
+      end else if (!sender_settled) begin
+        settle_count <= settle_count + 4'd1;
+      end
       sts_req <= sts_send | (sts_req & ~sts_ack_sync);
     end
   end
 
+  // Load the payload only in the cycle that raises the request
   always_ff @(posedge clk) begin
     if (sts_send) begin
       sts_payload <= status;

@@ -14,11 +14,13 @@ module imd_engine
 
   output logic [31:0] lvl_data,
   output logic        lvl_valid,
+  output logic        lvl_first,
   output logic        lvl_last,
   input  logic        lvl_ready,
 
   output logic [31:0] rec_data,
   output logic        rec_valid,
+  output logic        rec_first,
   output logic        rec_last,
   input  logic        rec_ready,
 
@@ -111,6 +113,21 @@ module imd_engine
     .sts_payload (sts_payload),
     .sts_ack     (sts_ack)
   );
+
+  // Check the crossing payloads
+  // A payload may load only while the receiving side's request synchronizer and acknowledge
+  // are all low, so the receiver never copies it as it changes.
+  always_ff @(posedge pclk) begin
+    cfg_payload_receiver_idle: assert (!u_apb.cfg_send
+                                       || !(u_core_link.u_cfg_req_sync.sync_stage1
+                                            || u_core_link.u_cfg_req_sync.sync_stage2 || cfg_ack));
+  end
+
+  always_ff @(posedge clk) begin
+    sts_payload_receiver_idle: assert (!u_core_link.sts_send
+                                       || !(u_apb.u_sts_req_sync.sync_stage1
+                                            || u_apb.u_sts_req_sync.sync_stage2 || sts_ack));
+  end
 
   // Nets between the units
 
@@ -1044,6 +1061,7 @@ module imd_engine
     .wb_data              (wb_data),
     .rec_data             (rec_data),
     .rec_valid            (rec_valid),
+    .rec_first            (rec_first),
     .rec_last             (rec_last),
     .rec_ready            (rec_ready),
     .frame_p0_en          (rec_frame_p0_en),
@@ -1134,6 +1152,7 @@ module imd_engine
     .lb_drain_done  (lb_drain_done),
     .lvl_data       (lvl_data),
     .lvl_valid      (lvl_valid),
+    .lvl_first      (lvl_first),
     .lvl_last       (lvl_last),
     .lvl_ready      (lvl_ready),
     .ram_p0_en      (lvl_ram_p0_en),

@@ -39,6 +39,7 @@ module imd_lvl_buf
 
   output logic [31:0]             lvl_data,
   output logic                    lvl_valid,
+  output logic                    lvl_first,
   output logic                    lvl_last,
   input  logic                    lvl_ready,
 
@@ -573,17 +574,19 @@ module imd_lvl_buf
   imd_out_queue #(
     .DEPTH (OUTPUT_DEPTH)
   ) u_out_queue (
-    .clk          (clk),
-    .data_clk     (gated_clk),
-    .rst_n        (rst_n),
-    .arrive       (arrive),
-    .arrival_last (tag_arrival.last),
-    .arrival_data (arrival_data),
-    .ready        (lvl_ready),
-    .valid        (lvl_valid),
-    .last         (lvl_last),
-    .data         (lvl_data),
-    .count        (output_count)
+    .clk           (clk),
+    .data_clk      (gated_clk),
+    .rst_n         (rst_n),
+    .arrive        (arrive),
+    .arrival_first (tag_arrival.part == PART_HEADER),
+    .arrival_last  (tag_arrival.last),
+    .arrival_data  (arrival_data),
+    .ready         (lvl_ready),
+    .valid         (lvl_valid),
+    .first         (lvl_first),
+    .last          (lvl_last),
+    .data          (lvl_data),
+    .count         (output_count)
   );
 
   // Reset only disables these checks, so its synchronous use is waived.

@@ -9,11 +9,13 @@ module imd_out_queue
   input  logic        rst_n,
 
   input  logic        arrive,
+  input  logic        arrival_first,
   input  logic        arrival_last,
   input  logic [31:0] arrival_data,
 
   input  logic        ready,
   output logic        valid,
+  output logic        first,
   output logic        last,
   output logic [31:0] data,
   output logic [2:0]  count
@@ -61,6 +63,18 @@ module imd_out_queue
       end else if (depart && slot < DEPTH - 1) begin
         slot_data[slot] <= slot_data[(slot + 1) % DEPTH];
       end
+    end
+  end
+
+  // Flag word 0 in slot 0 only. The word behind a last word starts the next packet, so the
+  // other slots need no flag of their own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first <= 1'b0;
+    end else if (arrive && push_slot == 3'd0) begin
+      first <= arrival_first;
+    end else if (depart) begin
+      first <= slot_valid[1] & slot_last[0];
     end
   end
 

@@ -36,6 +36,7 @@ module imd_rec_buf
 
   output logic [31:0]          rec_data,
   output logic                 rec_valid,
+  output logic                 rec_first,
   output logic                 rec_last,
   input  logic                 rec_ready,
 
@@ -484,17 +485,19 @@ module imd_rec_buf
   imd_out_queue #(
     .DEPTH (OUTPUT_DEPTH)
   ) u_out_queue (
-    .clk          (clk),
-    .data_clk     (gated_clk),
-    .rst_n        (rst_n),
-    .arrive       (arrive),
-    .arrival_last (tag_arrival.last),
-    .arrival_data (arrival_data),
-    .ready        (rec_ready),
-    .valid        (rec_valid),
-    .last         (rec_last),
-    .data         (rec_data),
-    .count        (output_count)
+    .clk           (clk),
+    .data_clk      (gated_clk),
+    .rst_n         (rst_n),
+    .arrive        (arrive),
+    .arrival_first (tag_arrival.kind == ITEM_HEADER),
+    .arrival_last  (tag_arrival.last),
+    .arrival_data  (arrival_data),
+    .ready         (rec_ready),
+    .valid         (rec_valid),
+    .first         (rec_first),
+    .last          (rec_last),
+    .data          (rec_data),
+    .count         (output_count)
   );
 
   // Reset only disables these checks, so its synchronous use is waived.

@@ -35,6 +35,7 @@ module imd_engine_tb;
   localparam real CONFIG_SETTLE_NS = 3000.0;
   localparam real STATUS_SETTLE_NS = 2000.0;
   localparam real STATUS_LAG_NS = 1000.0;
+  localparam real ENABLE_HOLD_NS = 2000.0;
   localparam real RUN_LIMIT_NS = 12.0e6;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int APB_WAIT_LIMIT = 16;
@@ -60,6 +61,12 @@ module imd_engine_tb;
   localparam int GAPS_NONE = 0;
   localparam int GAPS_RANDOM = 1;
 
+  // CTRL writes after an APB reset
+  localparam int AFTER_NONE = 0;
+  localparam int AFTER_DISABLE = 1;
+  localparam int AFTER_ENABLE = 2;
+  localparam int AFTER_RANDOM = 3;
+
   // design under test
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -73,11 +80,13 @@ module imd_engine_tb;
 
   wire [31:0] lvl_data;
   wire lvl_valid;
+  wire lvl_first;
   wire lvl_last;
   wire lvl_ready;
 
   wire [31:0] rec_data;
   wire rec_valid;
+  wire rec_first;
   wire rec_last;
   wire rec_ready;
 
@@ -106,10 +115,12 @@ module imd_engine_tb;
     .src_ready   (src_ready),
     .lvl_data    (lvl_data),
     .lvl_valid   (lvl_valid),
+    .lvl_first   (lvl_first),
     .lvl_last    (lvl_last),
     .lvl_ready   (lvl_ready),
     .rec_data    (rec_data),
     .rec_valid   (rec_valid),
+    .rec_first   (rec_first),
     .rec_last    (rec_last),
     .rec_ready   (rec_ready),
     .apb_psel    (apb_psel),
@@ -175,9 +186,20 @@ module imd_engine_tb;
   int recon_done = 0;
   int pairs_done = 0;
   int pairs_expected = 0;
+  int expect_generation = 0;
   longint level_start_cycle [MAX_PAIRS];
   real level_start_ns [MAX_PAIRS];
   real pair_done_ns [MAX_PAIRS];
+
+  // receivers, index 0 levels and 1 reconstruction, which rst_n leaves alone
+  bit packet_open [2] = '{1'b0, 1'b0};
+  bit packet_cut [2] = '{1'b0, 1'b0};
+  int packet_word [2] = '{0, 0};
+  int packet_pair [2] = '{0, 0};
+  int packet_generation [2] = '{0, 0};
+  int packets_started [2] = '{0, 0};
+  int dropped_words [2] = '{0, 0};
+  int dropped_packets [2] = '{0, 0};
 
   // what STATUS should show, counted since the last core reset
   int status_pairs = 0;
@@ -206,6 +228,7 @@ module imd_engine_tb;
   bit judge_core = 1'b0;
   bit judge_apb = 1'b0;
   bit core_reset_event = 1'b0;
+  bit apb_reset_event = 1'b0;
   int core_reset_changes = 0;
   int apb_reset_changes = 0;
   int core_low_edges = 0;
@@ -216,9 +239,11 @@ module imd_engine_tb;
   // protocol checks
   bit lvl_pending = 1'b0;
   logic [31:0] lvl_held_data = '0;
+  logic lvl_held_first = 1'b0;
   logic lvl_held_last = 1'b0;
   bit rec_pending = 1'b0;
   logic [31:0] rec_held_data = '0;
+  logic rec_held_first = 1'b0;
   logic rec_held_last = 1'b0;
   bit idle_window = 1'b0;
   bit src_must_block = 1'b0;
@@ -438,19 +463,76 @@ module imd_engine_tb;
     pairs_done = 0;
     src_words_accepted = 0;
     src_headers_accepted = 0;
+    packets_started = '{0, 0};
+    expect_generation++;
+  endfunction
+
+  // expect only the first pairs of a loaded case
+  function automatic void expect_pairs(int slot, int count);
+    expect_case(slot);
+    pairs_expected = count;
+    lvl_total = count * LEVELS_WORDS;
+    rec_total = count * RECON_WORDS;
+  endfunction
+
+  function automatic string stream_name(int stream);
+    return stream == 0 ? "levels" : "reconstruction";
+  endfunction
+
+  // The receivers follow the first flags, as a receiver that rst_n does not
+  // reach must. A word with the flag high ends an unfinished packet, which
+  // is dropped. Only a core reset inside the packet makes that legal.
+  function automatic void receive_flag(int stream, logic first);
+    string name = stream_name(stream);
+    if (first && packet_open[stream]) begin
+      if (!packet_cut[stream])
+        report($sformatf("%s pair %0d word %0d: first flag high inside a packet", name, packet_pair[stream],
+                         packet_word[stream]));
+      dropped_words[stream] += packet_word[stream];
+      dropped_packets[stream]++;
+      note($sformatf("%s receiver dropped %0d words of an unfinished packet", name, packet_word[stream]));
+      if (packet_generation[stream] == expect_generation && packet_pair[stream] >= 0)
+        packets_started[stream] = packet_pair[stream];
+      packet_open[stream] = 1'b0;
+    end else if (!first && !packet_open[stream]) begin
+      report($sformatf("%s packet %0d: first flag low on word 0", name, packets_started[stream]));
+    end else if (!first && packet_cut[stream]) begin
+      report($sformatf("%s pair %0d joined across a core reset at word %0d: first flag low", name,
+                       packet_pair[stream], packet_word[stream]));
+      packet_cut[stream] = 1'b0;
+    end
+
+    // open the next expected packet
+    if (!packet_open[stream]) begin
+      packet_open[stream] = 1'b1;
+      packet_cut[stream] = 1'b0;
+      packet_word[stream] = 0;
+      packet_generation[stream] = expect_generation;
+      packet_pair[stream] = packets_started[stream] < pairs_expected ? packets_started[stream] : -1;
+      packets_started[stream]++;
+    end
   endfunction
 
   function automatic void take_levels_word();
-    int pair = lvl_count / LEVELS_WORDS;
-    int word = lvl_count % LEVELS_WORDS;
+    int pair;
+    int word;
     logic [31:0] want;
-    if (lvl_count >= lvl_total) begin
-      if (lvl_count == lvl_total || word == 0)
-        report($sformatf("levels word %08h after the %0d expected packets", lvl_data, pairs_expected));
+    receive_flag(0, lvl_first);
+    pair = packet_pair[0];
+    word = packet_word[0];
+    packet_word[0]++;
+    if (lvl_last) packet_open[0] = 1'b0;
+    if (pair < 0) begin
+      if (word == 0) report($sformatf("levels word %08h after the %0d expected packets", lvl_data, pairs_expected));
       lvl_count++;
       return;
     end
-    want = lvl_mem[lvl_base + lvl_count][31:0];
+    if (word >= LEVELS_WORDS) begin
+      if (word == LEVELS_WORDS) report($sformatf("levels pair %0d runs past word %0d", pair, LEVELS_WORDS - 1));
+      return;
+    end
+    lvl_count = pair * LEVELS_WORDS + word + 1;
+    want = lvl_mem[lvl_base + pair * LEVELS_WORDS + word][31:0];
     if (lvl_data != want) mismatch("levels", pair, word, want, lvl_data);
     if (lvl_last != (word == LEVELS_WORDS - 1))
       report($sformatf("levels pair %0d word %0d: lvl_last is %0b", pair, word, lvl_last));
@@ -461,30 +543,42 @@ module imd_engine_tb;
       status_last_field = want[0];
     end
     if (word == LEVELS_WORDS - 1) levels_done = pair + 1;
-    lvl_count++;
   endfunction
 
   function automatic void take_recon_word();
-    int pair = rec_count / RECON_WORDS;
-    int word = rec_count % RECON_WORDS;
+    int pair;
+    int word;
     logic [31:0] want;
-    if (rec_count >= rec_total) begin
-      if (rec_count == rec_total || word == 0)
+    receive_flag(1, rec_first);
+    pair = packet_pair[1];
+    word = packet_word[1];
+    packet_word[1]++;
+    if (rec_last) packet_open[1] = 1'b0;
+    if (pair < 0) begin
+      if (word == 0)
         report($sformatf("reconstruction word %08h after the %0d expected packets", rec_data, pairs_expected));
       rec_count++;
       return;
     end
-    want = rec_mem[rec_base + rec_count][31:0];
+    if (word >= RECON_WORDS) begin
+      if (word == RECON_WORDS) report($sformatf("reconstruction pair %0d runs past word %0d", pair, RECON_WORDS - 1));
+      return;
+    end
+    rec_count = pair * RECON_WORDS + word + 1;
+    want = rec_mem[rec_base + pair * RECON_WORDS + word][31:0];
     if (rec_data != want) mismatch("reconstruction", pair, word, want, rec_data);
     if (rec_last != (word == RECON_WORDS - 1))
       report($sformatf("reconstruction pair %0d word %0d: rec_last is %0b", pair, word, rec_last));
     if (word == RECON_WORDS - 1) recon_done = pair + 1;
-    rec_count++;
   endfunction
 
   // core clock sampler
 
-  always @(negedge rst_n) core_reset_event = 1'b1;
+  always @(negedge rst_n) begin
+    core_reset_event = 1'b1;
+    packet_cut = '{1'b1, 1'b1};
+  end
+  always @(negedge presetn) apb_reset_event = 1'b1;
   always @(rst_n) core_reset_changes++;
   always @(presetn) apb_reset_changes++;
 
@@ -497,6 +591,8 @@ module imd_engine_tb;
         core_low_edges++;
         core_edges_since_rise = 0;
         if (core_low_edges >= 2) judge_core = 1'b1;
+      end else if (core_reset_event) begin
+        core_edges_since_rise = 1;
       end else begin
         core_edges_since_rise++;
       end
@@ -510,23 +606,25 @@ module imd_engine_tb;
       if (judge_core && src_must_block && src_ready) report("src_ready high while the engine must hold off new pairs");
       if (judge_core && src_must_open && !src_ready) report("src_ready low while the engine is idle and enabled");
 
-      // valid, data and last hold while ready is low
+      // valid, data and both flags hold while ready is low
       if (!rst_n || core_reset_event) begin
         lvl_pending = 1'b0;
         rec_pending = 1'b0;
       end else begin
         if (lvl_pending)
-          assert (lvl_valid && lvl_data == lvl_held_data && lvl_last == lvl_held_last)
-          else report("levels stream changed valid, data or last while lvl_ready was low");
+          assert (lvl_valid && lvl_data == lvl_held_data && lvl_first == lvl_held_first && lvl_last == lvl_held_last)
+          else report("levels stream changed valid, data, first or last while lvl_ready was low");
         if (rec_pending)
-          assert (rec_valid && rec_data == rec_held_data && rec_last == rec_held_last)
-          else report("reconstruction stream changed valid, data or last while rec_ready was low");
+          assert (rec_valid && rec_data == rec_held_data && rec_first == rec_held_first && rec_last == rec_held_last)
+          else report("reconstruction stream changed valid, data, first or last while rec_ready was low");
         lvl_pending = judge_core && lvl_valid && !lvl_ready;
         rec_pending = judge_core && rec_valid && !rec_ready;
       end
       lvl_held_data = lvl_data;
+      lvl_held_first = lvl_first;
       lvl_held_last = lvl_last;
       rec_held_data = rec_data;
+      rec_held_first = rec_first;
       rec_held_last = rec_last;
       core_reset_event = 1'b0;
 
@@ -569,9 +667,12 @@ module imd_engine_tb;
         apb_low_edges++;
         apb_edges_since_rise = 0;
         if (apb_low_edges >= 2) judge_apb = 1'b1;
+      end else if (apb_reset_event) begin
+        apb_edges_since_rise = 1;
       end else begin
         apb_edges_since_rise++;
       end
+      apb_reset_event = 1'b0;
       if (judge_apb && (!presetn || apb_edges_since_rise <= 3) && apb_pready)
         report("apb_pready high during APB reset or before its synchronizer releases");
     end
@@ -612,16 +713,16 @@ module imd_engine_tb;
   // Inputs change a fifth of a period after each edge, so an output that
   // follows an input through logic moves between the two samples below.
   task automatic watch_core_outputs();
-    logic [68:0] early;
+    logic [70:0] early;
     int changes;
     forever begin
       @(posedge clk);
       #(clk_period * 0.1);
-      early = {src_ready, lvl_valid, lvl_last, lvl_data, rec_valid, rec_last, rec_data};
+      early = {src_ready, lvl_valid, lvl_first, lvl_last, lvl_data, rec_valid, rec_first, rec_last, rec_data};
       changes = core_reset_changes;
       #(clk_period * 0.8);
       if (judge_core && rst_n && changes == core_reset_changes &&
-          early != {src_ready, lvl_valid, lvl_last, lvl_data, rec_valid, rec_last, rec_data})
+          early != {src_ready, lvl_valid, lvl_first, lvl_last, lvl_data, rec_valid, rec_first, rec_last, rec_data})
         report("a core-side output changed between clock edges");
     end
   endtask
@@ -953,6 +1054,7 @@ module imd_engine_tb;
     else if (test_name == "src_stalls") names[0] = "slices";
     else if (test_name == "core_reset") names = '{"workload", "after_reset"};
     else if (test_name == "apb_reset") names = '{"no8x8", "workload"};
+    else if (test_name == "cdc_reset") names = '{"no8x8", "qp_extremes"};
     if (names[0] != "" && case_choice != "") names[0] = case_choice;
   endfunction
 
@@ -1125,6 +1227,31 @@ module imd_engine_tb;
     check_status("after source gaps", !case_open_end[0]);
   endtask
 
+  // receiver state at the last core reset, for the drop check
+  bit open_at_reset [2] = '{1'b0, 1'b0};
+  int dropped_before_reset [2] = '{0, 0};
+
+  function automatic void mark_receivers();
+    open_at_reset = packet_open;
+    dropped_before_reset = dropped_packets;
+    foreach (packet_open[stream])
+      if (packet_open[stream])
+        note($sformatf("%s receiver holds %0d words of pair %0d at the core reset", stream_name(stream),
+                       packet_word[stream], packet_pair[stream]));
+  endfunction
+
+  // A packet that the reset cut must be dropped at the next first flag.
+  function automatic void check_drops(string where);
+    foreach (open_at_reset[stream]) begin
+      int drops = dropped_packets[stream] - dropped_before_reset[stream];
+      if (drops != int'(open_at_reset[stream]))
+        report($sformatf("%s: %s receiver dropped %0d packets after the core reset, expected %0d", where,
+                         stream_name(stream), drops, open_at_reset[stream]));
+    end
+    note($sformatf("%s: receivers dropped %0d levels and %0d reconstruction words so far", where,
+                   dropped_words[0], dropped_words[1]));
+  endfunction
+
   // Assert rst_n between edges, hold it a few cycles, and offer the
   // after_reset header in the same instant as the release.
   task automatic core_reset(int offer_slot, string where);
@@ -1133,6 +1260,7 @@ module imd_engine_tb;
                    where, src_words_accepted, lvl_count, rec_count));
     @(posedge clk);
     #(clk_period * pick_phase(RNG_MAIN));
+    mark_receivers();
     rst_n = 1'b0;
     src_run = 1'b0;
     source_idle();
@@ -1152,6 +1280,7 @@ module imd_engine_tb;
     wait_outputs();
     status_hdr_errors += case_hdr_errors[1];
     check_status({"after the core reset ", where}, !case_open_end[1]);
+    check_drops({"after the core reset ", where});
     apb_expect(ADDR_SCRATCH, scratch, "SCRATCH across a core reset");
     apb_expect(ADDR_CTRL, ctrl & CTRL_BITS, "CTRL across a core reset");
   endtask
@@ -1199,6 +1328,7 @@ module imd_engine_tb;
     while (lvl_count < offset) clk_step();
     core_reset(1, "while packets drain");
     check_after_reset(scratch, case_ctrl[0], "while packets drain");
+    if (dropped_packets[0] == 0) report("no levels packet was cut and dropped, so the first flag went unchecked");
   endtask
 
   task automatic run_apb_reset();
@@ -1366,6 +1496,229 @@ module imd_engine_tb;
     play_script("STATUS at the end");
   endtask
 
+  // reset pulses against the configuration and status transfers
+
+  function automatic logic [31:0] pick_ctrl();
+    return pick(RNG_MAIN, 0, 1) == 1 ? 32'h5 : 32'h1;
+  endfunction
+
+  // Draw a pulse from part of a period up to longest periods. Both edges
+  // fall clear of the clock edges and drive points, so no edge races the pulse.
+  function automatic void pick_pulse(real period, int longest, output real fall, output real width);
+    int periods = pick(RNG_MAIN, 0, longest);
+    real rise = pick_phase(RNG_MAIN);
+    fall = pick_phase(RNG_MAIN);
+    if (periods == 0 && rise < fall) begin
+      real early = rise;
+      rise = fall;
+      fall = early;
+    end
+    width = period * (real'(periods) + rise - fall);
+    if (width < 0.2) width = 0.2;
+    fall = fall * period;
+  endfunction
+
+  task automatic presetn_pulse(int longest, string where);
+    real fall;
+    real width;
+    pick_pulse(PCLK_PERIOD, longest, fall, width);
+    @(posedge pclk);
+    #(fall);
+    presetn = 1'b0;
+    #(width);
+    presetn = 1'b1;
+    if (where != "") note($sformatf("presetn pulse of %0.1f ns %s", width, where));
+
+    // let the synchronizer release before the next transfer
+    repeat (3) @(posedge pclk);
+  endtask
+
+  // Write CTRL after an APB reset, or leave the default. The core must
+  // follow this value.
+  task automatic rewrite_ctrl(inout logic [31:0] ctrl, input int kind);
+    ctrl = CTRL_DEFAULT;
+    if (kind == AFTER_RANDOM) kind = pick(RNG_MAIN, AFTER_NONE, AFTER_ENABLE);
+    if (kind == AFTER_NONE) return;
+    repeat (pick(RNG_MAIN, 0, 20)) @(posedge pclk);
+    ctrl = kind == AFTER_DISABLE ? 32'h4 : pick_ctrl();
+    apb_write(ADDR_CTRL, ctrl);
+    note($sformatf("CTRL %0h written after the APB reset", ctrl));
+  endtask
+
+  // one or two APB resets, each between two CTRL writes
+  task automatic apb_round(inout logic [31:0] ctrl, input int kind, input string where);
+    int pulses = kind == AFTER_RANDOM ? 2 : 1;
+    for (int i = 0; i < pulses; i++) begin
+      logic [31:0] earlier = kind == AFTER_NONE ? 32'h1 : pick_ctrl();
+      apb_write(ADDR_CTRL, earlier);
+      note($sformatf("CTRL %0h written before the APB reset", earlier));
+
+      // the handshake repeats every few hundred ns, so this lands at any point of it
+      repeat (pick(RNG_MAIN, 0, 24)) @(posedge pclk);
+      presetn_pulse(4, where);
+      rewrite_ctrl(ctrl, kind);
+    end
+  endtask
+
+  // Cut rst_n at a random clk phase after the given number of edges. The
+  // receivers are left alone. When offer is set, the first pair of the case
+  // for ctrl follows at the release.
+  task automatic rst_n_pulse(logic [31:0] ctrl, bit offer, int edges, int longest, string where);
+    int slot = ctrl == case_ctrl[0] ? 0 : 1;
+    real fall;
+    real width;
+    pick_pulse(clk_period, longest, fall, width);
+    repeat (edges) @(posedge clk);
+    #(fall);
+    mark_receivers();
+    rst_n = 1'b0;
+    src_run = 1'b0;
+    source_idle();
+    #(width);
+    status_pairs = 0;
+    status_hdr_errors = 0;
+    status_last_field = 1'b0;
+    expect_pairs(slot, offer ? 1 : 0);
+    if (offer) begin
+      start_source(slot, GAPS_NONE);
+      src_end = src_pos + PAIR_WORDS;
+    end
+    rst_n = 1'b1;
+    if (offer) source_present(src_pos);
+    if (where != "") note($sformatf("rst_n pulse of %0.1f ns %s", width, where));
+  endtask
+
+  // Many short APB resets, each between two CTRL writes, with the register
+  // read back after each. A later probe shows the core's copy.
+  task automatic apb_burst(inout logic [31:0] ctrl, input int pulses);
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      logic [31:0] earlier = pick_ctrl();
+      apb_write(ADDR_CTRL, earlier);
+      repeat (pick(RNG_MAIN, 0, 24)) @(posedge pclk);
+      presetn_pulse(1, "");
+      ctrl = pick_ctrl();
+      apb_write(ADDR_CTRL, ctrl);
+      apb_expect(ADDR_CTRL, ctrl, $sformatf("CTRL after APB reset %0d of the burst", pulse));
+    end
+    note($sformatf("%0d short APB resets done, CTRL %0h", pulses, ctrl));
+  endtask
+
+  // Many short core resets with the engine idle. The handshake period is
+  // not known here, so each pulse comes a random 1 to 40 cycles after
+  // src_ready shows that the configuration arrived.
+  task automatic core_burst(logic [31:0] ctrl, int pulses);
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      wait_src_ready(CONFIG_SETTLE_NS, $sformatf("after core reset %0d of the burst", pulse));
+      rst_n_pulse(ctrl, 1'b0, pick(RNG_MAIN, 1, 40), 1, "");
+    end
+    wait_src_ready(CONFIG_SETTLE_NS, "after the last core reset of the burst");
+    note($sformatf("%0d short core resets done", pulses));
+  endtask
+
+  // Check what the core follows through the output. Intra 8x8 wins in the
+  // first no8x8 pair, and T8X8_EN moves the first qp_extremes pair to the
+  // other structure, so each pair is exact under its own value only.
+  task automatic probe_ctrl(inout logic [31:0] ctrl, input string where);
+    int slot;
+    #(CONFIG_SETTLE_NS);
+    apb_expect(ADDR_CTRL, ctrl, {"CTRL ", where});
+    free_readies();
+
+    // With ENABLE low a header is offered and must wait for the next write.
+    if (!ctrl[0]) begin
+      ctrl = pick_ctrl();
+      slot = ctrl == case_ctrl[0] ? 0 : 1;
+      expect_pairs(slot, 1);
+      start_source(slot, GAPS_NONE);
+      src_end = src_pos + PAIR_WORDS;
+      src_must_block = 1'b1;
+      #(ENABLE_HOLD_NS);
+      src_must_block = 1'b0;
+      if (src_words_accepted != 0) report($sformatf("%s: a header was taken while ENABLE was 0", where));
+      apb_write(ADDR_CTRL, ctrl);
+    end else begin
+      slot = ctrl == case_ctrl[0] ? 0 : 1;
+      expect_pairs(slot, 1);
+      start_source(slot, GAPS_NONE);
+      src_end = src_pos + PAIR_WORDS;
+    end
+    wait_outputs();
+    note($sformatf("%s: the core follows CTRL %0h", where, ctrl));
+    check_status(where, 1'b1);
+  endtask
+
+  // stream the case for ctrl under random ready until PAIRS is about to count or has just counted
+  task automatic stream_until_status(logic [31:0] ctrl, bit inside_packet);
+    int slot = ctrl == case_ctrl[0] ? 0 : 1;
+    expect_case(slot);
+    start_source(slot, GAPS_NONE);
+    set_ready(0, READY_SHORT, 70);
+    set_ready(1, READY_SHORT, 70);
+    if (inside_packet) begin
+      // near the end of the first levels packet, so that one is cut
+      int offset = LEVELS_WORDS - pick(RNG_MAIN, 2, 40);
+      while (lvl_count < offset) clk_step();
+    end else begin
+      while (pairs_done < 1) clk_step();
+      wait_cycles(pick(RNG_MAIN, 0, 60));
+    end
+  endtask
+
+  task automatic run_cdc_reset();
+    logic [31:0] ctrl = case_ctrl[0];
+    string where;
+
+    bring_up(0.0);
+    if (case_ctrl[0] != 32'h1 || case_ctrl[1] != CTRL_DEFAULT) fail("cdc_reset needs a case under CTRL 0x1 and one under 0x5");
+    for (int slot = 0; slot < 2; slot++)
+      if (case_pairs[slot] < 3 || !src_mem[case_src_base[slot] + PAIR_WORDS][32])
+        fail($sformatf("case %s must start with a whole pair", case_name[slot]));
+    configure(ctrl);
+    wait_src_ready(CONFIG_SETTLE_NS, "after the configuration");
+    free_readies();
+
+    // APB resets with the engine idle
+    apb_round(ctrl, AFTER_NONE, "with the default left");
+    probe_ctrl(ctrl, "after an APB reset with the default left");
+    apb_round(ctrl, AFTER_DISABLE, "with ENABLE written low");
+    probe_ctrl(ctrl, "after an APB reset with ENABLE written low");
+    apb_round(ctrl, AFTER_RANDOM, "with CTRL rewritten");
+    probe_ctrl(ctrl, "after two APB resets with CTRL rewritten");
+
+    // bursts of short resets, the core's copy shown once at the end
+    apb_burst(ctrl, 48);
+    core_burst(ctrl, 160);
+    probe_ctrl(ctrl, "after the reset bursts");
+
+    // a core reset while pairs stream, inside the first levels packet
+    where = "after a core reset inside a packet";
+    stream_until_status(ctrl, 1'b1);
+    rst_n_pulse(ctrl, 1'b1, 1, 4, where);
+    wait_outputs();
+    check_status(where, 1'b1);
+    check_drops(where);
+
+    // both resets just after a pair, the core waiting for the APB side's first transfer
+    where = "after both resets";
+    stream_until_status(ctrl, 1'b0);
+    begin
+      logic [31:0] earlier = pick_ctrl();
+      apb_write(ADDR_CTRL, earlier);
+      note($sformatf("CTRL %0h written before both resets", earlier));
+    end
+    repeat (pick(RNG_MAIN, 0, 8)) @(posedge pclk);
+    fork
+      rst_n_pulse(ctrl, 1'b0, 1, 4, where);
+      begin
+        #(pick(RNG_MAIN, 0, 40) * 1.0);
+        presetn_pulse(4, where);
+      end
+    join
+    rewrite_ctrl(ctrl, AFTER_RANDOM);
+    probe_ctrl(ctrl, where);
+    check_drops(where);
+  endtask
+
   // main
 
   initial begin
@@ -1417,6 +1770,7 @@ module imd_engine_tb;
     else if (test_name == "core_reset") run_core_reset();
     else if (test_name == "apb_reset") run_apb_reset();
     else if (test_name == "apb_regs") run_apb_regs();
+    else if (test_name == "cdc_reset") run_cdc_reset();
     else fail($sformatf("unknown test %s", test_name));
 
     finished = 1'b1;
