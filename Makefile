@@ -7,7 +7,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/imd_engine.toml
 
-.PHONY: help cases model-test function kept-constants ci
+.PHONY: help cases model-test function kept-constants ci signoff
 
 include flow/flow.mk
 
@@ -45,3 +45,47 @@ ci: model-test
 	function_status=$$(cat build/ci-function.status); \
 	echo "ci: function checks exit $$function_status, flow exit $$flow_status"; \
 	test "$$function_status" = 0 && test "$$flow_status" = 0
+
+# gate-level scan shift and four-state reset
+.PHONY: scan-sim reset-sim
+scan-sim:
+	$(PYTHON) scripts/scan_shift_sim.py --netlist build/flow/results/6_final.v --chains build/flow/reports/scan_chains.json --out build/scan_sim
+
+reset-sim: synth
+	scripts/reset_sim_4state.sh --netlist build/flow/results/1_synth.v --out build/reset_sim
+
+# floorplan, spare-cell, clock-tree and idle-power measurements
+.PHONY: check-utilization check-spares check-clock-tree check-idle-power
+MEASURE_ODB ?= build/flow/results/6_final.odb
+MEASURE_SPEF ?=
+check-utilization:
+	$(PYTHON) scripts/check_utilization_outline.py --odb $(MEASURE_ODB) --out build/measure/utilization_outline.rpt
+
+check-spares:
+	$(PYTHON) scripts/check_spares.py --odb $(MEASURE_ODB) --out build/measure/spares.rpt
+
+check-clock-tree:
+	$(PYTHON) scripts/check_clock_tree.py --odb $(MEASURE_ODB) $(if $(MEASURE_SPEF),--spef $(MEASURE_SPEF)) --out build/measure/clock_tree
+
+check-idle-power:
+	$(PYTHON) scripts/check_idle_power.py --odb $(MEASURE_ODB) $(if $(MEASURE_SPEF),--spef $(MEASURE_SPEF)) --out build/measure/idle_power
+
+# Full sign-off
+# Rebuilds the layout to GDS, runs every sign-off group, then the project's own checks on the
+# final database with the slow corner's extracted parasitics. Every check runs, and the target
+# fails if any of them does.
+PROJECT_CHECKS = scan-sim reset-sim check-utilization check-spares check-clock-tree check-idle-power
+signoff: gds
+	@mkdir -p build/signoff
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	spef=$$(ls build/signoff/imd_engine/parasitics/*ss*.spef 2>/dev/null | head -1); \
+	echo "signoff: project checks with parasitics $${spef:-estimated from placement}"; \
+	for check in $(PROJECT_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check MEASURE_SPEF=$$spef > build/signoff/$$check.log 2>&1; then \
+			echo "signoff: $$check passed: $$(tail -1 build/signoff/$$check.log)"; \
+		else \
+			echo "signoff: $$check FAILED: $$(tail -1 build/signoff/$$check.log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status

@@ -219,9 +219,9 @@ No read meets a write on one address. The write-back of pair X overwrites the ab
 Clocks, resets and modes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk`` (12.345 ns, three times the 27 MHz video clock) and ``pclk`` (20 ns) are asynchronous. Configuration crosses from ``pclk`` to ``clk``, and status back, by four-phase handshakes through two-flop synchronizers, as the interface document describes. Each payload register has no reset and loads only in the cycle that raises its request. After its own reset, each sender holds its first request until its synchronized acknowledge has stayed low for the count that the interface document gives, so that the acknowledge of a request cut by the reset cannot end the next one. Both resets are asserted asynchronously and released through a reset synchronizer in their own domain.
+``clk`` (12.345 ns, three times the 27 MHz video clock) and ``pclk`` (20 ns) are asynchronous. Configuration crosses from ``pclk`` to ``clk``, and status back, by four-phase handshakes through two-flop synchronizers, as the interface document describes. Each payload register has no reset and loads only in the cycle that raises its request. Each sender holds every request until its synchronized acknowledge has stayed low for the count that the interface document gives, so that an acknowledge cut short by a reset on either side can neither end the next request nor meet a reloaded payload. Both resets are asserted asynchronously and released through a reset synchronizer in their own domain.
 
-In scan shift mode ``scan_en`` and ``scan_mode`` are held at 1, both clocks run at 40 ns under their own names, the reset synchronizers are bypassed by ``scan_mode``, and the clock gates pass the clock through their test enable. There are eight scan chains in the ``clk`` domain and one in the ``pclk`` domain, balanced within 10%.
+In scan shift mode ``scan_en`` and ``scan_mode`` are held at 1, both clocks run at 40 ns under their own names, the reset synchronizers are bypassed by ``scan_mode``, and the clock gates pass the clock through their test enable. There are eight scan chains in the ``clk`` domain and one in the ``pclk`` domain. The flow stitches them after global placement, by location. The ``clk`` flops are cut into eight strips of equal count from west to east, and each strip is ordered in a serpentine of 40 um bands, so the eight ``clk`` chains differ by one flop at most. The ``pclk`` chain holds the APB domain's flops alone, about a hundred, because a chain that mixed the two clocks would need lockup latches. Each chain runs from a buffer at its ``scan_in`` port to a buffer at its ``scan_out`` port, and none ends on a synchronizer's first stage, whose output would otherwise reach a port.
 
 Clock gates sit at unit level beside their registers, one for each unit or pipeline group, so that their delay replaces a tree level instead of adding one near the root. The SRAM clocks are not gated. An idle SRAM has its chip selects high. With no pair in flight and both drains done, only ``imd_src_in``, ``imd_seq``, the crossing and the APB registers are clocked, which keeps the idle power under 15% of full load.
 
@@ -267,3 +267,8 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 ``clk`` enters at the north edge in the channel between ``u_above_0`` and ``u_rec_frame`` and runs about 1.2 mm down to the middle of the spine. The unit clock gates sit beside their registers, one for each unit or pipeline group, so that their delay takes the place of a tree level. The SRAM clock pins hang on the register tree without a gate. The targets are 3.5 ns of insertion delay and 0.6 ns of skew at the slow corner. ``pclk`` has its own small tree at the west end, beside the APB registers.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare gates let a later metal-only change add logic. They are placed after global placement in groups of a tie cell, ``inv_2``, ``nand2_2``, ``nor2_2`` and ``mux2_1``, with every input tied low and the outputs open. The groups stand on a diamond lattice of 50 um (points at multiples of 50 um whose indices add up to an even number), which leaves every point of the core within 50 um, Manhattan, of a group before legalization. A group that would fall inside an SRAM moves to the SRAM's nearest edge. Two reset-capable spare flops (``dfrtp_1``, reset tied inactive) sit on a ``pclk`` leaf by the APB registers and two on an ungated ``clk`` leaf by the crossing. The spares must make up at least 2% of the standard-cell area, and every standard cell must lie within 60 um, Manhattan, of a spare after legalization.

@@ -63,3 +63,12 @@ export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+
+# Clock tree and routing
+# Global-route capacity on met1 to met4, lowered most where the pins crowd.
+export GRT_LAYER_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15
+# Gate area given to each SRAM input, which its LEF leaves out
+export SRAM_GATE_AREA = 0.06
+# Detailed routing runs on more threads than the other stages, pinned for repeatable results.
+export ROUTE_THREADS = 12
+

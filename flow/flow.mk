@@ -6,9 +6,9 @@ FLOW_BUILD ?= build/flow
 export FLOW_BUILD
 FLOW_RESULTS = $(FLOW_BUILD)/results
 FLOW_REPORTS = $(FLOW_BUILD)/reports
-FLOW_STAGE_TARGETS = synth floorplan macros pins scan pdn place repair
+FLOW_STAGE_TARGETS = synth floorplan macros pins scan pdn place repair cts grt drt final gds
 
-.PHONY: $(FLOW_STAGE_TARGETS) flow flow-check flow-early flow-image flow-clean
+.PHONY: $(FLOW_STAGE_TARGETS) flow power-sources flow-check flow-early flow-image flow-clean
 
 synth:
 	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/1_synth.odb
@@ -26,11 +26,28 @@ place:
 	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/3_1_place.odb
 repair:
 	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/3_2_repair.odb
+cts:
+	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/4_cts.odb
+grt:
+	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/5_1_grt.odb
+drt:
+	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/5_2_route.odb
+final:
+	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/6_final.odb
+gds:
+	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/6_final.gds
 
-flow: repair
+flow: gds
 
-flow-check: place
+flow-check: place power-sources
 	python3 scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_1_place.odb --config flow/config.mk --reports $(FLOW_REPORTS)
+
+# Regenerate the supply feed points and compare them with the committed copy
+power-sources: pdn
+	FLOW_INPUT=$(FLOW_RESULTS)/2_5_pdn.odb FLOW_OUTPUT=$(FLOW_REPORTS)/power_sources.toml \
+		openroad -no_init -no_splash -exit flow/power_sources.tcl > $(FLOW_BUILD)/logs/power_sources.log 2>&1
+	diff -u signoff/imd_engine.power.toml $(FLOW_REPORTS)/power_sources.toml
+	@echo "flow: signoff/imd_engine.power.toml matches the power grid"
 
 flow-early: place
 	signoff run signoff/imd_engine.toml --early $(FLOW_RESULTS)/3_1_place.odb --out $(FLOW_BUILD)/early
@@ -140,6 +157,52 @@ REPAIR_SETTINGS = $(SETUP_SLACK_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN)
 $(eval $(call checksum,repair,$(FLOW_RESULTS)/3_1_place.odb flow/load.tcl flow/checks.tcl flow/repair.tcl $(SDC_FILES),$(REPAIR_SETTINGS),| $(FLOW_RESULTS)/3_1_place.odb))
 $(FLOW_RESULTS)/3_2_repair.odb: $(FLOW_BUILD)/sums/repair.sha256
 	$(call run_stage,repair,flow/repair.tcl,$(FLOW_RESULTS)/3_1_place.odb,$@)
+
+# Clock tree
+$(eval $(call checksum,cts,$(FLOW_RESULTS)/3_2_repair.odb flow/load.tcl flow/checks.tcl flow/cts.tcl $(SDC_FILES),$(REPAIR_SETTINGS) $(HOLD_SLACK_MARGIN),| $(FLOW_RESULTS)/3_2_repair.odb))
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_BUILD)/sums/cts.sha256
+	$(call run_stage,cts,flow/cts.tcl,$(FLOW_RESULTS)/3_2_repair.odb,$@)
+
+# Global routing and antenna repair
+$(eval $(call checksum,grt,$(FLOW_RESULTS)/4_cts.odb flow/load.tcl flow/checks.tcl flow/grt.tcl $(SDC_FILES),$(GRT_LAYER_ADJUSTMENTS) $(SRAM_GATE_AREA),| $(FLOW_RESULTS)/4_cts.odb))
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_BUILD)/sums/grt.sha256
+	$(call run_stage,grt,flow/grt.tcl,$(FLOW_RESULTS)/4_cts.odb,$@)
+
+# Detailed routing
+$(eval $(call checksum,drt,$(FLOW_RESULTS)/5_1_grt.odb flow/load.tcl flow/checks.tcl flow/drt.tcl,$(ROUTE_THREADS),| $(FLOW_RESULTS)/5_1_grt.odb))
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_BUILD)/sums/drt.sha256
+	$(call run_stage,drt,flow/drt.tcl,$(FLOW_RESULTS)/5_1_grt.odb,$@)
+
+# Fill and final views
+$(eval $(call checksum,final,$(FLOW_RESULTS)/5_2_route.odb flow/load.tcl flow/checks.tcl flow/final.tcl,$(FILL_CELLS),| $(FLOW_RESULTS)/5_2_route.odb))
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_BUILD)/sums/final.sha256
+	$(call run_stage,final,flow/final.tcl,$(FLOW_RESULTS)/5_2_route.odb,$@)
+
+# SRAM LEF copies with the gate area of each input
+# Sign-off compares the layout's SRAMs with these.
+$(FLOW_BUILD)/sram/%.lef: $(SRAM_DIR)/lef/%.lef flow/sram_lef.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/sram_lef.py $< $@ $(SRAM_GATE_AREA)
+
+# GDS
+# The KLayout technology finds the LEFs from the DEF's folder, so it is written beside the DEF.
+SRAM_LEF_COPIES = $(foreach name,$(SRAM_NAMES),$(FLOW_BUILD)/sram/$(name).lef)
+SRAM_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+$(eval $(call checksum,gds,$(FLOW_RESULTS)/6_final.odb $(FLOW_HOME)/util/def2stream.py $(KLAYOUT_TECH_FILE),$(GDS_FILES) $(SRAM_GDS),| $(FLOW_RESULTS)/6_final.odb $(SRAM_LEF_COPIES)))
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_BUILD)/sums/gds.sha256
+	@echo "flow: gds started"
+	@cp $(TECH_LEF) $(FLOW_RESULTS)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+		--output $(FLOW_RESULTS)/klayout.lyt --lef-files $(FLOW_RESULTS)/klayout_tech.lef $(SC_LEF) $(SRAM_LEF_COPIES) \
+		--reference-dir $(FLOW_RESULTS) > $(FLOW_BUILD)/logs/gds.log 2>&1
+	@start=$$(date +%s); \
+	cd $(FLOW_RESULTS) && klayout -zz -rd design_name=$(DESIGN_NAME) \
+		-rd in_def=6_final.def -rd in_files="$(GDS_FILES) $(SRAM_GDS)" -rd seal_file="" \
+		-rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py >> $(abspath $(FLOW_BUILD))/logs/gds.log 2>&1; status=$$?; \
+	cd - > /dev/null; seconds=$$(( $$(date +%s) - start )); echo "gds $$seconds" >> $(FLOW_BUILD)/logs/times.txt; \
+	if [ $$status -ne 0 ] || grep -q -i "error" $(FLOW_BUILD)/logs/gds.log; then tail -20 $(FLOW_BUILD)/logs/gds.log; echo "flow: gds failed"; rm -f $@; exit 1; fi; \
+	echo "flow: gds done in $$seconds s"
 
 # Layout picture
 $(FLOW_REPORTS)/imd_engine_placed.png: $(FLOW_RESULTS)/3_1_place.odb flow/image.tcl flow/image.py

@@ -26,8 +26,18 @@ if {$::env(GPL_TIMING_DRIVEN)} {
     global_placement -density $::env(PLACE_DENSITY)
 }
 
+# Stitch the scan chains and add the spare cells by location
+source flow/stitch.tcl
+source flow/spares.tcl
+stitch_chains $::env(FLOW_REPORTS)/scan_chains.json
+add_spares 50.0
+global_connect
+keep_spares
+
 # Legalize
-detailed_placement
+# Flops crowd the mouths of the SRAM channels, and the default search left one of them
+# unplaced there (DPL-0036), so the search may reach past the macro halo.
+detailed_placement -max_displacement {600 600}
 check_placement -verbose
 
 # Connect the supplies of the new buffers
@@ -36,6 +46,7 @@ global_connect
 # Check the result
 # The database is written first, so that a failed check can be looked at.
 save_stage
+write_verilog [file rootname $::env(FLOW_OUTPUT)].v
 check_macros
 check_supplies
 check_constraints

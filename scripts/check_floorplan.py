@@ -91,7 +91,7 @@ def main():
     # Utilization
     macros = {}
     cell_area = 0.0
-    flops = {"plain": 0, "scan": 0}
+    flops = {"plain": 0, "scan": 0, "spare": 0}
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock():
@@ -100,8 +100,11 @@ def main():
             continue
         cell_area += um(master.getWidth()) * um(master.getHeight())
         name = master.getName()
+        # Spare flops stay out of the chains, so they may be plain
         if re.match(r"^sky130_fd_sc_hd__s(e)?df", name):
             flops["scan"] += 1
+        elif re.match(r"^sky130_fd_sc_hd__df", name) and inst.getName().startswith("spare_"):
+            flops["spare"] += 1
         elif re.match(r"^sky130_fd_sc_hd__df", name):
             flops["plain"] += 1
     macro_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in macros.values())
@@ -219,7 +222,7 @@ def main():
     ports = {b.getName() for b in block.getBTerms()}
     missing = [p for p in SCAN_PORTS if p not in ports]
     check(not missing, f"scan ports present ({len(SCAN_PORTS) - len(missing)} of {len(SCAN_PORTS)})")
-    check(flops["plain"] == 0 and flops["scan"] > 0, f"{flops['scan']} scan flops, {flops['plain']} plain flops")
+    check(flops["plain"] == 0 and flops["scan"] > 0, f"{flops['scan']} scan flops, {flops['plain']} plain flops, {flops['spare']} spare flops")
 
     return report()
 

@@ -1,4 +1,4 @@
-include = "signoff/imd_engine.limits.toml"
+include = ["signoff/imd_engine.limits.toml", "signoff/imd_engine.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -15,11 +15,18 @@ sdc = ["constraints/imd_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/imd_engine_shift.sdc"]
 
+# The layout was made with LEF copies that give each SRAM input a gate area
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_*/u_macro/*"]
+reason = "the SRAM Liberty limits every input slew to 0.04 ns, which no cell of the kit meets; these pins are held to the constraints' 0.75 ns"
 
 # scan is stitched by the flow after synthesis
 [[inserted]]
@@ -27,3 +34,41 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and the RTL ties scan_out low"
+
+# Byte address bits 1:0 are ignored, since every register is a 32-bit word
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned and the APB side ignores address bits 1:0"
+
+# Configuration and status crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_req", "u_apb.sts_ack", "u_core_link.cfg_ack", "u_core_link.sts_req"]
+reason = "four-phase request and acknowledge of the configuration and status transfers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_payload"]
+reason = "the CTRL payload holds from the request's rise until the acknowledge has been low for eight pclk cycles, and the core copies it on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_link.sts_payload"]
+reason = "the STATUS payload holds from the request's rise until the acknowledge has been low for eight clk cycles, and the APB side copies it on its synchronized request"
+
+# Resets
+# In shift mode scan_mode passes the raw resets to every flop, and the tester holds them high.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.sync_stage1", "u_apb_reset_sync.sync_stage2"]
+modes = ["func"]
+reason = "the APB reset is asserted asynchronously and released through its two-flop synchronizer"

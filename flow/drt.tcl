@@ -1,0 +1,28 @@
+# imd_engine detailed routing
+
+source flow/load.tcl
+source flow/checks.tcl
+load_stage 0
+if {![grt::have_routes]} {
+    error "the database has no global routes"
+}
+
+# Route
+set_thread_count $::env(ROUTE_THREADS)
+set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 64 -verbose 1]
+detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc.rpt {*}$route_args
+
+# Repair antennas that the routed wires break, and route again
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_route_$round.rpt]
+    puts "flow: $violations antenna violations after routing round $round"
+    if {$violations == 0} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+    detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc_[expr {$round + 1}].rpt {*}$route_args
+}
+if {![design_is_routed]} {
+    error "the design has unrouted nets"
+}
+global_connect
+save_stage

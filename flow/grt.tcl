@@ -1,0 +1,48 @@
+# imd_engine global routing
+
+source flow/load.tcl
+source flow/checks.tcl
+load_stage 0
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Give the SRAM inputs a gate area
+# Their LEFs state none, so the antenna checker would pass any wire into them. The run-time
+# LEF copies carry the same value.
+set tech_layer [[ord::get_db_tech] findLayer met1]
+foreach name {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
+    set master [[ord::get_db] findMaster $name]
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+        if {![$mterm hasDefaultAntennaModel]} {
+            $mterm createDefaultAntennaModel
+        }
+        [$mterm getDefaultAntennaModel] addGateAreaEntry $::env(SRAM_GATE_AREA)
+        incr count
+    }
+    puts "flow: $count inputs of $name given a gate area of $::env(SRAM_GATE_AREA) um2"
+}
+
+# Route on met1 to met4
+# Lower capacity on the lower layers leaves the detailed router room at the pins.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_macro_extension 2
+global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt -verbose
+
+# Repair antennas
+estimate_parasitics -global_routing
+report_stage grt_before_antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+
+# Check the result
+save_stage
+estimate_parasitics -global_routing
+check_supplies
+report_stage grt

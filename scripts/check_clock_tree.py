@@ -1,0 +1,186 @@
+#!/usr/bin/env python3
+"""Clock tree insertion delay and skew of an imd_engine database."""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+MAX_INSERTION_NS = 3.5
+MAX_SKEW_NS = 0.6
+CLOCKS = ("clk", "pclk")
+THREADS = 4
+OPENROAD_SECONDS = 3600
+STDCELL_LIB = "sky130_fd_sc_hd__ss_100C_1v60.lib"
+SRAM_CORNER = "TT_1p8V_25C"
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+class CheckError(Exception):
+    pass
+
+
+def say(text):
+    print(f"clock_tree: {text}", flush=True)
+
+
+def run_openroad(env, log_path):
+    command = ["openroad", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit", os.path.join(HERE, "check_clock_tree.tcl")]
+    say(f"running openroad, log {log_path}")
+    started = time.time()
+    try:
+        with open(log_path, "w") as log:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=OPENROAD_SECONDS, env=env).returncode
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"openroad ran past {OPENROAD_SECONDS} s (log {log_path})")
+    except OSError as error:
+        raise CheckError(f"could not run openroad: {error}")
+    if status != 0:
+        raise CheckError(f"openroad exited {status} (log {log_path})")
+    say(f"openroad done in {time.time() - started:.0f} s")
+    with open(log_path, errors="replace") as log:
+        return log.read()
+
+
+def read_path_skews(text):
+    """Skew of the timed paths of each clock, less the uncertainty that OpenSTA adds in.
+
+    Returns {(clock, check): (skew, source pin, target pin)}.
+    """
+    skews = {}
+    pattern = (r"^Clock (\S+)\n\s*(-?[\d.]+) source latency (\S+) .*\n\s*(-?[\d.]+) target latency (\S+) .*\n"
+               r"\s*(-?[\d.]+) clock uncertainty\n\s*(-?[\d.]+) CRPR\n-+\n\s*(-?[\d.]+) (setup|hold) skew")
+    for match in re.finditer(pattern, text, re.M):
+        clock, source, source_pin, target, target_pin, uncertainty, crpr, total, check = match.groups()
+        skew = float(total) - float(uncertainty)
+        if abs(float(source) + float(target) + float(crpr) - skew) > 0.002:
+            raise CheckError(f"the {check} skew of {clock} does not add up: {match.group(0)}")
+        skews[(clock, check)] = (skew, source_pin, target_pin)
+    printed = len(re.findall(r"^\s*-?[\d.]+ (?:setup|hold) skew$", text, re.M))
+    if printed != len(skews):
+        raise CheckError(f"{printed - len(skews)} of the {printed} skew reports could not be read")
+    return skews
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--odb", default="build/flow/results/6_final.odb")
+    parser.add_argument("--spef", help="parasitics of the database, as sign-off writes them; placement estimates without it")
+    parser.add_argument("--sdc", default="constraints/imd_engine_func.sdc")
+    parser.add_argument("--sram-libs", default="build/flow/sram", help="folder of the SRAM Liberty copies that the flow reads")
+    parser.add_argument("--out", default="build/measure/clock_tree")
+    args = parser.parse_args()
+
+    if shutil.which("openroad") is None:
+        raise CheckError("openroad is not on the PATH")
+    pdk_root = os.environ.get("PDK_ROOT")
+    flow_home = os.environ.get("FLOW_HOME")
+    if not pdk_root or not flow_home:
+        raise CheckError("PDK_ROOT and FLOW_HOME must be set")
+    with open("design.json") as handle:
+        macros = json.load(handle)["macros"]
+    libs = [os.path.join(pdk_root, "sky130A/libs.ref/sky130_fd_sc_hd/lib", STDCELL_LIB)]
+    libs += [os.path.join(args.sram_libs, f"{name}_{SRAM_CORNER}.lib") for name in macros]
+    platform = os.path.join(flow_home, "platforms/sky130hd")
+    for path in [args.odb, args.sdc, os.path.join(platform, "setRC.tcl")] + libs + ([args.spef] if args.spef else []):
+        if not os.path.isfile(path):
+            raise CheckError(f"{path} is missing")
+    out_dir = os.path.abspath(args.out)
+    os.makedirs(out_dir, exist_ok=True)
+
+    env = dict(os.environ)
+    env.update({
+        "MEASURE_LIBS": " ".join(os.path.abspath(path) for path in libs),
+        "MEASURE_ODB": os.path.abspath(args.odb),
+        "MEASURE_SDC": os.path.abspath(args.sdc),
+        "MEASURE_SPEF": os.path.abspath(args.spef) if args.spef else "",
+        "PLATFORM_DIR": platform,
+        # Read the SDC as sign-off does, with the test inputs held at 0
+        "SIGNOFF_MODE": "func",
+    })
+    say(f"{args.odb} at {STDCELL_LIB}, parasitics {'from ' + args.spef if args.spef else 'estimated from placement'}")
+    text = run_openroad(env, os.path.join(out_dir, "openroad.log"))
+    with open(os.path.join(out_dir, "clock_reports.rpt"), "w") as reports:
+        reports.write(text[text.find("Clock "):] if "Clock " in text else "")
+
+    # Read the figures
+    trees, latencies = {}, {}
+    for match in re.finditer(r"^MEASURE tree (\S+) buffers (\d+) gates (\d+) sinks (\d+) others (\d+) widest (\d+) port_loads (\d+)$", text, re.M):
+        trees[match.group(1)] = dict(zip(("buffers", "gates", "sinks", "others", "widest", "port_loads"), map(int, match.groups()[1:])))
+    pattern = r"^MEASURE latency (\S+) sinks (\d+) of (\d+) latest_ns (\S+) latest_pin (\S*) earliest_ns (\S+) earliest_pin (\S*)$"
+    for match in re.finditer(pattern, text, re.M):
+        latencies[match.group(1)] = {"sinks": int(match.group(2)), "pins": int(match.group(3)), "latest": float(match.group(4)),
+                                     "latest_pin": match.group(5), "earliest": float(match.group(6)), "earliest_pin": match.group(7)}
+    path_skews = read_path_skews(text)
+    gate_pins = {match.group(1).replace("\\", "") for match in re.finditer(r"^MEASURE gate (\S+)$", text, re.M)}
+
+    lines = [f"database     {os.path.abspath(args.odb)}",
+             f"parasitics   {os.path.abspath(args.spef) if args.spef else 'placement estimate'}",
+             f"corner       {STDCELL_LIB}, SRAMs {SRAM_CORNER}"]
+    failures = []
+    summary = []
+    for clock in CLOCKS:
+        if clock not in trees or clock not in latencies:
+            raise CheckError(f"the OpenROAD log has no figures for {clock}")
+        tree, latency = trees[clock], latencies[clock]
+        if latency["sinks"] == 0:
+            raise CheckError(f"{clock} reaches no register")
+        if latency["sinks"] != latency["pins"]:
+            failures.append(f"{clock} has no arrival at {latency['pins'] - latency['sinks']} of its {latency['pins']} register clock pins")
+        lines.append(f"{clock:<5} tree  {tree['buffers']} buffers and inverters, {tree['gates']} clock gates, {tree['sinks']} sinks, "
+                     f"widest net {tree['widest']} loads, {tree['port_loads']} loads on the port net")
+        # A database without a built tree would show the wire delay of the port net as latency.
+        if tree["buffers"] == 0:
+            failures.append(f"{clock} has no clock tree ({tree['port_loads']} loads on the port net, no buffer)")
+            lines.append(f"{clock:<5} no clock tree is built, so no latency is measured")
+            continue
+        insertion = latency["latest"]
+        skew = latency["latest"] - latency["earliest"]
+        # A clock gate's enable check is timed at the gate, upstream of its registers,
+        # so a skew that ends at a gate is shown but not held to the limit.
+        timed = [path_skews[(clock, check)] for check in ("setup", "hold") if (clock, check) in path_skews]
+        path_skew = max((abs(value) for value, source, target in timed if source not in gate_pins and target not in gate_pins), default=None)
+        gate_skew = max((abs(value) for value, source, target in timed if source in gate_pins or target in gate_pins), default=None)
+        lines.append(f"{clock:<5} insertion delay {insertion:.3f} ns at {latency['latest_pin']} (at most {MAX_INSERTION_NS} ns)")
+        lines.append(f"{clock:<5} skew {skew:.3f} ns over {latency['sinks']} sinks, earliest {latency['earliest']:.3f} ns at "
+                     f"{latency['earliest_pin']} (at most {MAX_SKEW_NS} ns)")
+        if path_skew is not None:
+            lines.append(f"{clock:<5} path skew {path_skew:.3f} ns between launch and capture of timed register paths, "
+                         "uncertainty left out")
+        if gate_skew is not None:
+            lines.append(f"{clock:<5} path skew {gate_skew:.3f} ns at a clock gate's enable check, not held to the limit")
+        if path_skew is None and gate_skew is None:
+            lines.append(f"{clock:<5} path skew not reported by OpenSTA")
+        if insertion <= 0:
+            failures.append(f"{clock} insertion delay {insertion:.3f} ns is not a propagated latency")
+        if insertion > MAX_INSERTION_NS:
+            failures.append(f"{clock} insertion delay {insertion:.3f} ns over {MAX_INSERTION_NS} ns")
+        if skew > MAX_SKEW_NS:
+            failures.append(f"{clock} skew {skew:.3f} ns over {MAX_SKEW_NS} ns")
+        if path_skew is not None and path_skew > MAX_SKEW_NS:
+            failures.append(f"{clock} path skew {path_skew:.3f} ns over {MAX_SKEW_NS} ns")
+        summary.append(f"{clock} insertion {insertion:.3f} ns, skew {skew:.3f} ns"
+                       + (f", path skew {path_skew:.3f} ns" if path_skew is not None else ""))
+    for line in lines:
+        say(line)
+    verdict = (f"check_clock_tree: FAIL {'; '.join(failures)}" if failures
+               else f"check_clock_tree: PASS {'; '.join(summary)} (limits {MAX_INSERTION_NS} ns and {MAX_SKEW_NS} ns)")
+    with open(os.path.join(out_dir, "clock_tree.rpt"), "w") as report:
+        report.write("\n".join(lines + [verdict]) + "\n")
+    print(verdict, flush=True)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except CheckError as error:
+        print(f"check_clock_tree: FAIL {error}", flush=True)
+        sys.exit(1)
+    except Exception as error:
+        print(f"check_clock_tree: FAIL {type(error).__name__}: {error}", flush=True)
+        sys.exit(1)

@@ -1,0 +1,115 @@
+# Clock tree latency and skew at the slow corner
+
+foreach lib $::env(MEASURE_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(MEASURE_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_sdc $::env(MEASURE_SDC)
+if {$::env(MEASURE_SPEF) ne ""} {
+    read_spef $::env(MEASURE_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+
+# Tell buffers and inverters by their single input and output
+proc pass_through {master} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        switch [$mterm getIoType] {
+            INPUT { incr inputs }
+            OUTPUT { incr outputs }
+        }
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+# Walk a clock net from its port through buffers, inverters and clock gates
+proc tree_of {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "no net on port $port"
+    }
+    set pending [list [$bterm getNet]]
+    set seen [dict create]
+    set buffers 0
+    set gates 0
+    set sinks 0
+    set others 0
+    set widest 0
+    set port_loads 0
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {[$master isBlock]} {
+                incr sinks
+            } elseif {[regexp {dlclkp} [$master getName]] && $pin eq "CLK"} {
+                incr gates
+                puts "MEASURE gate [$inst getName]/CLK"
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } elseif {[pass_through $master]} {
+                incr buffers
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            } elseif {$pin eq "CLK"} {
+                incr sinks
+            } else {
+                incr others
+            }
+        }
+        if {$port_loads == 0} {
+            set port_loads $loads
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+    return [list $buffers $gates $sinks $others $widest $port_loads]
+}
+
+# Measure each clock
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    lassign [tree_of $name] buffers gates tree_sinks others widest port_loads
+    set latest -1e30
+    set earliest 1e30
+    set latest_pin ""
+    set earliest_pin ""
+    set count 0
+    set pins [all_registers -edge_triggered -clock $clock -clock_pins]
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || [string is double -strict $arrival] == 0} continue
+        incr count
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin [get_full_name $pin]
+        }
+        if {$arrival < $earliest} {
+            set earliest $arrival
+            set earliest_pin [get_full_name $pin]
+        }
+    }
+    puts [format "MEASURE tree %s buffers %d gates %d sinks %d others %d widest %d port_loads %d" \
+        $name $buffers $gates $tree_sinks $others $widest $port_loads]
+    puts [format "MEASURE latency %s sinks %d of %d latest_ns %.4f latest_pin %s earliest_ns %.4f earliest_pin %s" \
+        $name $count [llength $pins] $latest $latest_pin $earliest $earliest_pin]
+}
+
+# Skew of timed paths, as OpenSTA reports it
+report_clock_latency -digits 4
+report_clock_skew -setup -digits 4
+report_clock_skew -hold -digits 4
