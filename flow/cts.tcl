@@ -56,7 +56,7 @@ puts "flow: [llength $sram_pins] SRAM clock pins set aside"
 # Build the tree
 # The tree builder takes the unit clock gates for macros and delays the tree of the ungated
 # registers to meet the gated ones. Built without that delay, or with balanced levels instead,
-# the ungated registers came 2.4 ns ahead of the gated ones.
+# the ungated registers came up to 2.4 ns ahead of the gated ones (run cts-01).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
