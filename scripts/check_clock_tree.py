@@ -6,9 +6,9 @@ import json
 import os
 import re
 import shutil
-import subprocess
 import sys
-import time
+
+from check_common import CheckError, finish, run_logged, sta_environment, write_report
 
 MAX_INSERTION_NS = 3.5
 MAX_SKEW_NS = 0.6
@@ -20,30 +20,8 @@ SRAM_CORNER = "TT_1p8V_25C"
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
-class CheckError(Exception):
-    pass
-
-
 def say(text):
     print(f"clock_tree: {text}", flush=True)
-
-
-def run_openroad(env, log_path):
-    command = ["openroad", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit", os.path.join(HERE, "check_clock_tree.tcl")]
-    say(f"running openroad, log {log_path}")
-    started = time.time()
-    try:
-        with open(log_path, "w") as log:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=OPENROAD_SECONDS, env=env).returncode
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"openroad ran past {OPENROAD_SECONDS} s (log {log_path})")
-    except OSError as error:
-        raise CheckError(f"could not run openroad: {error}")
-    if status != 0:
-        raise CheckError(f"openroad exited {status} (log {log_path})")
-    say(f"openroad done in {time.time() - started:.0f} s")
-    with open(log_path, errors="replace") as log:
-        return log.read()
 
 
 def read_path_skews(text):
@@ -92,18 +70,10 @@ def main():
     out_dir = os.path.abspath(args.out)
     os.makedirs(out_dir, exist_ok=True)
 
-    env = dict(os.environ)
-    env.update({
-        "MEASURE_LIBS": " ".join(os.path.abspath(path) for path in libs),
-        "MEASURE_ODB": os.path.abspath(args.odb),
-        "MEASURE_SDC": os.path.abspath(args.sdc),
-        "MEASURE_SPEF": os.path.abspath(args.spef) if args.spef else "",
-        "PLATFORM_DIR": platform,
-        # Read the SDC as sign-off does, with the test inputs held at 0
-        "SIGNOFF_MODE": "func",
-    })
+    env = sta_environment(libs, args.odb, args.sdc, args.spef, platform)
     say(f"{args.odb} at {STDCELL_LIB}, parasitics {'from ' + args.spef if args.spef else 'estimated from placement'}")
-    text = run_openroad(env, os.path.join(out_dir, "openroad.log"))
+    command = ["openroad", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit", os.path.join(HERE, "check_clock_tree.tcl")]
+    text = run_logged(command, os.path.join(out_dir, "openroad.log"), OPENROAD_SECONDS, say, env=env)
     with open(os.path.join(out_dir, "clock_reports.rpt"), "w") as reports:
         reports.write(text[text.find("Clock "):] if "Clock " in text else "")
 
@@ -169,18 +139,9 @@ def main():
         say(line)
     verdict = (f"check_clock_tree: FAIL {'; '.join(failures)}" if failures
                else f"check_clock_tree: PASS {'; '.join(summary)} (limits {MAX_INSERTION_NS} ns and {MAX_SKEW_NS} ns)")
-    with open(os.path.join(out_dir, "clock_tree.rpt"), "w") as report:
-        report.write("\n".join(lines + [verdict]) + "\n")
-    print(verdict, flush=True)
+    write_report(os.path.join(out_dir, "clock_tree.rpt"), lines, verdict)
     return 1 if failures else 0
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except CheckError as error:
-        print(f"check_clock_tree: FAIL {error}", flush=True)
-        sys.exit(1)
-    except Exception as error:
-        print(f"check_clock_tree: FAIL {type(error).__name__}: {error}", flush=True)
-        sys.exit(1)
+    sys.exit(finish("check_clock_tree", main))

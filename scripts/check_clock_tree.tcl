@@ -1,16 +1,6 @@
 # Clock tree latency and skew at the slow corner
 
-foreach lib $::env(MEASURE_LIBS) {
-    read_liberty $lib
-}
-read_db $::env(MEASURE_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc $::env(MEASURE_SDC)
-if {$::env(MEASURE_SPEF) ne ""} {
-    read_spef $::env(MEASURE_SPEF)
-} else {
-    estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] load_design.tcl]
 set_propagated_clock [all_clocks]
 
 # Tell buffers and inverters by their single input and output

@@ -4,8 +4,9 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
+
+from check_common import check, run_odb_check, tally
 
 NORTH_ROW = ["u_src_even", "u_above_0", "u_rec_frame"]
 SOUTH_ROW = ["u_src_odd", "u_above_1", "u_rec_field"]
@@ -21,14 +22,6 @@ NORTH_PORTS = r"^(clk|rst_n)$"
 SCAN_PORTS = ["scan_en", "scan_mode"] + [f"scan_in[{i}]" for i in range(9)] + [f"scan_out[{i}]" for i in range(9)]
 PLACED_UTILIZATION_LIMIT = 68.0
 SYNTH_AREA_TOLERANCE = 0.15
-
-failures = []
-
-
-def check(condition, text):
-    print(("ok    " if condition else "FAIL  ") + text, flush=True)
-    if not condition:
-        failures.append(text)
 
 
 def read_settings(path):
@@ -121,7 +114,7 @@ def main():
     # SRAM places and orientations
     check(sorted(macros) == sorted(ORIENTATION), f"SRAMs found: {' '.join(sorted(macros))}")
     if sorted(macros) != sorted(ORIENTATION):
-        return report()
+        return tally("check_floorplan")
     boxes = {name: inst.getBBox() for name, inst in macros.items()}
     for name, inst in macros.items():
         check(inst.getOrient() == ORIENTATION[name], f"{name} orientation {inst.getOrient()}")
@@ -224,39 +217,8 @@ def main():
     check(not missing, f"scan ports present ({len(SCAN_PORTS) - len(missing)} of {len(SCAN_PORTS)})")
     check(flops["plain"] == 0 and flops["scan"] > 0, f"{flops['scan']} scan flops, {flops['plain']} plain flops, {flops['spare']} spare flops")
 
-    return report()
-
-
-def report():
-    if failures:
-        print(f"check_floorplan: FAIL ({len(failures)})", flush=True)
-        return 1
-    print("check_floorplan: PASS", flush=True)
-    return 0
-
-
-def run_under_openroad():
-    command = ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__)] + sys.argv[1:]
-    passed = False
-    try:
-        with subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True) as child:
-            for line in child.stdout:
-                print(line, end="", flush=True)
-                passed = passed or line.strip() == "check_floorplan: PASS"
-            status = child.wait(timeout=600)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        print(f"FAIL  could not run openroad: {error}", flush=True)
-        return 1
-    return 0 if status == 0 and passed else 1
+    return tally("check_floorplan")
 
 
 if __name__ == "__main__":
-    try:
-        import odb  # noqa: F401
-    except ImportError:
-        sys.exit(run_under_openroad())
-    try:
-        sys.exit(main())
-    except Exception as error:
-        print(f"FAIL  {type(error).__name__}: {error}", flush=True)
-        sys.exit(1)
+    sys.exit(run_odb_check(__file__, "check_floorplan", main, 600))

@@ -7,9 +7,9 @@ import json
 import os
 import re
 import shutil
-import subprocess
 import sys
-import time
+
+from check_common import CheckError, finish, run_logged, sta_environment, write_report
 
 IDLE_LIMIT = 0.15
 MIN_REGISTERS_ANNOTATED = 0.50
@@ -22,29 +22,8 @@ FIGURES = ("load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns")
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
-class CheckError(Exception):
-    pass
-
-
 def say(text):
     print(f"idle_power: {text}", flush=True)
-
-
-def run(command, log_path, timeout, env=None):
-    say(f"running {os.path.basename(command[0])}, log {log_path}")
-    started = time.time()
-    try:
-        with open(log_path, "w") as log:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout, env=env).returncode
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"{os.path.basename(command[0])} ran past {timeout} s (log {log_path})")
-    except OSError as error:
-        raise CheckError(f"could not run {command[0]}: {error}")
-    if status != 0:
-        raise CheckError(f"{os.path.basename(command[0])} exited {status} (log {log_path})")
-    say(f"{os.path.basename(command[0])} done in {time.time() - started:.0f} s")
-    with open(log_path, errors="replace") as log:
-        return log.read()
 
 
 # Simulation
@@ -83,7 +62,7 @@ def build_simulator(out_dir, pdk_root):
         return binary
     shutil.rmtree(build_dir, ignore_errors=True)
     os.makedirs(build_dir)
-    run(command, os.path.join(out_dir, "verilator.log"), SIM_SECONDS)
+    run_logged(command, os.path.join(out_dir, "verilator.log"), SIM_SECONDS, say)
     if not os.path.isfile(binary):
         raise CheckError(f"verilator left no {binary}")
     with open(stamp, "w") as handle:
@@ -93,7 +72,7 @@ def build_simulator(out_dir, pdk_root):
 
 def run_bench(binary, out_dir, name, dumps=()):
     command = [binary, "+test=workload"] + [f"+dump={path},{start},{end}" for path, start, end in dumps]
-    text = run(command, os.path.join(out_dir, f"{name}.log"), SIM_SECONDS)
+    text = run_logged(command, os.path.join(out_dir, f"{name}.log"), SIM_SECONDS, say)
     if "BENCH PASS" not in text:
         raise CheckError(f"the workload run did not pass (log {out_dir}/{name}.log)")
     return text
@@ -359,19 +338,10 @@ def measure_power(args, out_dir, pdk_root, flow_home):
     for path in libs + [os.path.join(platform, "setRC.tcl")]:
         if not os.path.isfile(path):
             raise CheckError(f"{path} is missing")
-    env = dict(os.environ)
-    env.update({
-        "MEASURE_LIBS": " ".join(libs),
-        "MEASURE_ODB": args.odb,
-        "MEASURE_SDC": args.sdc,
-        "MEASURE_SPEF": args.spef or "",
-        "MEASURE_DIR": out_dir,
-        "PLATFORM_DIR": platform,
-        # Read the SDC as sign-off does, with the test inputs held at 0
-        "SIGNOFF_MODE": "func",
-    })
+    env = sta_environment(libs, args.odb, args.sdc, args.spef, platform)
+    env["MEASURE_DIR"] = out_dir
     command = ["openroad", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit", os.path.join(HERE, "check_idle_power.tcl")]
-    text = run(command, os.path.join(out_dir, "openroad.log"), OPENROAD_SECONDS, env=env)
+    text = run_logged(command, os.path.join(out_dir, "openroad.log"), OPENROAD_SECONDS, say, env=env)
     totals = re.search(r"^MEASURE registers (\d+) ports (\d+)$", text, re.M)
     if not totals:
         raise CheckError("the OpenROAD log has no register and port count")
@@ -437,8 +407,8 @@ def main():
 
     # Rename the dumped bits to database pins
     names_path = os.path.join(out_dir, "names.txt")
-    run(["openroad", "-python", "-no_splash", "-exit", os.path.join(HERE, "check_idle_power_names.py"), args.odb, names_path],
-        os.path.join(out_dir, "names.log"), OPENROAD_SECONDS)
+    command = ["openroad", "-python", "-no_splash", "-exit", os.path.join(HERE, "check_idle_power_names.py"), args.odb, names_path]
+    run_logged(command, os.path.join(out_dir, "names.log"), OPENROAD_SECONDS, say)
     ports, registers, cells = read_names(names_path)
     variables = read_header(raw["load"])
     if read_header(raw["idle"]).keys() != variables.keys():
@@ -484,18 +454,9 @@ def main():
     summary = (f"idle {1000 * idle['cells_w']:.3f} mW is {100 * ratio:.1f}% of full load {1000 * load['cells_w']:.3f} mW "
                f"(limit {100 * IDLE_LIMIT:.0f}%), {100 * coverage:.1f}% of registers annotated")
     verdict = f"check_idle_power: {'FAIL' if failures else 'PASS'} {'; '.join(failures) if failures else summary}"
-    with open(os.path.join(out_dir, "idle_power.rpt"), "w") as report:
-        report.write("\n".join(lines + [verdict]) + "\n")
-    print(verdict, flush=True)
+    write_report(os.path.join(out_dir, "idle_power.rpt"), lines, verdict)
     return 1 if failures else 0
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except CheckError as error:
-        print(f"check_idle_power: FAIL {error}", flush=True)
-        sys.exit(1)
-    except Exception as error:
-        print(f"check_idle_power: FAIL {type(error).__name__}: {error}", flush=True)
-        sys.exit(1)
+    sys.exit(finish("check_idle_power", main))

@@ -5,16 +5,10 @@ import argparse
 import re
 import sys
 
+from check_common import check, tally
+
 CLASSES = ("luma", "chroma_dc", "chroma_ac")
 PACKAGE_NAMES = {"luma": "ROUNDING_LUMA", "chroma_dc": "ROUNDING_CHROMA_DC", "chroma_ac": "ROUNDING_CHROMA_AC"}
-
-failures = []
-
-
-def check(condition, text):
-    print(("ok    " if condition else "FAIL  ") + text, flush=True)
-    if not condition:
-        failures.append(text)
 
 
 def package_values(path):
@@ -99,11 +93,7 @@ def main():
         tags = re.findall(r"sky130_fd_sc_hd__\w*df\w*\s+\\quant_class\[\d\]", body)
         check(len(tags) == 2, f"{len(tags)} block-class tag flops in front of the quantizer")
 
-    if failures:
-        print(f"check_kept_constants: FAIL ({len(failures)})", flush=True)
-        return 1
-    print("check_kept_constants: PASS", flush=True)
-    return 0
+    return tally("check_kept_constants")
 
 
 if __name__ == "__main__":

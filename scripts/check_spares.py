@@ -5,8 +5,9 @@ import argparse
 import math
 import os
 import re
-import subprocess
 import sys
+
+from check_common import CheckError, run_odb_check, write_report
 
 SPARE_PREFIX = "spare_"
 MIN_AREA_PCT = 2.0
@@ -18,10 +19,6 @@ EXCLUDED_TYPES = ("CORE_WELLTAP", "CORE_SPACER")
 EXCLUDED_MASTERS = r"^sky130_fd_sc_hd__(tap|tapvpwrvgnd|fill|decap|lpflow_decapkapwr)"
 TIE_MASTERS = r"^sky130_fd_sc_hd__conb_"
 CLOCK_GATE_MASTERS = r"dlclkp"
-
-
-class CheckError(Exception):
-    pass
 
 
 def say(text):
@@ -211,42 +208,9 @@ def main():
                f"pclk flop {min(flops['pclk'])[0] if flops['pclk'] else math.inf:.1f} um from u_apb, "
                f"clk flop {min(flops['clk'])[0] if flops['clk'] else math.inf:.1f} um from u_core_link")
     verdict = f"check_spares: {'FAIL' if failures else 'PASS'} {figures}"
-    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
-    with open(args.out, "w") as report:
-        report.write("\n".join(lines + [verdict]) + "\n")
-    print(verdict, flush=True)
+    write_report(args.out, lines, verdict)
     return 1 if failures else 0
 
 
-def run_under_openroad():
-    command = ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__)] + sys.argv[1:]
-    verdict = None
-    try:
-        with subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True) as child:
-            for line in child.stdout:
-                print(line, end="", flush=True)
-                if line.startswith("check_spares: "):
-                    verdict = line.split()[1]
-            status = child.wait(timeout=900)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        print(f"check_spares: FAIL could not run openroad: {error}", flush=True)
-        return 1
-    if verdict is None:
-        print(f"check_spares: FAIL openroad exited {status} without a verdict", flush=True)
-        return 1
-    return 0 if status == 0 and verdict == "PASS" else 1
-
-
 if __name__ == "__main__":
-    try:
-        import odb  # noqa: F401
-    except ImportError:
-        sys.exit(run_under_openroad())
-    try:
-        sys.exit(main())
-    except CheckError as error:
-        print(f"check_spares: FAIL {error}", flush=True)
-        sys.exit(1)
-    except Exception as error:
-        print(f"check_spares: FAIL {type(error).__name__}: {error}", flush=True)
-        sys.exit(1)
+    sys.exit(run_odb_check(__file__, "check_spares", main, 900))

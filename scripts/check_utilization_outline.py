@@ -4,8 +4,9 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
+
+from check_common import CheckError, check, failures, run_odb_check, write_report
 
 SPEC_SECTION = "Floorplan"
 COORDINATE_TOLERANCE = 0.005
@@ -13,19 +14,6 @@ ASPECT_TOLERANCE = 0.005
 AREA_TOLERANCE = 0.001
 EXCLUDED_TYPES = ("CORE_WELLTAP", "CORE_SPACER")
 EXCLUDED_MASTERS = r"^sky130_fd_sc_hd__(tap|tapvpwrvgnd|fill|decap|lpflow_decapkapwr)"
-
-failures = []
-
-
-class CheckError(Exception):
-    pass
-
-
-def check(condition, text):
-    print(("ok    " if condition else "FAIL  ") + text, flush=True)
-    if not condition:
-        failures.append(text)
-
 
 def number(text):
     return float(text.replace(",", ""))
@@ -201,42 +189,9 @@ def main():
                f"core utilization {core_utilization:.1f}% (sized at {targets['utilization']:.0f}%)")
     verdict = (f"check_utilization_outline: FAIL ({len(failures)}) {'; '.join(failures)}" if failures
                else f"check_utilization_outline: PASS {summary}")
-    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
-    with open(args.out, "w") as report:
-        report.write("\n".join(lines + [verdict]) + "\n")
-    print(verdict, flush=True)
+    write_report(args.out, lines, verdict)
     return 1 if failures else 0
 
 
-def run_under_openroad():
-    command = ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__)] + sys.argv[1:]
-    verdict = None
-    try:
-        with subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True) as child:
-            for line in child.stdout:
-                print(line, end="", flush=True)
-                if line.startswith("check_utilization_outline: "):
-                    verdict = line.split()[1]
-            status = child.wait(timeout=600)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        print(f"check_utilization_outline: FAIL could not run openroad: {error}", flush=True)
-        return 1
-    if verdict is None:
-        print(f"check_utilization_outline: FAIL openroad exited {status} without a verdict", flush=True)
-        return 1
-    return 0 if status == 0 and verdict == "PASS" else 1
-
-
 if __name__ == "__main__":
-    try:
-        import odb  # noqa: F401
-    except ImportError:
-        sys.exit(run_under_openroad())
-    try:
-        sys.exit(main())
-    except CheckError as error:
-        print(f"check_utilization_outline: FAIL {error}", flush=True)
-        sys.exit(1)
-    except Exception as error:
-        print(f"check_utilization_outline: FAIL {type(error).__name__}: {error}", flush=True)
-        sys.exit(1)
+    sys.exit(run_odb_check(__file__, "check_utilization_outline", main, 600))
