@@ -66,7 +66,7 @@ The plan of the engine was checked against concrete failing cases before any des
      - A spare flop behind a unit's clock gate misses the capture while the engine idles, a spare flop without reset is unknown after reset, and an 80 um grid leaves cells 80 um away by Manhattan distance.
      - Reset-capable spare flops on a ``pclk`` leaf beside the APB registers and on the ungated ``clk`` leaf beside the crossing, with groups placed so that every cell is within 60 um after legalization.
      - Spare-cell script on the routed database, seen once to fail on a bad placement. The respin run for the frame-force bit.
-     - open: spare cells come with the routed database
+     - in part: on the placed database the spares are 2.35% of cell area, the farthest cell is 52.9 um from one, and the spare flops trace to ``pclk`` and to the ungated ``clk`` (``make check-spares``, e57e682); the routed database and the respin are still to come
    * - R10
      - medium
      - With one lambda for SATD and SSD carried as the SSD lambda, at QP 51 three extra mode bits cost more than any 4x4 SATD, so every block takes the predicted mode. Flat content ties every cost and there was no tie rule.
@@ -90,7 +90,7 @@ The plan of the engine was checked against concrete failing cases before any des
      - The clock trunk from the north edge to the logic is about 1.2 mm, not 1 mm.
      - Floorplan text corrected.
      - Clock-tree script for insertion delay and skew.
-     - open: the clock tree is not built yet
+     - open: trial trees put the group latencies at 4.9 to 6.6 ns at the slow corner, against 3.5 ns of insertion and 0.6 ns of skew (run cts-01)
    * - R14
      - low
      - At 16 lanes a field beat needs four words a cycle from one two-port source RAM, so the field 16x16 and chroma searches do not halve.

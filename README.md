@@ -6,23 +6,34 @@
 
 The picture shows the SRAM rows, the levels column at the east end and the legalized placement of run rtl-06.
 
-The design is not signed off. It has reached repaired placement with its slack within 5% of the period, and its cells are about six times the plan.
+The design is not signed off. Its netlist is stitched for scan and carries spare cells, and the layout flow runs from synthesis to GDS in `make gds`. The clock tree misses its insertion-delay and skew targets by far, and the cells are about six times the plan.
+
+## RTL freeze
+
+The RTL is frozen at commit 5cd056d. A later change to `rtl/` needs a reason from a report, a review or a failing test, recorded in `runs/`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Pair throughput | at most 3,800 cycles | 3,490 cycles | bench `workload`, a9dc7d9 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 runs pass; coverage passes; 28 of 30 and 19 of 20 (27 of 30 at 424eba8, where one SRAM-enable mutant went unproved under load) | `make function`, a9dc7d9 and 424eba8 |
+| Pair throughput | at most 3,800 cycles | 3,490 cycles | bench `workload`, 5cd056d |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; 99.4% lines, 98.5% branches; 29 of 30 and 18 of 20 | `make function`, 5cd056d |
 | 4x4 reconstruction chain | at most 14 cycles | 13 cycles (RTL assertion) | bench, a9dc7d9 |
-| Cells | about 37,000 planned, 74,000 in the limits | 219,966 (209,870 logic cells) | rtl-05, faa605f |
+| Crossing payloads under resets | a payload changes only while its receiver is idle | no assertion failure in 6,000 reset pulses | rtl-08, 5cd056d |
+| Cells | about 37,000 planned, 74,000 in the limits | 220,082 at synthesis | synthesis of 5cd056d |
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
 | Outline | rectangle, 1.5:1, 45% at the first floorplan | 3,770.07 x 2,513.38 um, 45.1% | rtl-02 |
+| Utilization | none beyond the floorplan's sizing | 32.5% of the free rows, 50.1% of the core with SRAMs | `make check-utilization` on the placed database, e57e682 |
+| Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,363 or 3,364 flops in each clk chain, 110 in the pclk chain; shift simulation passes | `scripts/scan_shift_sim.py` on the placed netlist, e57e682 |
+| Reset, four-state | no control output unknown after reset | none unknown at 679 samples, in the synthesized and in the stitched placed netlist | `scripts/reset_sim_4state.sh`, e57e682 |
+| Spare cells | at least 2% of cell area, every cell within 60 um | 2.35%, farthest cell 52.9 um; spare flops 5.7 um from `u_apb` and 4.3 um from `u_core_link` | `make check-spares` on the placed database, e57e682 |
+| Idle power | at most 15% of full load | 10.2% before the clock tree (7.95 of 77.84 mW) | `make check-idle-power` on the placed database, e57e682 |
+| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | trial trees: group means 4.9 to 6.6 ns | cts-01 |
 | Core clock at ss, 1.60 V, 100 C | 12.345 ns; placed worst slack no worse than -0.62 ns | -0.076 ns worst, -0.220 ns total, at placement after repair (ideal clocks) | rtl-07, a9dc7d9 |
-| Floorplan, pins, layers, scan flops | the plan's rows and column, pin sides, met1 to met4, scan flops only | all pass | `make flow-check`, rtl-06 |
-| Constraints before routing | `signoff --early` | lock, sdc, constrained, exceptions and taps pass | rtl-06 |
+| Floorplan, pins, layers, scan flops | the plan's rows and column, pin sides, met1 to met4, scan flops only | all pass | `make flow-check`, e57e682 |
+| Constraints before routing | `signoff --early` | lock, sdc, constrained, exceptions and taps pass | `make flow-early`, e57e682 |
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, faa605f |
-| Static IR drop, clock tree, idle power, spare cells | 3%; 3.5 ns and 0.6 ns; 15% of full load; 2% | not yet measured | |
+| Static IR drop | 3% | not yet measured | |
 
 Open items stand in `signoff/pending`.
 
@@ -45,7 +56,7 @@ Open items stand in `signoff/pending`.
 | `tests/cases/` | test inputs and expected outputs written by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
-| `scripts/` | the floorplan check and the kept-constant check |
+| `scripts/` | the project's own checks: floorplan, kept constants, scan shift and four-state reset simulation, utilization and outline, spares, clock tree and idle power |
 | `signoff/` | the sign-off configuration, its locked limits and the open items |
 
 ## Tools
@@ -56,11 +67,13 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
     make cases          # regenerate tests/cases from the model
     make function       # signoff lock, design, bench, coverage and mutants
-    make place          # synthesis through legalized global placement, in build/flow
+    make place          # synthesis through stitched, legalized global placement, in build/flow
     make repair         # timing repair at placement
+    make gds            # clock tree, routing, fill and GDS
     make flow-check     # floorplan, pin, layer and scan targets on the placed database
+    make signoff        # rebuild to GDS, run the whole sign-off, then the project's checks
 
-Each flow stage saves a database in `build/flow/results` and reruns only when the checksum of its inputs changes.
+Each flow stage saves a database in `build/flow/results` and reruns only when the checksum of its inputs changes. The project's own checks are described in `scripts/README.rst` and can be run one by one (`make scan-sim`, `reset-sim`, `check-utilization`, `check-spares`, `check-clock-tree`, `check-idle-power`).
 
 ## Test
 
