@@ -8,7 +8,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results
 FLOW_REPORTS = $(FLOW_BUILD)/reports
 FLOW_STAGE_TARGETS = synth floorplan macros pins scan pdn place repair cts grt drt final gds
 
-.PHONY: $(FLOW_STAGE_TARGETS) flow power-sources flow-check flow-early flow-image flow-clean
+.PHONY: $(FLOW_STAGE_TARGETS) flow power-sources flow-picture flow-check flow-early flow-image flow-clean
 
 synth:
 	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_RESULTS)/1_synth.odb
@@ -54,6 +54,10 @@ flow-early: place
 
 flow-image: place
 	@$(MAKE) --no-print-directory -f flow/flow.mk FLOW_INNER=1 $(FLOW_REPORTS)/imd_engine_placed.png
+
+# Picture of the routed GDS
+flow-picture: gds
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_RESULTS)/6_final.gds $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp $(FLOW_REPORTS)/imd_engine_routed.png
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

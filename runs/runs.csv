@@ -12,3 +12,6 @@ rtl-05,rtl,synth,,,,,,1567541,LANES 8 219966 cells; LANES 16 303142 cells and 20
 fn-01,rtl,bench,,,,,,,design as Yosys reads it failed the workload on block modes; packed mode arrays; mutants then 27 of 30 and 18 of 20
 rtl-06,rtl,place (legal),-12.705,-5929.242,0.167,,,2048149,before repair; floorplan check and signoff --early pass on the legal placement
 rtl-07,rtl,repair (legal),-0.076,-0.220,0.165,,,2228915,placed slack within 5% of the period; worst paths are u_lvl_0 read-port capture registers
+rtl-08,rtl,bench,,,,,,,payload assertions failed 4 to 20 times in 1000 core resets with a wait after reset alone; none with a wait before every request
+cts-01,rtl-07 placement,cts trials,-4.704,-5898.225,-0.453,,,2302527,group latency means 4.9 to 6.6 ns at ss with port buffers and the builder's balancing; 3.5 ns and 0.6 ns targets missed
+flow-06,5cd056d,repair (legal),-0.250,-0.676,0.166,,,2290526,8 clk chains of 3363 or 3364 flops and 1 pclk chain of 110; 1495 spare groups 2.35%; farthest cell 52.9 um
