@@ -69,9 +69,8 @@ set_output_delay {*}$apb_clock -max 4.9 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[8]}]
 
 # Resets
-set_input_delay {*}$core_clock -max 5.6 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
-set_input_delay {*}$apb_clock -max 5.6 [get_ports presetn]
-set_input_delay {*}$apb_clock -min 0.0 [get_ports presetn]
+# Both are asynchronous inputs with no port budget, bounded in the crossings file alone. An
+# input delay from the mean clock arrival added the tree's 5.7 ns to the bound, which the
+# scan-mode reset bypass then missed by 4 ns once the tree was built.
 
 source constraints/imd_engine_bounds.tcl

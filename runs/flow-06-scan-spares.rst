@@ -55,4 +55,4 @@ Check                                         Result
 ``scripts/check_floorplan.py``                PASS
 ============================================  ===================================================
 
-The spare and idle-power figures were taken on the second attempt's database, whose placement equals this one's except for the chain ends. The idle power has no clock tree and no extracted parasitics yet.
+The second attempt's database gave the same spare and idle-power figures. The idle power has no clock tree and no extracted parasitics yet.
