@@ -54,7 +54,9 @@ export IO_PLACER_V = met2
 
 # Placement
 # Timing weights cost five minutes of placement and the repair stage met setup without them.
-export PLACE_DENSITY = 0.55
+# The cells fill a third of the free rows. At a target density of 0.55 the placer packed the
+# neighbor manager beside the above-row SRAMs, and global routing overflowed there (run flow-07).
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 0
 
 # Timing repair
@@ -66,7 +68,7 @@ export CAP_MARGIN = 20
 
 # Clock tree and routing
 # Global-route capacity on met1 to met4, lowered most where the pins crowd.
-export GRT_LAYER_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15
+export GRT_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 # Gate area given to each SRAM input, which its LEF leaves out
 export SRAM_GATE_AREA = 0.06
 # Detailed routing runs on more threads than the other stages, pinned for repeatable results.

@@ -108,7 +108,8 @@ $(FLOW_BUILD)/sram/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 
 # Synthesis
 SYNTH_SETTINGS = $(VERILOG_FILES) $(SYNTH_HIERARCHICAL) $(ABC_AREA) $(ADDER_MAP_FILE) $(SYNTH_ARGS) $(ABC_CLOCK_PERIOD_IN_PS) $(SYNTH_HDL_FRONTEND)
-$(eval $(call checksum,synth,$(VERILOG_FILES) $(SDC_FILES) $(SRAM_LIBS),$(SYNTH_SETTINGS),| $(SRAM_LIBS)))
+# The constraints stay out of the sum, since ABC_CLOCK_PERIOD_IN_PS sets synthesis's only timing input.
+$(eval $(call checksum,synth,$(VERILOG_FILES) $(SRAM_LIBS),$(SYNTH_SETTINGS),| $(SRAM_LIBS)))
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_BUILD)/sums/synth.sha256
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_RESULTS) $(FLOW_REPORTS)
