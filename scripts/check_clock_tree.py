@@ -44,6 +44,19 @@ def read_path_skews(text):
     return skews
 
 
+def read_latency_reports(text):
+    """Earliest and latest rise latency of each clock from report_clock_latency.
+
+    Returns {clock: (earliest, latest)}.
+    """
+    latencies = {}
+    pattern = (r"^Clock (\S+)\nrise -> rise\n\s*min\s+max\n(?:.*\n)*?-+\n"
+               r"\s*(-?[\d.]+)\s+(-?[\d.]+) latency$")
+    for match in re.finditer(pattern, text, re.M):
+        latencies[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    return latencies
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", default="build/flow/results/6_final.odb")
@@ -70,7 +83,7 @@ def main():
     out_dir = os.path.abspath(args.out)
     os.makedirs(out_dir, exist_ok=True)
 
-    env = sta_environment(libs, args.odb, args.sdc, args.spef, platform)
+    env = sta_environment(libs, args.odb, args.sdc, args.spef, platform, propagated=True)
     say(f"{args.odb} at {STDCELL_LIB}, parasitics {'from ' + args.spef if args.spef else 'estimated from placement'}")
     command = ["openroad", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit", os.path.join(HERE, "check_clock_tree.tcl")]
     text = run_logged(command, os.path.join(out_dir, "openroad.log"), OPENROAD_SECONDS, say, env=env)
@@ -79,13 +92,17 @@ def main():
 
     # Read the figures
     trees, latencies = {}, {}
-    for match in re.finditer(r"^MEASURE tree (\S+) buffers (\d+) gates (\d+) sinks (\d+) others (\d+) widest (\d+) port_loads (\d+)$", text, re.M):
-        trees[match.group(1)] = dict(zip(("buffers", "gates", "sinks", "others", "widest", "port_loads"), map(int, match.groups()[1:])))
+    pattern = (r"^MEASURE tree (\S+) buffers (\d+) gates (\d+) sinks (\d+) others (\d+) widest (\d+) port_loads (\d+) "
+               r"wire_pf (\S+)$")
+    for match in re.finditer(pattern, text, re.M):
+        trees[match.group(1)] = dict(zip(("buffers", "gates", "sinks", "others", "widest", "port_loads"), map(int, match.groups()[1:7])))
+        trees[match.group(1)]["wire_pf"] = float(match.group(8))
     pattern = r"^MEASURE latency (\S+) sinks (\d+) of (\d+) latest_ns (\S+) latest_pin (\S*) earliest_ns (\S+) earliest_pin (\S*)$"
     for match in re.finditer(pattern, text, re.M):
         latencies[match.group(1)] = {"sinks": int(match.group(2)), "pins": int(match.group(3)), "latest": float(match.group(4)),
                                      "latest_pin": match.group(5), "earliest": float(match.group(6)), "earliest_pin": match.group(7)}
     path_skews = read_path_skews(text)
+    reported = read_latency_reports(text)
     gate_pins = {match.group(1).replace("\\", "") for match in re.finditer(r"^MEASURE gate (\S+)$", text, re.M)}
 
     lines = [f"database     {os.path.abspath(args.odb)}",
@@ -102,12 +119,25 @@ def main():
         if latency["sinks"] != latency["pins"]:
             failures.append(f"{clock} has no arrival at {latency['pins'] - latency['sinks']} of its {latency['pins']} register clock pins")
         lines.append(f"{clock:<5} tree  {tree['buffers']} buffers and inverters, {tree['gates']} clock gates, {tree['sinks']} sinks, "
-                     f"widest net {tree['widest']} loads, {tree['port_loads']} loads on the port net")
+                     f"widest net {tree['widest']} loads, {tree['port_loads']} loads on the port net, {tree['wire_pf']:.2f} pF of wire")
         # A database without a built tree would show the wire delay of the port net as latency.
         if tree["buffers"] == 0:
             failures.append(f"{clock} has no clock tree ({tree['port_loads']} loads on the port net, no buffer)")
             lines.append(f"{clock:<5} no clock tree is built, so no latency is measured")
             continue
+
+        # Refuse a tree timed without wires
+        if tree["wire_pf"] <= 0:
+            raise CheckError(f"the tree of {clock} has no wire capacitance, so its parasitics were not applied")
+
+        # Compare with report_clock_latency
+        if clock not in reported:
+            raise CheckError(f"report_clock_latency gave no rise latency for {clock}")
+        earliest_reported, latest_reported = reported[clock]
+        if abs(latency["earliest"] - earliest_reported) > 0.0002 or abs(latency["latest"] - latest_reported) > 0.0002:
+            raise CheckError(f"{clock} arrivals {latency['earliest']:.4f} to {latency['latest']:.4f} ns disagree with "
+                             f"report_clock_latency, {earliest_reported:.4f} to {latest_reported:.4f} ns")
+
         insertion = latency["latest"]
         skew = latency["latest"] - latency["earliest"]
         # A clock gate's enable check is timed at the gate, upstream of its registers,
@@ -117,7 +147,7 @@ def main():
         gate_skew = max((abs(value) for value, source, target in timed if source in gate_pins or target in gate_pins), default=None)
         lines.append(f"{clock:<5} insertion delay {insertion:.3f} ns at {latency['latest_pin']} (at most {MAX_INSERTION_NS} ns)")
         lines.append(f"{clock:<5} skew {skew:.3f} ns over {latency['sinks']} sinks, earliest {latency['earliest']:.3f} ns at "
-                     f"{latency['earliest_pin']} (at most {MAX_SKEW_NS} ns)")
+                     f"{latency['earliest_pin']}, early derate (at most {MAX_SKEW_NS} ns)")
         if path_skew is not None:
             lines.append(f"{clock:<5} path skew {path_skew:.3f} ns between launch and capture of timed register paths, "
                          "uncertainty left out")

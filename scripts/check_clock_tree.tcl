@@ -1,7 +1,6 @@
 # Clock tree latency and skew at the slow corner
 
 source [file join [file dirname [info script]] load_design.tcl]
-set_propagated_clock [all_clocks]
 
 # Tell buffers and inverters by their single input and output
 proc pass_through {master} {
@@ -31,11 +30,17 @@ proc tree_of {port} {
     set others 0
     set widest 0
     set port_loads 0
+    set wire 0.0
     while {[llength $pending]} {
         set net [lindex $pending end]
         set pending [lrange $pending 0 end-1]
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
+        set timed_net [sta::find_net [$net getName]]
+        if {$timed_net eq "NULL"} {
+            error "OpenSTA has no net [$net getName]"
+        }
+        set wire [expr {$wire + [$timed_net wire_capacitance [sta::cmd_scene] max]}]
         set loads 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -67,13 +72,15 @@ proc tree_of {port} {
         }
         set widest [expr {max($widest, $loads)}]
     }
-    return [list $buffers $gates $sinks $others $widest $port_loads]
+    return [list $buffers $gates $sinks $others $widest $port_loads [expr {$wire * 1e12}]]
 }
 
 # Measure each clock
+# The latest arrival is taken from the late analysis and the earliest from the early one, so both
+# carry the SDC derates, as in report_clock_latency. An unreached pin reads as infinite.
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    lassign [tree_of $name] buffers gates tree_sinks others widest port_loads
+    lassign [tree_of $name] buffers gates tree_sinks others widest port_loads wire_pf
     set latest -1e30
     set earliest 1e30
     set latest_pin ""
@@ -81,20 +88,22 @@ foreach clock [all_clocks] {
     set count 0
     set pins [all_registers -edge_triggered -clock $clock -clock_pins]
     foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || [string is double -strict $arrival] == 0} continue
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]} continue
+        if {abs($late) > 1e6 || abs($early) > 1e6} continue
         incr count
-        if {$arrival > $latest} {
-            set latest $arrival
+        if {$late > $latest} {
+            set latest $late
             set latest_pin [get_full_name $pin]
         }
-        if {$arrival < $earliest} {
-            set earliest $arrival
+        if {$early < $earliest} {
+            set earliest $early
             set earliest_pin [get_full_name $pin]
         }
     }
-    puts [format "MEASURE tree %s buffers %d gates %d sinks %d others %d widest %d port_loads %d" \
-        $name $buffers $gates $tree_sinks $others $widest $port_loads]
+    puts [format "MEASURE tree %s buffers %d gates %d sinks %d others %d widest %d port_loads %d wire_pf %.4f" \
+        $name $buffers $gates $tree_sinks $others $widest $port_loads $wire_pf]
     puts [format "MEASURE latency %s sinks %d of %d latest_ns %.4f latest_pin %s earliest_ns %.4f earliest_pin %s" \
         $name $count [llength $pins] $latest $latest_pin $earliest $earliest_pin]
 }

@@ -58,7 +58,7 @@ def run_logged(command, log_path, timeout, say, env=None):
         return log.read()
 
 
-def sta_environment(libs, odb_path, sdc, spef, platform):
+def sta_environment(libs, odb_path, sdc, spef, platform, propagated=False):
     """Environment that load_design.tcl reads."""
     env = dict(os.environ)
     env.update({
@@ -67,6 +67,7 @@ def sta_environment(libs, odb_path, sdc, spef, platform):
         "MEASURE_SDC": os.path.abspath(sdc),
         "MEASURE_SPEF": os.path.abspath(spef) if spef else "",
         "PLATFORM_DIR": platform,
+        "MEASURE_PROPAGATED_CLOCKS": "1" if propagated else "0",
         # Read the SDC as sign-off does, with the test inputs held at 0
         "SIGNOFF_MODE": "func",
     })

@@ -338,7 +338,7 @@ def measure_power(args, out_dir, pdk_root, flow_home):
     for path in libs + [os.path.join(platform, "setRC.tcl")]:
         if not os.path.isfile(path):
             raise CheckError(f"{path} is missing")
-    env = sta_environment(libs, args.odb, args.sdc, args.spef, platform)
+    env = sta_environment(libs, args.odb, args.sdc, args.spef, platform, propagated=True)
     env["MEASURE_DIR"] = out_dir
     command = ["openroad", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit", os.path.join(HERE, "check_idle_power.tcl")]
     text = run_logged(command, os.path.join(out_dir, "openroad.log"), OPENROAD_SECONDS, say, env=env)
