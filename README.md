@@ -27,7 +27,7 @@ The RTL is frozen at commit 5cd056d. A later change to `rtl/` needs a reason fro
 | Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,363 or 3,364 flops in each clk chain, 110 in the pclk chain; shift simulation passes | `scripts/scan_shift_sim.py` on the placed netlist, e57e682 |
 | Reset, four-state | no control output unknown after reset | none unknown at 679 samples, in the synthesized and in the stitched placed netlist | `scripts/reset_sim_4state.sh`, e57e682 |
 | Spare cells | at least 2% of cell area, every cell within 60 um | 2.35%, farthest cell 52.9 um; spare flops 5.7 um from `u_apb` and 4.3 um from `u_core_link` | `make check-spares` on the placed database, e57e682 |
-| Idle power | at most 15% of full load | 10.2% before the clock tree (7.95 of 77.84 mW) | `make check-idle-power` on the placed database, e57e682 |
+| Idle power | at most 15% of full load | 9.1% with the first clock tree (18.18 of 199.96 mW, placement parasitics); 10.2% before it | `make check-idle-power` on the clock-tree database of flow-07, a60f012 |
 | Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | clk 7.194 ns and 2.685 ns; pclk 1.185 ns and 0.129 ns (first tree, placement parasitics) | `make check-clock-tree` on the clock-tree database of flow-07, a60f012 |
 | Core clock at ss, 1.60 V, 100 C | 12.345 ns; placed worst slack no worse than -0.62 ns | -0.076 ns worst, -0.220 ns total, at placement after repair (ideal clocks) | rtl-07, a9dc7d9 |
 | Floorplan, pins, layers, scan flops | the plan's rows and column, pin sides, met1 to met4, scan flops only | all pass | `make flow-check`, e57e682 |
