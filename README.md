@@ -6,7 +6,7 @@
 
 The picture shows the SRAM rows, the levels column at the east end and the legalized placement of run rtl-06.
 
-The design is not signed off. Its netlist is stitched for scan and carries spare cells, and the layout flow runs from synthesis to GDS in `make gds`. The first pass has reached global routing, which overflowed at the first placement density (run flow-07). The clock tree misses its insertion-delay and skew targets by far, and the cells are about six times the plan.
+The design is not signed off. Its netlist is stitched for scan and carries spare cells, and the layout flow runs from synthesis to GDS in `make gds`. The first pass has reached global routing, which overflows in the neighbor manager beside the above-row SRAMs at both placement densities tried (runs flow-07 and flow-08), so no routed database, GDS or full sign-off run exists yet. The clock tree misses its insertion-delay and skew targets by far, and the cells are about six times the plan.
 
 ## RTL freeze
 
@@ -28,8 +28,9 @@ The RTL is frozen at commit 5cd056d. A later change to `rtl/` needs a reason fro
 | Reset, four-state | no control output unknown after reset | none unknown at 679 samples, in the synthesized and in the stitched placed netlist | `scripts/reset_sim_4state.sh`, e57e682 |
 | Spare cells | at least 2% of cell area, every cell within 60 um | 2.35%, farthest cell 52.9 um; spare flops 5.7 um from `u_apb` and 4.3 um from `u_core_link` | `make check-spares` on the placed database, e57e682 |
 | Idle power | at most 15% of full load | 9.1% with the first clock tree (18.18 of 199.96 mW, placement parasitics); 10.2% before it | `make check-idle-power` on the clock-tree database of flow-07, a60f012 |
-| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | clk 7.194 ns and 2.685 ns; pclk 1.185 ns and 0.129 ns (first tree, placement parasitics) | `make check-clock-tree` on the clock-tree database of flow-07, a60f012 |
-| Core clock at ss, 1.60 V, 100 C | 12.345 ns; placed worst slack no worse than -0.62 ns | -0.076 ns worst, -0.220 ns total, at placement after repair (ideal clocks) | rtl-07, a9dc7d9 |
+| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | clk 7.662 ns and 3.246 ns; pclk 1.220 ns and 0.130 ns (placement parasitics) | `make check-clock-tree` on the clock-tree database of flow-08, 564b11e |
+| Global routing | no overflow on met1 to met4 | 109,937 overflowing gcell edges after two iterations | flow-08, 564b11e |
+| Core clock at ss, 1.60 V, 100 C | 12.345 ns; placed worst slack no worse than -0.62 ns | -0.209 ns worst, -1.737 ns total, at placement after repair (ideal clocks); -1.471 ns and -243.6 ns after the clock tree, worst at the flow-only `scan_en` and at `src_data` inputs behind hold buffers | flow-08, 564b11e |
 | Floorplan, pins, layers, scan flops | the plan's rows and column, pin sides, met1 to met4, scan flops only | all pass | `make flow-check`, e57e682 |
 | Constraints before routing | `signoff --early` | lock, sdc, constrained, exceptions and taps pass | `make flow-early`, e57e682 |
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, faa605f |
