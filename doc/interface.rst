@@ -6,40 +6,40 @@ The engine has two clock domains. The core (``clk``) owns the source stream, bot
 Ports
 -----
 
-===================  =====  =====  ==========================================================
-Port                 Dir    Clock  Description
-===================  =====  =====  ==========================================================
-``clk``              in     --     Core clock, 81 MHz (12.345 ns)
-``rst_n``            in     --     Core reset, active low, asserted asynchronously
-``pclk``             in     --     APB clock, 50 MHz (20 ns)
-``presetn``          in     --     APB reset, active low, asserted asynchronously
-``src_data[31:0]``   in     clk    Source word
-``src_first``        in     clk    Marks the header word of a pair
-``src_valid``        in     clk    Source word valid
-``src_ready``        out    clk    Engine accepts the source word
-``lvl_data[31:0]``   out    clk    Levels stream word
-``lvl_valid``        out    clk    Levels word valid
-``lvl_first``        out    clk    First word of a levels packet
-``lvl_last``         out    clk    Last word of a levels packet
-``lvl_ready``        in     clk    Receiver accepts the levels word
-``rec_data[31:0]``   out    clk    Reconstruction stream word
-``rec_valid``        out    clk    Reconstruction word valid
-``rec_first``        out    clk    First word of a reconstruction packet
-``rec_last``         out    clk    Last word of a reconstruction packet
-``rec_ready``        in     clk    Receiver accepts the reconstruction word
-``apb_psel``         in     pclk   APB select
-``apb_penable``      in     pclk   APB enable (access phase)
-``apb_pwrite``       in     pclk   APB write
-``apb_paddr[11:0]``  in     pclk   APB byte address
-``apb_pwdata[31:0]`` in     pclk   APB write data
-``apb_prdata[31:0]`` out    pclk   APB read data, from a register
-``apb_pready``       out    pclk   APB ready, from a register
-``apb_pslverr``      out    pclk   APB error, from a register
-``scan_en``          in     --     Scan shift enable, 0 in functional operation
-``scan_mode``        in     --     Scan test mode, 0 in functional operation
-``scan_in[8:0]``     in     --     Scan chain inputs
-``scan_out[8:0]``    out    --     Scan chain outputs, low until the chains are stitched
-===================  =====  =====  ==========================================================
+=====================  =====  =====  ==========================================================
+Port                   Dir    Clock  Description
+=====================  =====  =====  ==========================================================
+``clk``                in     --     Core clock, 81 MHz (12.345 ns)
+``rst_n``              in     --     Core reset, active low, asserted asynchronously
+``pclk``               in     --     APB clock, 50 MHz (20 ns)
+``presetn``            in     --     APB reset, active low, asserted asynchronously
+``src_data[31:0]``     in     clk    Source word
+``src_first``          in     clk    Marks the header word of a pair
+``src_valid``          in     clk    Source word valid
+``src_ready``          out    clk    Engine accepts the source word
+``lvl_data[31:0]``     out    clk    Levels stream word
+``lvl_valid``          out    clk    Levels word valid
+``lvl_first``          out    clk    First word of a levels packet
+``lvl_last``           out    clk    Last word of a levels packet
+``lvl_ready``          in     clk    Receiver accepts the levels word
+``rec_data[31:0]``     out    clk    Reconstruction stream word
+``rec_valid``          out    clk    Reconstruction word valid
+``rec_first``          out    clk    First word of a reconstruction packet
+``rec_last``           out    clk    Last word of a reconstruction packet
+``rec_ready``          in     clk    Receiver accepts the reconstruction word
+``apb_psel``           in     pclk   APB select
+``apb_penable``        in     pclk   APB enable (access phase)
+``apb_pwrite``         in     pclk   APB write
+``apb_paddr[11:0]``    in     pclk   APB byte address
+``apb_pwdata[31:0]``   in     pclk   APB write data
+``apb_prdata[31:0]``   out    pclk   APB read data, from a register
+``apb_pready``         out    pclk   APB ready, from a register
+``apb_pslverr``        out    pclk   APB error, from a register
+``scan_en``            in     --     Scan shift enable, 0 in functional operation
+``scan_mode``          in     --     Scan test mode, 0 in functional operation
+``scan_in[8:0]``       in     --     Scan chain inputs
+``scan_out[8:0]``      out    --     Scan chain outputs, low until the chains are stitched
+=====================  =====  =====  ==========================================================
 
 Every output changes only after a rising edge of its clock and comes from a register, except ``src_ready``, ``lvl_valid``/``lvl_first``/``lvl_data``/``lvl_last`` and ``rec_valid``/``rec_first``/``rec_data``/``rec_last``, which also come from registers but are held while the receiver keeps ready low.
 
@@ -190,24 +190,24 @@ Both                       As both rows above. The core waits for the APB side's
 Where requests meet
 -------------------
 
-=====================================================  ==============================================================================
-Case                                                   Outcome
-=====================================================  ==============================================================================
-Source word offered in the first cycle after ``rst_n``  Waits: ``src_ready`` is low until the configuration arrives, then the word is taken
+========================================================  ==============================================================================
+Case                                                      Outcome
+========================================================  ==============================================================================
+Source word offered in the first cycle after ``rst_n``    Waits: ``src_ready`` is low until the configuration arrives, then the word is taken
 rises
-APB transfer during ``presetn`` or in the first          Waits: ``apb_pready`` stays low until the synchronizer releases (two ``pclk``
-``pclk`` cycle after it rises                           edges after ``presetn`` rises), then the transfer completes against the defaults
-Receiver raises ready in the first cycle after          No transfer: valid is low until a packet is ready
+APB transfer during ``presetn`` or in the first           Waits: ``apb_pready`` stays low until the synchronizer releases (two ``pclk``
+``pclk`` cycle after it rises                             edges after ``presetn`` rises), then the transfer completes against the defaults
+Receiver raises ready in the first cycle after            No transfer: valid is low until a packet is ready
 ``rst_n`` rises
-APB write of ``CTRL`` while a pair is processed         The pair keeps the configuration it started with
-``CTRL`` written twice within one handshake round trip  The core receives the later value; the earlier one may never reach it
-Source RAM, port 0                                      The core's read for a field beat has priority; input writes wait in a
-                                                        four-word FIFO, and ``src_ready`` falls while the FIFO is full
-Source RAM, one buffer                                  Input writes go only to the free buffer; the processed pair's buffer is
-                                                        freed after its last read
-Above-row RAMs                                          Reads of a pair at its start come before the write-back of the pair before it
-                                                        in the same column; the write-back of pair X never meets a read of column X
-Reconstruction RAMs                                     Port 0 takes writes of the pair being processed; port 1 reads the region of
-                                                        the pair before it, for the write-back and then the drain
-Levels RAMs                                             Port 0 of two RAMs takes the pair being processed; port 1 of the third drains
-=====================================================  ==============================================================================
+APB write of ``CTRL`` while a pair is processed           The pair keeps the configuration it started with
+``CTRL`` written twice within one handshake round trip    The core receives the later value; the earlier one may never reach it
+Source RAM, port 0                                        The core's read for a field beat has priority; input writes wait in a
+                                                          four-word FIFO, and ``src_ready`` falls while the FIFO is full
+Source RAM, one buffer                                    Input writes go only to the free buffer; the processed pair's buffer is
+                                                          freed after its last read
+Above-row RAMs                                            Reads of a pair at its start come before the write-back of the pair before it
+                                                          in the same column; the write-back of pair X never meets a read of column X
+Reconstruction RAMs                                       Port 0 takes writes of the pair being processed; port 1 reads the region of
+                                                          the pair before it, for the write-back and then the drain
+Levels RAMs                                               Port 0 of two RAMs takes the pair being processed; port 1 of the third drains
+========================================================  ==============================================================================

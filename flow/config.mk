@@ -57,6 +57,8 @@ export IO_PLACER_V = met2
 # The cells fill a third of the free rows. At a target density of 0.55 the placer packed the
 # neighbor manager beside the above-row SRAMs, and global routing overflowed there (run flow-07).
 export PLACE_DENSITY = 0.40
+# Routability-driven placement inflates the cells of congested regions (trial in run flow-09).
+export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 0
 
 # Timing repair

@@ -152,7 +152,7 @@ $(FLOW_RESULTS)/2_5_pdn.odb: $(FLOW_BUILD)/sums/pdn.sha256
 	$(call run_stage,pdn,flow/pdn.tcl,$(FLOW_RESULTS)/2_4_scan.odb,$@)
 
 # Global placement
-PLACE_SETTINGS = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN)
+PLACE_SETTINGS = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN)
 $(eval $(call checksum,place,$(FLOW_RESULTS)/2_5_pdn.odb flow/load.tcl flow/checks.tcl flow/place.tcl $(SDC_FILES),$(PLACE_SETTINGS),| $(FLOW_RESULTS)/2_5_pdn.odb))
 $(FLOW_RESULTS)/3_1_place.odb: $(FLOW_BUILD)/sums/place.sha256
 	$(call run_stage,place,flow/place.tcl,$(FLOW_RESULTS)/2_5_pdn.odb,$@)

@@ -19,12 +19,14 @@ repair_design -pre_placement
 # With timing weights, they are taken once at 30% overflow from a virtual repair. A kept
 # repair at 63% overflow took ten minutes on nets that the placer had not yet shortened.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set placer_args [list -density $::env(PLACE_DENSITY)]
 if {$::env(GPL_TIMING_DRIVEN)} {
-    global_placement -density $::env(PLACE_DENSITY) -timing_driven \
-        -timing_driven_net_reweight_overflow {30} -keep_resize_below_overflow 0
-} else {
-    global_placement -density $::env(PLACE_DENSITY)
+    lappend placer_args -timing_driven -timing_driven_net_reweight_overflow {30} -keep_resize_below_overflow 0
 }
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+    lappend placer_args -routability_driven
+}
+global_placement {*}$placer_args
 
 # Stitch the scan chains and add the spare cells by location
 source flow/stitch.tcl

@@ -17,3 +17,4 @@ cts-01,rtl-07 placement,cts trials,-4.704,-5898.225,-0.453,,,2302527,group laten
 flow-06,5cd056d,repair (legal),-0.250,-0.676,0.166,,,2290526,8 clk chains of 3363 or 3364 flops and 1 pclk chain of 110; 1495 spare groups 2.35%; farthest cell 52.9 um
 flow-07,a60f012,grt stopped,-0.905,-144.497,0.050,150189,,2379034,cts at density 0.55; clk insertion 7.194 ns and skew 2.685 ns; global route overflow in u_nbr beside the above-row SRAMs
 flow-08,564b11e,grt stopped,-1.471,-243.558,0.049,109937,,2443702,density 0.40; repaired -0.209 ns; clk insertion 7.662 ns and skew 3.246 ns; overflow in u_nbr and u_pred search lanes beside the above-row SRAMs
+flow-09,5cd056d,place (scratch) and grt trial,-11.681,-3253.908,0.166,51649,,2098236,routability-driven placement at density 0.40 halved the placed overflow from 94859; flow now places with routability weights
