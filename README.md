@@ -29,7 +29,7 @@ The RTL is frozen at commit 5cd056d. A later change to `rtl/` needs a reason fro
 | Spare cells | at least 2% of cell area, every cell within 60 um | 2.35%, farthest cell 52.9 um; spare flops 5.7 um from `u_apb` and 4.3 um from `u_core_link` | `make check-spares` on the placed database, e57e682 |
 | Idle power | at most 15% of full load | 9.1% with the first clock tree (18.18 of 199.96 mW, placement parasitics); 10.2% before it | `make check-idle-power` on the clock-tree database of flow-07, a60f012 |
 | Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | clk 7.662 ns and 3.246 ns; pclk 1.220 ns and 0.130 ns (placement parasitics) | `make check-clock-tree` on the clock-tree database of flow-08, 564b11e |
-| Global routing | no overflow on met1 to met4 | 109,937 overflowing gcell edges after two iterations | flow-08, 564b11e |
+| Global routing | no overflow on met1 to met4 | 109,937 overflowing gcell edges after two iterations (after the clock tree); on the placed database 94,859, and 51,649 with routability weights, which the flow now uses | flow-08 and flow-09, 1a825c0 |
 | Core clock at ss, 1.60 V, 100 C | 12.345 ns; placed worst slack no worse than -0.62 ns | -0.209 ns worst, -1.737 ns total, at placement after repair (ideal clocks); -1.471 ns and -243.6 ns after the clock tree, worst at the flow-only `scan_en` and at `src_data` inputs behind hold buffers | flow-08, 564b11e |
 | Floorplan, pins, layers, scan flops | the plan's rows and column, pin sides, met1 to met4, scan flops only | all pass | `make flow-check`, e57e682 |
 | Constraints before routing | `signoff --early` | lock, sdc, constrained, exceptions and taps pass | `make flow-early`, e57e682 |
