@@ -6,7 +6,7 @@
 
 The picture shows the SRAM rows, the levels column at the east end and the legalized placement of run rtl-06.
 
-The design is not signed off. Its netlist is stitched for scan and carries spare cells, and the layout flow runs from synthesis to GDS in `make gds`. The first pass has reached global routing, which overflows in the neighbor manager beside the above-row SRAMs at both placement densities tried (runs flow-07 and flow-08), so no routed database, GDS or full sign-off run exists yet. The clock tree misses its insertion-delay and skew targets by far, and the cells are about six times the plan.
+The design is not signed off. Its netlist is stitched for scan and carries spare cells. The layout flow is written from synthesis to GDS (`make gds`); detailed routing and fill have not run yet, and the GDS step was tried only on a placed DEF. The first pass has reached global routing, which overflows in the neighbor manager beside the above-row SRAMs at both placement densities tried (runs flow-07 and flow-08), so no routed database, GDS or full sign-off run exists yet. The clock tree misses its insertion-delay and skew targets by far, and the cells are about six times the plan.
 
 ## RTL freeze
 
