@@ -71,8 +71,16 @@ export CAP_MARGIN = 20
 # Clock tree and routing
 # Global-route capacity on met1 to met4, lowered most where the pins crowd.
 export GRT_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+# Each overflow iteration of the global router takes about three minutes at this size.
+export GRT_CONGESTION_ITERATIONS = 10
+# While the neighbor manager still overflows, route through it so that sign-off lists the misses.
+export GRT_ALLOW_CONGESTION = 1
 # Gate area given to each SRAM input, which its LEF leaves out
 export SRAM_GATE_AREA = 0.06
 # Detailed routing runs on more threads than the other stages, pinned for repeatable results.
 export ROUTE_THREADS = 12
+# Search-and-repair iterations of the detailed router, and rounds of antenna repair after it.
+# The first pass stops early and leaves the markers to sign-off.
+export DRT_END_ITERATION = 4
+export DRT_ANTENNA_ROUNDS = 1
 

@@ -10,11 +10,14 @@ if {![grt::have_routes]} {
 # Route
 set_thread_count $::env(ROUTE_THREADS)
 set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter 64 -verbose 1]
+    -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
 detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc.rpt {*}$route_args
 
+# Keep the first routing, in case the antenna round is stopped
+write_db [file rootname $::env(FLOW_OUTPUT)]_first.odb
+
 # Repair antennas that the routed wires break, and route again
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $::env(DRT_ANTENNA_ROUNDS)} {incr round} {
     set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_route_$round.rpt]
     puts "flow: $violations antenna violations after routing round $round"
     if {$violations == 0} break

@@ -169,12 +169,12 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_BUILD)/sums/cts.sha256
 	$(call run_stage,cts,flow/cts.tcl,$(FLOW_RESULTS)/3_2_repair.odb,$@)
 
 # Global routing and antenna repair
-$(eval $(call checksum,grt,$(FLOW_RESULTS)/4_cts.odb flow/load.tcl flow/checks.tcl flow/grt.tcl $(SDC_FILES),$(GRT_LAYER_ADJUSTMENTS) $(SRAM_GATE_AREA),| $(FLOW_RESULTS)/4_cts.odb))
+$(eval $(call checksum,grt,$(FLOW_RESULTS)/4_cts.odb flow/load.tcl flow/checks.tcl flow/grt.tcl $(SDC_FILES),$(GRT_LAYER_ADJUSTMENTS) $(SRAM_GATE_AREA) $(GRT_CONGESTION_ITERATIONS) $(GRT_ALLOW_CONGESTION),| $(FLOW_RESULTS)/4_cts.odb))
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_BUILD)/sums/grt.sha256
 	$(call run_stage,grt,flow/grt.tcl,$(FLOW_RESULTS)/4_cts.odb,$@)
 
 # Detailed routing
-$(eval $(call checksum,drt,$(FLOW_RESULTS)/5_1_grt.odb flow/load.tcl flow/checks.tcl flow/drt.tcl,$(ROUTE_THREADS),| $(FLOW_RESULTS)/5_1_grt.odb))
+$(eval $(call checksum,drt,$(FLOW_RESULTS)/5_1_grt.odb flow/load.tcl flow/checks.tcl flow/drt.tcl,$(ROUTE_THREADS) $(DRT_END_ITERATION) $(DRT_ANTENNA_ROUNDS),| $(FLOW_RESULTS)/5_1_grt.odb))
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_BUILD)/sums/drt.sha256
 	$(call run_stage,drt,flow/drt.tcl,$(FLOW_RESULTS)/5_1_grt.odb,$@)
 

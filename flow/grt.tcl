@@ -32,7 +32,12 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_macro_extension 2
-global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt -verbose
+set route_args [list -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+    -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt -verbose]
+if {$::env(GRT_ALLOW_CONGESTION)} {
+    lappend route_args -allow_congestion
+}
+global_route {*}$route_args
 
 # Repair antennas
 estimate_parasitics -global_routing
