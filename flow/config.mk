@@ -75,12 +75,14 @@ export GRT_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 export GRT_CONGESTION_ITERATIONS = 10
 # While the neighbor manager still overflows, route through it so that sign-off lists the misses.
 export GRT_ALLOW_CONGESTION = 1
+# Antenna diodes at global routing (0: layer jumpers only)
+export GRT_ANTENNA_DIODES = 0
 # Gate area given to each SRAM input, which its LEF leaves out
 export SRAM_GATE_AREA = 0.06
 # Detailed routing runs on more threads than the other stages, pinned for repeatable results.
 export ROUTE_THREADS = 12
 # Search-and-repair iterations of the detailed router, and rounds of antenna repair after it.
-# The first pass stops early and leaves the markers to sign-off.
+# The first pass stops early and leaves the markers and antenna violations to sign-off.
 export DRT_END_ITERATION = 4
-export DRT_ANTENNA_ROUNDS = 1
+export DRT_ANTENNA_ROUNDS = 0
 

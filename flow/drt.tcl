@@ -17,12 +17,13 @@ detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc.rpt {*}$route_args
 write_db [file rootname $::env(FLOW_OUTPUT)]_first.odb
 
 # Repair antennas that the routed wires break, and route again
-for {set round 1} {$round <= $::env(DRT_ANTENNA_ROUNDS)} {incr round} {
-    set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_route_$round.rpt]
-    puts "flow: $violations antenna violations after routing round $round"
-    if {$violations == 0} break
+set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_route_0.rpt]
+puts "flow: $violations antenna violations after routing"
+for {set round 1} {$round <= $::env(DRT_ANTENNA_ROUNDS) && $violations > 0} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
-    detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc_[expr {$round + 1}].rpt {*}$route_args
+    detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc_$round.rpt {*}$route_args
+    set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_route_$round.rpt]
+    puts "flow: $violations antenna violations after antenna round $round"
 }
 if {![design_is_routed]} {
     error "the design has unrouted nets"

@@ -42,7 +42,13 @@ global_route {*}$route_args
 # Repair antennas
 estimate_parasitics -global_routing
 report_stage grt_before_antennas
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Diodes are left to a later pass. Their legalization inside repair_antennas failed on 70 diodes
+# (DPL-0036) with a search that it does not let the flow widen.
+if {$::env(GRT_ANTENNA_DIODES)} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+} else {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -jumper_only
+}
 check_placement -verbose
 global_connect
 
