@@ -53,15 +53,18 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [llength $sram_pins] SRAM clock pins set aside"
 
+# Copy the unit clock gates beside their registers
+source flow/clone_gates.tcl
+clone_clock_gates $::env(CTS_GATE_GROUP)
+
 # Build the tree
-# The tree builder takes the unit clock gates for macros and delays the tree of the ungated
-# registers to meet the gated ones. Built without that delay, or with balanced levels instead,
-# the ungated registers came up to 2.4 ns ahead of the gated ones (run cts-01).
+# With the gates copied, the builder's delay of the ungated registers to meet the gated subtrees
+# lengthened the tree by 1.7 ns and widened the skew by 1.1 ns (run cts-02), so it is left out.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
-    -apply_ndr none -repair_clock_nets
+    -no_insertion_delay -balance_levels -apply_ndr none -repair_clock_nets
 
 # Hang each SRAM clock pin on the register tree
 # A buffer beside the pin joins the net that feeds the nearest ungated leaf buffer, so the pin
