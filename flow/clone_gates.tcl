@@ -3,11 +3,13 @@
 # Split each clock gate's registers into groups of about CTS_GATE_GROUP by location, and give
 # every group a copy of the gate at its centre. A unit gate drove up to 5,000 registers across
 # the die, and the tree under it was four or five buffer levels deep (run cts-01). Each copy has
-# the same enable, scan enable and clock as the gate, so the registers see the same clock.
-proc clone_clock_gates {group_size} {
+# the same enable, scan enable and clock as the gate, so the registers see the same clock. The
+# gate and its copies take gate_cell, strong enough to drive a group without a buffer.
+proc clone_clock_gates {group_size gate_cell} {
     set block [ord::get_db_block]
     set clones 0
     set gates 0
+    set strong [[ord::get_db] findMaster $gate_cell]
     foreach gate [$block getInsts] {
         set master [$gate getMaster]
         if {![string match "sky130_fd_sc_hd__*dlclkp_*" [$master getName]]} continue
@@ -23,6 +25,8 @@ proc clone_clock_gates {group_size} {
         set count [llength $loads]
         set groups [expr {($count + $group_size - 1) / $group_size}]
         incr gates
+        $gate swapMaster $strong
+        set master $strong
         if {$groups < 2} continue
 
         # Cut the loads into strips by x, then each strip into groups by y

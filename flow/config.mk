@@ -69,8 +69,9 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # Clock tree and routing
-# Registers for each copy of a unit clock gate
-export CTS_GATE_GROUP = 150
+# Registers for each copy of a unit clock gate, which then stands in place of a leaf buffer
+export CTS_GATE_GROUP = 30
+export CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 # Global-route capacity on met1 to met4, lowered most where the pins crowd.
 export GRT_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 # Each overflow iteration of the global router takes about three minutes at this size.

@@ -55,11 +55,11 @@ puts "flow: [llength $sram_pins] SRAM clock pins set aside"
 
 # Copy the unit clock gates beside their registers
 source flow/clone_gates.tcl
-clone_clock_gates $::env(CTS_GATE_GROUP)
+clone_clock_gates $::env(CTS_GATE_GROUP) $::env(CTS_GATE_CELL)
 
 # Build the tree
 # With the gates copied, the builder's delay of the ungated registers to meet the gated subtrees
-# lengthened the tree by 1.7 ns and widened the skew by 1.1 ns (run cts-02), so it is left out.
+# lengthened the tree and widened the skew (run cts-02), so it is left out.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
@@ -148,6 +148,9 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage cts_before_repair
+
+# Buffer the enables and scan enable of the gate copies
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Repair setup, then hold at both corners
 # The scan enable is free in the flow's constraints, so the shift paths get their hold buffers here.
