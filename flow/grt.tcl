@@ -47,7 +47,8 @@ report_stage grt_before_antennas
 if {$::env(GRT_ANTENNA_DIODES)} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 } else {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -jumper_only
+    # Later rounds found no more jumpers, at four minutes each.
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -jumper_only
 }
 check_placement -verbose
 global_connect
