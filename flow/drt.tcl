@@ -3,9 +3,18 @@
 source flow/load.tcl
 source flow/checks.tcl
 load_stage 0
-if {![grt::have_routes]} {
+# Check that the database carries the global router's guides
+set guided 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getGuides]] > 0} {
+        incr guided
+    }
+}
+if {$guided == 0} {
     error "the database has no global routes"
 }
+puts "flow: $guided nets with route guides"
+
 
 # Route
 set_thread_count $::env(ROUTE_THREADS)

@@ -55,6 +55,12 @@ global_connect
 
 # Check the result
 save_stage
-estimate_parasitics -global_routing
+# After jumper insertion the router holds no routes in memory, though the database keeps every guide.
+if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+} else {
+    puts "flow: the report below uses placement parasitics"
+    estimate_parasitics -placement
+}
 check_supplies
 report_stage grt
