@@ -15,11 +15,10 @@ if {$guided == 0} {
 }
 puts "flow: $guided nets with route guides"
 
-
 # Route
 set_thread_count $::env(ROUTE_THREADS)
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
 detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc.rpt {*}$route_args
 
 # Keep the first routing, in case the antenna round is stopped
