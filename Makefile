@@ -74,11 +74,13 @@ check-idle-power:
 # Rebuilds the layout to GDS, runs every sign-off group, then the project's own checks on the
 # final database with the slow corner's extracted parasitics. Every check runs, and the target
 # fails if any of them does.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 PROJECT_CHECKS = scan-sim reset-sim check-utilization check-spares check-clock-tree check-idle-power
+SIGNOFF_FLAGS ?=
 signoff: gds
 	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	spef=$$(ls build/signoff/imd_engine/parasitics/*ss*.spef 2>/dev/null | head -1); \
 	echo "signoff: project checks with parasitics $${spef:-estimated from placement}"; \
 	for check in $(PROJECT_CHECKS); do \
