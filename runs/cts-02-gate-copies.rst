@@ -31,6 +31,6 @@ With the builder's delay balancing, the copies made the tree longer. The builder
      ...
     11    0.240    0.374    0.535    4.215 ^ clkbuf_5_5__f_clk/X (sky130_fd_sc_hd__clkbuf_16)
 
-In trial 3, a copy with 150 registers added its own delay and two buffer levels below it (about 1.5 ns), which was most of the skew. In trial 4 a copy in ``sdlclkp_4`` with about 30 registers stands where a leaf buffer would, and the skew fell to 2.179 ns. The setup slack of trial 4 before repair is a fault of the trial, not of the tree: each enable net then reached up to 168 gates from one ``buf_2`` (20 ns of slew). The flow's tree stage now runs ``repair_design`` after the tree, ahead of timing repair.
+In trial 3, a copy with 150 registers added its own delay and two buffer levels below it (about 1.5 ns), which was most of the skew. In trial 4 a copy in ``sdlclkp_4`` with about 30 registers stands where a leaf buffer would, and the skew fell to 2.179 ns. The setup slack of trial 4 before repair is a fault of the trial, not of the tree: each enable net then reached up to 168 gates from one ``buf_2`` (20 ns of slew). The flow's tree stage now runs ``repair_design`` after the tree, ahead of timing repair. On trial 4, ``repair_design`` (109 s) and then setup repair (704 s) left a worst setup slack of -0.78 ns and a total of -83.7 ns, with placement parasitics and without hold repair.
 
-The flow takes trial 4's settings (``CTS_GATE_GROUP = 30``, ``CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4``, ``-no_insertion_delay -balance_levels``). The specification's 3.5 ns insertion delay and 0.6 ns skew are still missed. Eight levels of ``clkbuf_16`` at the slow corner take about 4 ns, on a die of 3.8 by 2.5 mm. What is left of the skew comes from the gate copies, the SRAM clock buffers and uneven branches, and was not analysed further. No trial was routed, and none was timed after repair.
+The flow takes trial 4's settings (``CTS_GATE_GROUP = 30``, ``CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4``, ``-no_insertion_delay -balance_levels``). The specification's 3.5 ns insertion delay and 0.6 ns skew are still missed. Eight levels of ``clkbuf_16`` at the slow corner take about 4 ns, on a die of 3.8 by 2.5 mm. What is left of the skew comes from the gate copies, the SRAM clock buffers and uneven branches, and was not analysed further. No trial was routed, and only trial 4 was repaired.
