@@ -85,8 +85,8 @@ export SRAM_GATE_AREA = 0.06
 # Detailed routing runs on more threads than the other stages, pinned for repeatable results.
 export ROUTE_THREADS = 12
 # Search-and-repair iterations of the detailed router, and rounds of antenna repair after it.
-# The first pass keeps only the router's first iteration, since pin access alone took over half
-# an hour at 8 threads, and leaves the markers and antenna violations to sign-off.
+# The first pass stops after iteration 1 (the initial route and one repair), about 40 minutes each
+# at 12 threads, and leaves the markers and antenna violations to sign-off.
 export DRT_END_ITERATION = 1
 export DRT_ANTENNA_ROUNDS = 0
 
