@@ -2,11 +2,11 @@
 
 `imd_engine` is the MBAFF intra mode-decision and reconstruction engine of an SD H.264 interlaced broadcast encoder (720x576i25, 4:2:0). For each macroblock pair it evaluates the frame and the field structure with Intra 4x4, 8x8 and 16x16 luma and four chroma modes, reconstructs every chosen block in the loop, and sends the levels, modes and reconstruction of the cheaper structure. It is one flat block in sky130hd (sky130A), with an 81 MHz core clock, an APB slave on its own 50 MHz clock and nine OpenRAM SRAMs.
 
-![Placed imd_engine](runs/imd_engine_placed.png)
+![Routed imd_engine](runs/imd_engine_routed.png)
 
-The picture shows the SRAM rows, the levels column at the east end and the legalized placement of run rtl-06.
+The picture shows the GDS of run flow-10: the SRAM rows, the levels column at the east end and the routed spine between them.
 
-The design is not signed off. Its netlist is stitched for scan and carries spare cells. The layout flow is written from synthesis to GDS (`make gds`); detailed routing and fill have not run yet, and the GDS step was tried only on a placed DEF. The first pass has reached global routing, which overflows in the neighbor manager beside the above-row SRAMs at both placement densities tried (runs flow-07 and flow-08), so no routed database, GDS or full sign-off run exists yet. The clock tree misses its insertion-delay and skew targets by far, and the cells are about six times the plan.
+The design is not signed off. The first pass (run flow-10) has taken the frozen RTL through scan stitching, spare cells, the clock tree, global and detailed routing, fill and GDS. The pass was let through global routing with 31,385 overflowing gcell edges, and detailed routing stopped after one repair iteration with 131,292 router markers. `make signoff` was started on that GDS, and no verdict had come when this was written; the checks that had ended are listed in the run's record, and their misses stand in `signoff/pending`. The clock tree misses its insertion-delay and skew targets, and the cells are about six times the plan.
 
 ## RTL freeze
 
@@ -23,17 +23,19 @@ The RTL is frozen at commit 5cd056d. A later change to `rtl/` needs a reason fro
 | Cells | about 37,000 planned, 74,000 in the limits | 220,082 at synthesis | synthesis of 5cd056d |
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
 | Outline | rectangle, 1.5:1, 45% at the first floorplan | 3,770.07 x 2,513.38 um, 45.1% | rtl-02 |
-| Utilization | none beyond the floorplan's sizing | 32.5% of the free rows, 50.1% of the core with SRAMs | `make check-utilization` on the placed database, e57e682 |
+| Utilization | none beyond the floorplan's sizing | 40.4% of the free rows, 55.6% of the core with SRAMs; cell area 1.59 times the synthesized | `make check-utilization` on the final database of flow-10, 3178ea1 |
 | Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,363 or 3,364 flops in each clk chain, 110 in the pclk chain; shift simulation passes | `scripts/scan_shift_sim.py` on the placed netlist, e57e682 |
 | Reset, four-state | no control output unknown after reset | none unknown at 679 samples, in the synthesized and in the stitched placed netlist | `scripts/reset_sim_4state.sh`, e57e682 |
-| Spare cells | at least 2% of cell area, every cell within 60 um | 2.35%, farthest cell 52.9 um; spare flops 5.7 um from `u_apb` and 4.3 um from `u_core_link` | `make check-spares` on the placed database, e57e682 |
+| Spare cells | at least 2% of cell area, every cell within 60 um | 1.89% (missed: the same spares were 2.35% of the placed cell area in flow-06, before repair, hold buffers and the clock tree), farthest cell 56.8 um; spare flops 3.0 um from `u_apb` and 7.5 um from `u_core_link` | `make check-spares` on the final database of flow-10, 3178ea1 |
 | Idle power | at most 15% of full load | 9.1% with the first clock tree (18.18 of 199.96 mW, placement parasitics); 10.2% before it | `make check-idle-power` on the clock-tree database of flow-07, a60f012 |
-| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | clk 7.662 ns and 3.246 ns; pclk 1.220 ns and 0.130 ns (placement parasitics) | `make check-clock-tree` on the clock-tree database of flow-08, 564b11e |
-| Global routing | no overflow on met1 to met4 | 109,937 overflowing gcell edges after two iterations (after the clock tree); on the placed database 94,859, and 51,649 with routability weights, which the flow now uses | flow-08 and flow-09, 1a825c0 |
-| Core clock at ss, 1.60 V, 100 C | 12.345 ns; placed worst slack no worse than -0.62 ns | -0.209 ns worst, -1.737 ns total, at placement after repair (ideal clocks); -1.471 ns and -243.6 ns after the clock tree, worst at the flow-only `scan_en` and at `src_data` inputs behind hold buffers | flow-08, 564b11e |
+| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | clk 6.322 ns and 2.447 ns with copies of the unit clock gates (7.662 ns and 3.246 ns in flow-08); pclk 1.231 ns and 0.132 ns (placement parasitics) | `make check-clock-tree` on the clock-tree database of flow-10, 3178ea1; trials in cts-02 |
+| Global routing | no overflow on met1 to met4 | 31,385 overflowing gcell edges after ten iterations (81,095 on flow-08's placement) | flow-10, 3178ea1 |
+| Detailed routing | no router marker, no antenna violation | 131,292 markers after one repair iteration (255,484 after the initial route), mostly met1 shorts; 3,431 nets over the antenna ratio | flow-10, 3178ea1 |
+| Core clock at ss, 1.60 V, 100 C | 12.345 ns; placed worst slack no worse than -0.62 ns | -0.480 ns worst at placement after repair (ideal clocks); -0.959 ns worst and -116.2 ns total after the clock tree, placement parasitics | flow-10, 3178ea1 |
 | Floorplan, pins, layers, scan flops | the plan's rows and column, pin sides, met1 to met4, scan flops only | all pass | `make flow-check`, e57e682 |
 | Constraints before routing | `signoff --early` | lock, sdc, constrained, exceptions and taps pass | `make flow-early`, e57e682 |
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, faa605f |
+| Equivalence with the RTL | the final netlist matches the RTL | not shown: 13,921 of 24,773 registers differ or are unmatched (the final netlist equals the synthesized one) | `make signoff` of flow-10, 3178ea1 |
 | Static IR drop | 3% | not yet measured | |
 
 Open items stand in `signoff/pending`.
