@@ -82,7 +82,7 @@ The wires total 19.29 m (met1 5.68 m, met2 5.79 m, met3 5.30 m, met4 2.52 m) wit
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` started on this GDS at 07:50 and runs the checks one after another. These had ended when this record was written:
+``make signoff SIGNOFF_FLAGS=--record`` started on this GDS at 07:50 and runs the checks one after another. These had ended by 09:26, when this record was written:
 
 =================  ========  ==========================================================================
 Check              Result    Figure
@@ -94,6 +94,7 @@ gatesim            pass      every bench run on the synthesized and the final ne
 size               open      209,970 logic cells against at most 111,000
 structure, equiv   pass      equiv: the final netlist equals the synthesized one (618 s)
 placement, grid    pass
+macros, crossings  pass      crossings: every scheme holds, and no scan chain ends on a synchronizer's first stage
 antenna            fail      3,431 nets, up to a ratio of 657 on met3 against 400
 rtl                fail      13,921 of 24,773 registers not shown equal to the RTL; 2,503 RTL and 2,188 netlist registers without a partner
 =================  ========  ==========================================================================
