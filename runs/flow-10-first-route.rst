@@ -99,4 +99,26 @@ antenna            fail      3,431 nets, up to a ratio of 657 on met3 against 40
 rtl                fail      13,921 of 24,773 registers not shown equal to the RTL; 2,503 RTL and 2,188 netlist registers without a partner
 =================  ========  ==========================================================================
 
+The sign-off run did not reach a verdict. While the kit's DRC deck ran in KLayout, the kernel stopped the run's own process, which held 34 GB after the routing check:
+
+.. code-block:: text
+
+    Out of memory: Killed process 3715 (python3) total-vm:39006968kB, anon-rss:34389892kB, file-rss:80kB, shmem-rss:0kB, UID:0 pgtables:68920kB oom_score_adj:0
+    /bin/bash: line 12:  3715 Killed                  signoff run signoff/imd_engine.toml --record
+
+Routing, DRC, LVS, timing, power and IR drop therefore have no result from this run, and ``runs/signoff.csv`` was not written. Whether the 131,292 router markers made the routing check's memory grow was not examined. ``make signoff`` then ran the project's checks with the slow corner's extracted parasitics, which the run had already written:
+
+=====================  ========  ============================================================================
+Project check          Result    Figure
+=====================  ========  ============================================================================
+scan-sim               pass      9 chains (3,363 or 3,364 flops, and 110), compile 291 s
+reset-sim              pass      no unknown control output at 679 sample points
+check-utilization      pass      40.4% of the free rows, 55.6% of the core with the SRAMs
+check-spares           fail      1.89% of cell area (at least 2%), farthest cell 56.8 um
+check-clock-tree       fail      clk 7.332 ns insertion (latest at ``u_above_1/u_macro/clk1``) and 3.316 ns skew; pclk 0.127 ns skew
+check-idle-power       not read  still running when this record was written
+=====================  ========  ============================================================================
+
+With extracted parasitics the tree is 1.0 ns longer than the placement estimate, and its latest sink is an SRAM clock pin that hangs on a distant leaf.
+
 The ``rtl`` miss is new and has not been analysed. The final netlist is proved equal to the synthesized one, and the bench passes on both, so the unmatched registers (renamed, merged or re-encoded by synthesis) are the first thing to look at. The sign-off's routing check held 33 GB of memory while it traced the wires.

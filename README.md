@@ -6,7 +6,7 @@
 
 The picture shows the GDS of run flow-10: the SRAM rows, the levels column at the east end and the routed spine between them.
 
-The design is not signed off. The first pass (run flow-10) has taken the frozen RTL through scan stitching, spare cells, the clock tree, global and detailed routing, fill and GDS. The pass was let through global routing with 31,385 overflowing gcell edges, and detailed routing stopped after one repair iteration with 131,292 router markers. `make signoff` was started on that GDS, and no verdict had come when this was written; the checks that had ended are listed in the run's record, and their misses stand in `signoff/pending`. The clock tree misses its insertion-delay and skew targets, and the cells are about six times the plan.
+The design is not signed off. The first pass (run flow-10) has taken the frozen RTL through scan stitching, spare cells, the clock tree, global and detailed routing, fill and GDS. The pass was let through global routing with 31,385 overflowing gcell edges, and detailed routing stopped after one repair iteration with 131,292 router markers. `make signoff` ran on that GDS, but its sign-off run was stopped by the kernel for lack of memory during DRC, after 15 of its checks had ended, so there is no verdict yet. The checks that ended are listed in the run's record, and their misses stand in `signoff/pending`. The clock tree misses its insertion-delay and skew targets, and the cells are about six times the plan.
 
 ## RTL freeze
 
@@ -24,11 +24,11 @@ The RTL is frozen at commit 5cd056d. A later change to `rtl/` needs a reason fro
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
 | Outline | rectangle, 1.5:1, 45% at the first floorplan | 3,770.07 x 2,513.38 um, 45.1% | rtl-02 |
 | Utilization | none beyond the floorplan's sizing | 40.4% of the free rows, 55.6% of the core with SRAMs; cell area 1.59 times the synthesized | `make check-utilization` on the final database of flow-10, 3178ea1 |
-| Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,363 or 3,364 flops in each clk chain, 110 in the pclk chain; shift simulation passes | `scripts/scan_shift_sim.py` on the placed netlist, e57e682 |
-| Reset, four-state | no control output unknown after reset | none unknown at 679 samples, in the synthesized and in the stitched placed netlist | `scripts/reset_sim_4state.sh`, e57e682 |
+| Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,363 or 3,364 flops in each clk chain, 110 in the pclk chain; shift simulation passes on the final netlist | `make signoff` of flow-10 (`scan-sim`), 3178ea1 |
+| Reset, four-state | no control output unknown after reset | none unknown at 679 samples in the synthesized netlist (and in the stitched placed netlist, e57e682) | `make signoff` of flow-10 (`reset-sim`), 3178ea1 |
 | Spare cells | at least 2% of cell area, every cell within 60 um | 1.89% (missed: the same spares were 2.35% of the placed cell area in flow-06, before repair, hold buffers and the clock tree), farthest cell 56.8 um; spare flops 3.0 um from `u_apb` and 7.5 um from `u_core_link` | `make check-spares` on the final database of flow-10, 3178ea1 |
 | Idle power | at most 15% of full load | 9.1% with the first clock tree (18.18 of 199.96 mW, placement parasitics); 10.2% before it | `make check-idle-power` on the clock-tree database of flow-07, a60f012 |
-| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | clk 6.322 ns and 2.447 ns with copies of the unit clock gates (7.662 ns and 3.246 ns in flow-08); pclk 1.231 ns and 0.132 ns (placement parasitics) | `make check-clock-tree` on the clock-tree database of flow-10, 3178ea1; trials in cts-02 |
+| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | clk 7.332 ns and 3.316 ns with extracted parasitics (6.322 ns and 2.447 ns estimated at the tree stage, 7.662 ns and 3.246 ns in flow-08) with copies of the unit clock gates; pclk 0.127 ns skew | `make signoff` of flow-10 (`check-clock-tree`), 3178ea1; trials in cts-02 |
 | Global routing | no overflow on met1 to met4 | 31,385 overflowing gcell edges after ten iterations (81,095 on flow-08's placement) | flow-10, 3178ea1 |
 | Detailed routing | no router marker, no antenna violation | 131,292 markers after one repair iteration (255,484 after the initial route), mostly met1 shorts; 3,431 nets over the antenna ratio | flow-10, 3178ea1 |
 | Core clock at ss, 1.60 V, 100 C | 12.345 ns; placed worst slack no worse than -0.62 ns | -0.480 ns worst at placement after repair (ideal clocks); -0.959 ns worst and -116.2 ns total after the clock tree, placement parasitics | flow-10, 3178ea1 |
