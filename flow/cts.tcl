@@ -67,9 +67,9 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -no_insertion_delay -balance_levels -apply_ndr none -repair_clock_nets
 
 # Hang each SRAM clock pin on the register tree
-# A buffer beside the pin joins the net that feeds the nearest ungated leaf buffer, so the pin
-# sits one buffer below the same branch as the registers of that leaf. A leaf is a net driven by
-# a clock buffer whose loads are all register clock pins.
+# A buffer beside the pin joins the net that feeds the nearest ungated leaf buffer or clock gate,
+# so the pin sits one buffer below the same branch as the registers of that leaf. A leaf is a net
+# driven by a clock buffer whose loads are all register clock pins.
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match "clknet*" [$net getName]]} continue
@@ -92,7 +92,18 @@ foreach net [$block getNets] {
     lassign [[$driver getInst] getLocation] x y
     lappend leaves [list [[[$driver getInst] findITerm A] getNet] $port $x $y]
 }
-puts "flow: [llength $leaves] ungated leaf nets"
+# The clock pin of each clock gate and gate copy is a leaf too: most registers beside the SRAMs
+# are gated, and the nearest ungated leaf buffer lay up to 1,178 um from an SRAM (run flow-10).
+foreach inst [$block getInsts] {
+    if {![string match "sky130_fd_sc_hd__*dlclkp_*" [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set port [ungated_port $net]
+    if {$port eq ""} continue
+    lassign [$inst getLocation] x y
+    lappend leaves [list $net $port $x $y]
+}
+puts "flow: [llength $leaves] ungated leaf nets and clock gate inputs"
 set sram_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set index 0
 foreach entry $sram_pins {

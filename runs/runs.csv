@@ -20,3 +20,5 @@ flow-08,564b11e,grt stopped,-1.471,-243.558,0.049,109937,,2443702,density 0.40; 
 flow-09,5cd056d,place (scratch) and grt trial,-11.681,-3253.908,0.166,51649,,2098236,routability-driven placement at density 0.40 halved the placed overflow from 94859; flow now places with routability weights
 cts-02,564b11e repair (scratch),cts trials,-0.780,-83.720,,,,,trial 4 (30 registers a gate copy in sdlclkp_4 and no delay balancing) after repair_design and setup repair; clk insertion 6.002 ns and skew 2.179 ns against 7.662 and 3.246 ns
 flow-10,3178ea1,gds; signoff run killed (out of memory),-0.959,-116.190,0.049,31385,131292,2580959,slack after the clock tree (placement parasitics); 131292 router markers after one repair iteration; 3431 antenna nets; clk insertion 6.322 ns and skew 2.447 ns
+flow-11,5cd056d,place (scratch) and grt trials,,,,78265,,,placement at density 0.55 raised the placed two-iteration overflow from 51649 to 78265; per-instance padding does not reach global_placement; density stays 0.40
+cts-03,3178ea1 repair of flow-10 (scratch),cts trials,,,,,,,gate clock inputs as SRAM leaves cut the longest SRAM clock hang from 1177.7 to 748.6 um; a tree on the root nets only (880 buffers against 6931) gave 6.643 ns insertion and 2.573 ns skew against 6.322 and 2.447 ns
