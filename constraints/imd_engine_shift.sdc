@@ -23,7 +23,7 @@ set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
 
 # Core-side ports, half a shift period each way
-set core_inputs [get_ports {src_data[*] src_first src_valid lvl_ready rec_ready scan_en scan_mode rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_inputs [get_ports {src_data[*] src_first src_valid lvl_ready rec_ready scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {src_ready lvl_data[*] lvl_valid lvl_first lvl_last rec_data[*] rec_valid rec_first rec_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_clock -max 20.0 $core_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_inputs
@@ -31,11 +31,16 @@ set_output_delay {*}$core_clock -max 20.0 $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
 # APB-side ports, half a shift period each way
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] presetn scan_in[8]}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[8]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[8]}]
 set_input_delay {*}$apb_clock -max 20.0 $apb_inputs
 set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
 set_output_delay {*}$apb_clock -max 20.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
+
+# Resets
+# As in the functional mode, rst_n and presetn have no port budget and are bounded in the
+# crossings file alone. With a 20 ns input delay on top of that 12.345 ns bound, every reset pin
+# missed recovery by about 22 ns in this mode (sign-off of run flow-10).
 
 source constraints/imd_engine_bounds.tcl

@@ -7,7 +7,7 @@ export PLATFORM = sky130hd
 export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export VERILOG_INCLUDE_DIRS ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
 export SDC_FILE = constraints/imd_engine_func.sdc
-export NUM_CORES = 8
+export NUM_CORES = 12
 
 # SRAM views
 # The Liberty copies drop the 0.04 ns input slew limit, which stops repair_design at the slow corner (RSZ-0090).
@@ -30,7 +30,10 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# -nofsm keeps the RTL's state encodings, so that sign-off's rtl check can pair every register
+# (run flow-12); flow/synth.tcl adds it to the one synth call that takes no SYNTH_ARGS.
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_SCRIPT = $(abspath flow/synth.tcl)
 export ABC_CLOCK_PERIOD_IN_PS = 12345
 export SKIP_REPORT_METRICS = 1
 
@@ -83,10 +86,10 @@ export GRT_ANTENNA_DIODES = 0
 # Gate area given to each SRAM input, which its LEF leaves out
 export SRAM_GATE_AREA = 0.06
 # Detailed routing runs on more threads than the other stages, pinned for repeatable results.
-export ROUTE_THREADS = 12
+export ROUTE_THREADS = 14
 # Search-and-repair iterations of the detailed router, and rounds of antenna repair after it.
 # The first pass stops after iteration 1 (the initial route and one repair), about 40 minutes each
-# at 12 threads, and leaves the markers and antenna violations to sign-off.
+# at 12 threads in run flow-10, and leaves the markers and antenna violations to sign-off.
 export DRT_END_ITERATION = 1
 export DRT_ANTENNA_ROUNDS = 0
 

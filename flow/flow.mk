@@ -109,7 +109,7 @@ $(FLOW_BUILD)/sram/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 # Synthesis
 SYNTH_SETTINGS = $(VERILOG_FILES) $(SYNTH_HIERARCHICAL) $(ABC_AREA) $(ADDER_MAP_FILE) $(SYNTH_ARGS) $(ABC_CLOCK_PERIOD_IN_PS) $(SYNTH_HDL_FRONTEND)
 # The constraints stay out of the sum, since ABC_CLOCK_PERIOD_IN_PS sets synthesis's only timing input.
-$(eval $(call checksum,synth,$(VERILOG_FILES) $(SRAM_LIBS),$(SYNTH_SETTINGS),| $(SRAM_LIBS)))
+$(eval $(call checksum,synth,$(VERILOG_FILES) $(SRAM_LIBS) flow/synth.tcl,$(SYNTH_SETTINGS),| $(SRAM_LIBS)))
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_BUILD)/sums/synth.sha256
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_RESULTS) $(FLOW_REPORTS)
@@ -153,7 +153,7 @@ $(FLOW_RESULTS)/2_5_pdn.odb: $(FLOW_BUILD)/sums/pdn.sha256
 
 # Global placement
 PLACE_SETTINGS = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN)
-$(eval $(call checksum,place,$(FLOW_RESULTS)/2_5_pdn.odb flow/load.tcl flow/checks.tcl flow/place.tcl $(SDC_FILES),$(PLACE_SETTINGS),| $(FLOW_RESULTS)/2_5_pdn.odb))
+$(eval $(call checksum,place,$(FLOW_RESULTS)/2_5_pdn.odb flow/load.tcl flow/checks.tcl flow/place.tcl flow/stitch.tcl flow/spares.tcl $(SDC_FILES),$(PLACE_SETTINGS),| $(FLOW_RESULTS)/2_5_pdn.odb))
 $(FLOW_RESULTS)/3_1_place.odb: $(FLOW_BUILD)/sums/place.sha256
 	$(call run_stage,place,flow/place.tcl,$(FLOW_RESULTS)/2_5_pdn.odb,$@)
 

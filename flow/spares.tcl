@@ -24,6 +24,8 @@ proc spare_tie {block name x y} {
 }
 
 # Place one group of gates with every input tied low
+# The spares were 2.35% of the cell area at placement and 1.89% after repair, hold buffers and
+# the clock tree (run flow-10), so each group has two gates more than at first.
 proc spare_group {block name x y} {
     lassign [spare_tie $block $name $x $y] tie low high
     set placed [list $tie]
@@ -33,6 +35,8 @@ proc spare_group {block name x y} {
         sky130_fd_sc_hd__nand2_2  {A B}
         sky130_fd_sc_hd__nor2_2   {A B}
         sky130_fd_sc_hd__mux2_1   {A0 A1 S}
+        sky130_fd_sc_hd__a21oi_2  {A1 A2 B1}
+        sky130_fd_sc_hd__o21ai_2  {A1 A2 B1}
     } {
         set short [regsub {^sky130_fd_sc_hd__} $cell ""]
         set inst [spare_cell $block "${name}_$short" $cell [expr {$x + $offset}] $y]

@@ -24,9 +24,12 @@ lef = "build/flow/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# Only the address and write-mask inputs carry the 0.04 ns limit. Listing every SRAM pin also took
+# the outputs' 27.56 fF capacitance limit away, and the electrical check then had no limit to hold
+# them to (sign-off of run flow-10).
 [[timing.macro_pin]]
-name = ["u_*/u_macro/*"]
-reason = "the SRAM Liberty limits every input slew to 0.04 ns, which no cell of the kit meets; these pins are held to the constraints' 0.75 ns"
+name = ["u_*/u_macro/addr0*", "u_*/u_macro/addr1*", "u_*/u_macro/wmask0*"]
+reason = "the SRAM Liberty limits the address and write-mask input slew to 0.04 ns, which no cell of the kit meets; these pins are held to the constraints' 0.75 ns"
 
 # scan is stitched by the flow after synthesis
 [[inserted]]

@@ -1,0 +1,16 @@
+# imd_engine synthesis: the ORFS script, with FSM recoding turned off
+#
+# Yosys recodes the state registers that it takes for state machines (fsm_recode), so that
+# the synthesized registers no longer match the RTL's one for one, and sign-off's rtl check
+# could not pair them (run flow-10). SYNTH_ARGS carries -nofsm to the script's later synth
+# calls; its first coarse call, in the hierarchical branch, takes no arguments, so this
+# wrapper adds -nofsm there and stops if the ORFS script no longer has that line.
+set orfs_script [file join $::env(SCRIPTS_DIR) synth.tcl]
+set channel [open $orfs_script]
+set text [read $channel]
+close $channel
+set count [regsub -all -line {^(\s*synth -run :fine)\s*$} $text {\1 -nofsm} text]
+if {$count != 1} {
+    error "flow/synth.tcl: expected one 'synth -run :fine' line in $orfs_script, found $count"
+}
+uplevel #0 $text
