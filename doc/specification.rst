@@ -271,4 +271,4 @@ Clock structure
 Spare cells
 ~~~~~~~~~~~
 
-Spare gates let a later metal-only change add logic. They are placed after global placement in groups of a tie cell, ``inv_2``, ``nand2_2``, ``nor2_2`` and ``mux2_1``, with every input tied low and the outputs open. The groups stand on a diamond lattice of 50 um (points at multiples of 50 um whose indices add up to an even number), which leaves every point of the core within 50 um, Manhattan, of a group before legalization. A group that would fall inside an SRAM moves to the SRAM's nearest edge. Two reset-capable spare flops (``dfrtp_1``, reset tied inactive) sit on a ``pclk`` leaf by the APB registers and two on an ungated ``clk`` leaf by the crossing. The spares must make up at least 2% of the standard-cell area, and every standard cell must lie within 60 um, Manhattan, of a spare after legalization.
+Spare gates let a later metal-only change add logic. They are placed after global placement in groups of a tie cell, ``inv_2``, ``nand2_2``, ``nor2_2``, ``mux2_1``, ``a21oi_2`` and ``o21ai_2``, with every input tied low and the outputs open. The groups stand on a diamond lattice of 50 um (points at multiples of 50 um whose indices add up to an even number), which leaves every point of the core within 50 um, Manhattan, of a group before legalization. A group that would fall inside an SRAM moves to the SRAM's nearest edge. Two reset-capable spare flops (``dfrtp_1``, reset tied inactive) sit on a ``pclk`` leaf by the APB registers and two on an ungated ``clk`` leaf by the crossing. The spares must make up at least 2% of the standard-cell area, and every standard cell must lie within 60 um, Manhattan, of a spare after legalization.

@@ -3,6 +3,7 @@
 # Each stage runs in a make of its own, so that the ORFS settings in
 # flow/config.mk are exported only to the flow's recipes.
 FLOW_BUILD ?= build/flow
+PYTHON ?= python3
 export FLOW_BUILD
 FLOW_RESULTS = $(FLOW_BUILD)/results
 FLOW_REPORTS = $(FLOW_BUILD)/reports
