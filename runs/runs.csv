@@ -22,3 +22,5 @@ cts-02,564b11e repair (scratch),cts trials,-0.780,-83.720,,,,,trial 4 (30 regist
 flow-10,3178ea1,gds; signoff run killed (out of memory),-0.959,-116.190,0.049,31385,131292,2580959,slack after the clock tree (placement parasitics); 131292 router markers after one repair iteration; 3431 antenna nets; clk insertion 6.322 ns and skew 2.447 ns
 flow-11,5cd056d,place (scratch) and grt trials,,,,78265,,,placement at density 0.55 raised the placed two-iteration overflow from 51649 to 78265; per-instance padding does not reach global_placement; density stays 0.40
 cts-03,3178ea1 repair of flow-10 (scratch),cts trials,,,,,,,gate clock inputs as SRAM leaves cut the longest SRAM clock hang from 1177.7 to 748.6 um; a tree on the root nets only (880 buffers against 6931) gave 6.643 ns insertion and 2.573 ns skew against 6.322 and 2.447 ns
+cts-04,5088352 repair of flow-12's first attempt (trial folder),cts trials,,,,,,,fixed buffer distance 1000 and 600 um gave 8.004 and 8.624 ns insertion (2.691 and 3.123 ns skew) against 6.372 and 2.357 ns for the flow's tree on flow-12; not taken
+flow-12,5088352,gds; sign-off in parts,-0.951,-130.673,0.047,34856,134566,2619072,slack after the clock tree (placement parasitics); synthesis without FSM recoding (rtl check 1287 of 27151 registers unproved); tie fanout repaired; spares 2.91%; clk 6.901 ns insertion and 2.761 ns skew extracted; idle power 11.5%

@@ -4,9 +4,9 @@
 
 ![Routed imd_engine](runs/imd_engine_routed.png)
 
-The picture shows the GDS of run flow-10: the SRAM rows, the levels column at the east end and the routed spine between them.
+The picture shows the GDS of run flow-12: the SRAM rows, the levels column at the east end and the routed spine between them.
 
-The design is not signed off. The first pass (run flow-10) has taken the frozen RTL through scan stitching, spare cells, the clock tree, global and detailed routing, fill and GDS. The pass was let through global routing with 31,385 overflowing gcell edges, and detailed routing stopped after one repair iteration with 131,292 router markers. `make signoff` ran on that GDS, but its sign-off run was stopped by the kernel for lack of memory during DRC, after 15 of its checks had ended, so there is no verdict yet. The checks that ended are listed in the run's record, and their misses stand in `signoff/pending`. The clock tree misses its insertion-delay and skew targets, and the cells are about six times the plan.
+The design is not signed off. The second pass (run flow-12) took the frozen RTL, synthesized without state-machine recoding, through scan stitching, spare cells, the clock tree, global and detailed routing, fill and GDS. Global routing was let through with 34,856 overflowing gcell edges, and detailed routing stopped after one repair iteration with 134,566 router markers. Sign-off has run on this GDS only in parts (`signoff run --only`, each part in its own folder), so there is no verdict of `make signoff` yet: timing, LVS and the project's checks are in the run's record, and their misses stand in `signoff/pending`. The routing congestion in the neighbor manager, the SRAM ports that face the core edge, the clock tree and the cells, about six times the plan, are the main misses.
 
 ## RTL freeze
 
@@ -20,22 +20,25 @@ The RTL is frozen at commit 5cd056d. A later change to `rtl/` needs a reason fro
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; 99.4% lines, 98.5% branches; 29 of 30 and 18 of 20 | `make function`, 5cd056d |
 | 4x4 reconstruction chain | at most 14 cycles | 13 cycles (RTL assertion) | bench, a9dc7d9 |
 | Crossing payloads under resets | a payload changes only while its receiver is idle | no assertion failure in 6,000 reset pulses | rtl-08, 5cd056d |
-| Cells | about 37,000 planned, 74,000 in the limits | 220,082 at synthesis | synthesis of 5cd056d |
+| Cells | about 37,000 planned, 74,000 in the limits | 220,197 at synthesis, 209,978 without buffers and ties | `signoff --only size` on the synthesis of flow-12, 5088352 |
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
 | Outline | rectangle, 1.5:1, 45% at the first floorplan | 3,770.07 x 2,513.38 um, 45.1% | rtl-02 |
-| Utilization | none beyond the floorplan's sizing | 40.4% of the free rows, 55.6% of the core with SRAMs; cell area 1.59 times the synthesized | `make check-utilization` on the final database of flow-10, 3178ea1 |
-| Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,363 or 3,364 flops in each clk chain, 110 in the pclk chain; shift simulation passes on the final netlist | `make signoff` of flow-10 (`scan-sim`), 3178ea1 |
-| Reset, four-state | no control output unknown after reset | none unknown at 679 samples in the synthesized netlist (and in the stitched placed netlist, e57e682) | `make signoff` of flow-10 (`reset-sim`), 3178ea1 |
-| Spare cells | at least 2% of cell area, every cell within 60 um | 1.89% (missed: the same spares were 2.35% of the placed cell area in flow-06, before repair, hold buffers and the clock tree), farthest cell 56.8 um; spare flops 3.0 um from `u_apb` and 7.5 um from `u_core_link` | `make check-spares` on the final database of flow-10, 3178ea1 |
-| Idle power | at most 15% of full load | 9.1% with the first clock tree (18.18 of 199.96 mW, placement parasitics); 10.2% before it | `make check-idle-power` on the clock-tree database of flow-07, a60f012 |
-| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | clk 7.332 ns and 3.316 ns with extracted parasitics (6.322 ns and 2.447 ns estimated at the tree stage, 7.662 ns and 3.246 ns in flow-08) with copies of the unit clock gates; pclk 0.127 ns skew | `make signoff` of flow-10 (`check-clock-tree`), 3178ea1; trials in cts-02 |
-| Global routing | no overflow on met1 to met4 | 31,385 overflowing gcell edges after ten iterations (81,095 on flow-08's placement) | flow-10, 3178ea1 |
-| Detailed routing | no router marker, no antenna violation | 131,292 markers after one repair iteration (255,484 after the initial route), mostly met1 shorts; 3,431 nets over the antenna ratio | flow-10, 3178ea1 |
-| Core clock at ss, 1.60 V, 100 C | 12.345 ns; placed worst slack no worse than -0.62 ns | -0.480 ns worst at placement after repair (ideal clocks); -0.959 ns worst and -116.2 ns total after the clock tree, placement parasitics | flow-10, 3178ea1 |
+| Utilization | none beyond the floorplan's sizing | 41.0% of the free rows, 56.1% of the core with SRAMs | `make check-utilization` on the final database of flow-12, 5088352 |
+| Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,362 or 3,363 flops in each clk chain, 110 in the pclk chain; shift simulation passes on the final netlist | `make scan-sim` on the final netlist of flow-12, 5088352 |
+| Reset, four-state | no control output unknown after reset | none unknown at 679 samples in the synthesized netlist (and in the stitched placed netlist, e57e682) | `make reset-sim` on the synthesis of flow-12, 5088352 |
+| Spare cells | at least 2% of cell area, every cell within 60 um | 2.91% (3.61% at placement; flow-10 had 1.89% with five gates a group), farthest cell 54.5 um; spare flops 5.0 um from `u_apb` and 9.8 um from `u_core_link` | `make check-spares` on the final database of flow-12, 5088352 |
+| Idle power | at most 15% of full load | 11.5% (31.16 of 271.07 mW of standard cells, typical cells with the slow corner's extracted parasitics); 9.1% on flow-07's tree with placement parasitics | `make check-idle-power` on the final database of flow-12, 5088352 |
+| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | clk 6.901 ns and 2.761 ns with extracted parasitics (6.372 ns and 2.357 ns estimated at the tree stage; flow-10: 7.332 ns and 3.316 ns) with copies of the unit clock gates; pclk 0.143 ns skew | `make check-clock-tree` with the slow corner's extracted parasitics, flow-12, 5088352; trials in cts-02 to cts-04 |
+| Global routing | no overflow on met1 to met4 | 34,856 overflowing gcell edges after ten iterations (31,385 in flow-10) | flow-12, 5088352 |
+| Detailed routing | no router marker, no antenna violation | 134,566 markers after one repair iteration (262,174 after the initial route), mostly met1 shorts; 3,436 nets over the antenna ratio | flow-12, 5088352 |
+| Core clock at ss, 1.60 V, 100 C | 12.345 ns; placed worst slack no worse than -0.62 ns | -1.131 ns worst at placement after repair (ideal clocks; -0.480 ns in flow-10, before the second slew repair); -0.951 ns worst and -130.7 ns total after the clock tree, placement parasitics | flow-12, 5088352 |
 | Floorplan, pins, layers, scan flops | the plan's rows and column, pin sides, met1 to met4, scan flops only | all pass | `make flow-check`, e57e682 |
 | Constraints before routing | `signoff --early` | lock, sdc, constrained, exceptions and taps pass | `make flow-early`, e57e682 |
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, faa605f |
-| Equivalence with the RTL | the final netlist matches the RTL | not shown: 13,921 of 24,773 registers differ or are unmatched (the final netlist equals the synthesized one) | `make signoff` of flow-10, 3178ea1 |
+| Equivalence with the RTL | the final netlist matches the RTL | not shown: 1,287 of 27,151 registers of the synthesized netlist, most in small arrays that synthesis regroups into wider words (13,921 of 24,773 in flow-10, with state machines recoded) | `signoff --only rtl` on the synthesis of flow-12, 5088352 |
+| Sign-off timing, extracted parasitics | no negative slack in either mode at any corner | setup -3.530 ns (func, slow corner, 764 endpoints), output setup -1.284 ns at `scan_out[0]`, hold -0.350 ns (3 to 15 scan-shift endpoints); shift-mode recovery passes | `signoff --only timing` on the GDS of flow-12, 5088352 |
+| Electrical | Liberty's and the constraints' slew, capacitance and fanout limits | 8,816 pins over the slew limit (up to 6.391 ns) and 294 over a capacitance limit at the slow corner; 256 SRAM outputs up to 210 fF against 27.56 fF | `signoff --only timing` on the GDS of flow-12, 5088352 |
+| LVS | no short, open or misplaced pin | 8,896 shorts; 20,649 places where a wire touches an SRAM's inner met1 | `signoff --only lvs` on the GDS of flow-12, 5088352 |
 | Static IR drop | 3% | not yet measured | |
 
 Open items stand in `signoff/pending`.
@@ -84,4 +87,4 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the model's self-tests, `signoff run signoff/imd_engine.toml --only lock,design,bench,coverage,mutants`, the flow through stitched, legalized global placement with its checks (no illegal SRAM, no unconnected supply, no unconstrained endpoint, no constraint that matches nothing), the comparison of the sign-off's supply feed points with the power grid, the kept-constant check, the floorplan check and `signoff run --early` on the placed database. Coverage is part of the function checks, so it runs in CI from the RTL freeze on. The function checks run beside the flow, which uses 8 threads. A run from a clean checkout of commit a60f012 with an empty HOME took 45 minutes, with other jobs on the machine.
+It runs the model's self-tests, `signoff run signoff/imd_engine.toml --only lock,design,bench,coverage,mutants`, the flow through stitched, legalized global placement with its checks (no illegal SRAM, no unconnected supply, no unconstrained endpoint, no constraint that matches nothing), the comparison of the sign-off's supply feed points with the power grid, the kept-constant check, the floorplan check and `signoff run --early` on the placed database. Coverage is part of the function checks, so it runs in CI from the RTL freeze on. The function checks run beside the flow, which uses 12 threads. A run from a clean checkout of commit a60f012 with an empty HOME took 45 minutes, with other jobs on the machine.
