@@ -24,7 +24,7 @@ Clock wire (pF)                                 118.46              119.75
 ``clk`` path skew, timed register pairs (ns)    2.820               3.309
 ==============================================  ==================  ==================
 
-The flow's own call gave at least 8 buffers on a clock path, with 6.322 ns insertion and 2.447 ns skew on flow-10's placement (cts-03, trial 1); the tree of flow-12 itself is in that run's record. A fixed pitch adds levels to the trunk instead of removing them, and the insertion delay grows with them. pclk was the same in both trials (1.239 ns, 0.144 ns skew).
+The flow's own call gave at least 8 buffers on a clock path, with 6.322 ns insertion and 2.447 ns skew on flow-10's placement (cts-03, trial 1); the tree stage of flow-12, with the flow's own call on its repaired database (after the tie-cell change, so not the same placement as the trials) and after enable buffering and timing repair, measured 6.372 ns and 2.357 ns with 6,892 buffers. A fixed pitch adds levels to the trunk instead of removing them, and the insertion delay grows with them. pclk was the same in both trials (1.239 ns, 0.144 ns skew).
 
 What follows
 ------------
