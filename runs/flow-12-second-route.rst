@@ -192,6 +192,20 @@ The shift mode gave the same electrical, hold and clock figures. Against the sig
 
 The first short group joins VDD, VSS and signal nets across the die, as the router's 68,129 met1 shorts would. The SRAM LEFs obstruct met1 from 0.62 um inside the macro's edge, and a check of the kit's GDS found no met1 of the macro in that margin, so the wires that touch the macro's met1 cross the obstruction; they are among the router's unrepaired shorts, not a gap in the LEF. Both wait for routing without overflow.
 
+``--only routing`` (1,453 s): no open among 257,116 signal nets, no wire outside the die or above met4, and 43,192 shorts (met1: 32,056 shorts and 16,448 spacing violations; the rest on met2 to met4 and the cuts), the router's unrepaired markers as the sign-off's own checker counts them.
+
+``--only antenna,power,ir``:
+
+.. code-block:: text
+
+    OPEN  antenna      0 of 1 items passed, 504 s
+            fail nets: 3436 nets break an antenna rule: cx_residual[62] on met3 at u_xq/u_forward8/_14340_/A (ratio 601.91, at most 400.00), iqr_clk_en on met3 at u_iqr/u_clock_gate/u_cell_clone_12/GATE (ratio 879.60, at most 400.00), lvl_ram_p0_addr[12] on met3 at u_lvl_1/u_macro/addr0[3] (ratio 5619.47, at most 400.00) and 3433 more
+    PASS  power        4 of 4 items passed, 848 s
+    PASS  ir           2 of 2 items passed, 1280 s
+    figures: power_mw=313.98
+
+The workload's power is 314 mW at the typical corner (110 mW of it in the SRAMs, as their Liberty and the configuration's 8 mW each give it, and 101 mW in the clock network), and the static drop is 0.752% on VDD and 0.760% on VSS (13.5 and 13.7 mV, worst at ``u_rec_frame``) against 3%, with the met5 straps fed at the west and east edges.
+
 The rtl check on the synthesized netlist
 ----------------------------------------
 

@@ -30,7 +30,7 @@ The RTL is frozen at commit 5cd056d. A later change to `rtl/` needs a reason fro
 | Idle power | at most 15% of full load | 11.5% (31.16 of 271.07 mW of standard cells, typical cells with the slow corner's extracted parasitics); 9.1% on flow-07's tree with placement parasitics | `make check-idle-power` on the final database of flow-12, 5088352 |
 | Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | clk 6.901 ns and 2.761 ns with extracted parasitics (6.372 ns and 2.357 ns estimated at the tree stage; flow-10: 7.332 ns and 3.316 ns) with copies of the unit clock gates; pclk 0.143 ns skew | `make check-clock-tree` with the slow corner's extracted parasitics, flow-12, 5088352; trials in cts-02 to cts-04 |
 | Global routing | no overflow on met1 to met4 | 34,856 overflowing gcell edges after ten iterations (31,385 in flow-10) | flow-12, 5088352 |
-| Detailed routing | no router marker, no antenna violation | 134,566 markers after one repair iteration (262,174 after the initial route), mostly met1 shorts; 3,436 nets over the antenna ratio | flow-12, 5088352 |
+| Detailed routing | no router marker, no antenna violation | 134,566 markers after one repair iteration (262,174 after the initial route), mostly met1 shorts; sign-off's routing check finds 43,192 shorts and no open; 3,436 nets over the antenna ratio | flow-12 and `signoff --only routing` and `antenna` on its GDS, 5088352 |
 | Core clock at ss, 1.60 V, 100 C | 12.345 ns; placed worst slack no worse than -0.62 ns | -1.131 ns worst at placement after repair (ideal clocks; -0.480 ns in flow-10, before the second slew repair); -0.951 ns worst and -130.7 ns total after the clock tree, placement parasitics | flow-12, 5088352 |
 | Floorplan, pins, layers, scan flops | the plan's rows and column, pin sides, met1 to met4, scan flops only | all pass | `make flow-check`, e57e682 |
 | Constraints before routing | `signoff --early` | lock, sdc, constrained, exceptions and taps pass | `make flow-early`, e57e682 |
@@ -39,7 +39,7 @@ The RTL is frozen at commit 5cd056d. A later change to `rtl/` needs a reason fro
 | Sign-off timing, extracted parasitics | no negative slack in either mode at any corner | setup -3.530 ns (func, slow corner, 764 endpoints), output setup -1.284 ns at `scan_out[0]`, hold -0.350 ns (3 to 15 scan-shift endpoints); shift-mode recovery passes | `signoff --only timing` on the GDS of flow-12, 5088352 |
 | Electrical | Liberty's and the constraints' slew, capacitance and fanout limits | 8,816 pins over the slew limit (up to 6.391 ns) and 294 over a capacitance limit at the slow corner; 256 SRAM outputs up to 210 fF against 27.56 fF | `signoff --only timing` on the GDS of flow-12, 5088352 |
 | LVS | no short, open or misplaced pin | 8,896 shorts; 20,649 places where a wire touches an SRAM's inner met1 | `signoff --only lvs` on the GDS of flow-12, 5088352 |
-| Static IR drop | 3% | not yet measured | |
+| Static IR drop | 3% | 0.76% (13.7 mV on VSS, 13.5 mV on VDD, at `u_rec_frame`) at 314 mW of workload power, typical corner | `signoff --only antenna,power,ir` on the GDS of flow-12, 5088352 |
 
 Open items stand in `signoff/pending`.
 
