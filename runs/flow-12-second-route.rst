@@ -226,7 +226,17 @@ RTL registers without a partner          2,503                   205
 Netlist registers without a partner      2,188                   606
 =======================================  ======================  ======================
 
-The points file lists 435 registers that differ, 803 undecided and 852 unmatched. Most of the rest is in small register arrays that synthesis turned into memories and mapped back to registers in wider words: ``u_cost.stage4_maximum`` is eight 11-bit entries in the RTL and two 44-bit words in the netlist (``stage4_maximum[0][0]`` to ``[0][43]``), so that its registers no longer pair by name. ``u_xq.u_forward8.grid``, ``u_iqr.u_inverse8.grid`` and ``u_lvl_buf``'s stored levels show the same pattern. Keeping such arrays as registers in synthesis is the next step; it has not been tried.
+The points file lists 435 registers that differ, 803 undecided and 852 unmatched. Most of the rest is in small register arrays that synthesis turned into memories and mapped back to registers in wider words: ``u_cost.stage4_maximum`` is eight 11-bit entries in the RTL and two 44-bit words in the netlist (``stage4_maximum[0][0]`` to ``[0][43]``), so that its registers no longer pair by name. ``u_xq.u_forward8.grid``, ``u_iqr.u_inverse8.grid`` and ``u_lvl_buf``'s stored levels show the same pattern. A Yosys run of ``imd_cost`` alone shows where: ``memory_share`` merges the eight read ports of ``stage4_maximum`` and ``opt_mem_widen`` then reports "Widening base width of memory stage4_maximum in module imd_cost by factor 4"; with ``memory -nomap -nowiden`` neither happens.
+
+A second synthesis in a trial folder (not in the flow) ran ``proc``, ``opt_clean`` and ``memory -nowiden`` before the first ``synth -run :fine -nofsm``, so that every register array is mapped to flip-flops, one name per entry, before the coarse passes can merge its ports. ``u_cost.stage4_maximum`` then comes out as eight 11-bit entries. The cells rose by 1.2% (222,923 against 220,206) and the area by 0.3% (3,956,809 um2 with the SRAMs). ``signoff run --only rtl`` on that netlist (1,371 s):
+
+.. code-block:: text
+
+    OPEN  rtl          5 of 6 items passed, 1371 s
+            fail registers: 40 of 27343 registers' next states differ from the RTL: u_cost.stat_bits[0], u_iqr.bits[0][1], u_iqr.bits[0][2], u_iqr.bits[0][3], u_iqr.bits[0][4] and 35 more
+            note: 2 registers of the RTL have no partner: u_seq.done_4x4[15], u_seq.done_4x4[31]
+
+The 40 are ``u_iqr.length[0]`` to ``[7]`` (four bits each), seven bits of ``u_iqr.bits[0]``, ``u_cost.stat_bits[0]``; 968 registers stay undecided by proof and were compared over random cycles. Neither the remaining 40 nor this synthesis through placement and timing has been looked at; the change is not in the flow, so that the flow that made this GDS stays the committed one until its sign-off has a verdict.
 
 SRAM outputs
 ------------
