@@ -6,7 +6,7 @@
 
 The picture shows the GDS of run flow-12: the SRAM rows, the levels column at the east end and the routed spine between them.
 
-The design is not signed off. The second pass (run flow-12) took the frozen RTL, synthesized without state-machine recoding, through scan stitching, spare cells, the clock tree, global and detailed routing, fill and GDS. Global routing was let through with 34,856 overflowing gcell edges, and detailed routing stopped after one repair iteration with 134,566 router markers. Sign-off has run on this GDS only in parts (`signoff run --only`, each part in its own folder), so there is no verdict of `make signoff` yet: timing, LVS and the project's checks are in the run's record, and their misses stand in `signoff/pending`. The routing congestion in the neighbor manager, the SRAM ports that face the core edge, the clock tree and the cells, about six times the plan, are the main misses.
+The design is not signed off. The second pass (run flow-12) took the frozen RTL, synthesized without state-machine recoding, through scan stitching, spare cells, the clock tree, global and detailed routing, fill and GDS. Global routing was let through with 34,856 overflowing gcell edges, and detailed routing stopped after one repair iteration with 134,566 router markers. Sign-off has run on this GDS only in parts (`signoff run --only`, each part in its own folder), so there is no verdict of `make signoff` yet: the timing, LVS, routing, antenna, power and IR-drop parts and the project's checks are in the run's record, and their misses stand in `signoff/pending`. The routing congestion in the neighbor manager, the SRAM ports that face the core edge, the clock tree and the cells, about six times the plan, are the main misses.
 
 ## RTL freeze
 
