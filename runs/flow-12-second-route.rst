@@ -146,7 +146,7 @@ flow-10 read 7.332 ns and 3.316 ns the same way, with an SRAM clock pin as its l
 Sign-off in parts
 -----------------
 
-Three parts of sign-off ran on the GDS, each with its own ``--out``: ``--only timing`` (7 cores given; the timer ran one mode and corner at a time), ``--only lvs`` (6 cores) beside it, and later ``--only antenna,power,ir``, ``--only drc`` and ``--only routing``. None of these is a sign-off verdict (each says ``SIGNOFF PARTIAL`` or ``FAIL`` for the checks it ran), and ``runs/signoff.csv`` was not written.
+Three parts of sign-off ran on the GDS, each with its own ``--out``: ``--only timing`` (7 cores given; the timer ran one mode and corner at a time), ``--only lvs`` (6 cores) beside it, and later ``--only antenna,power,ir``, ``--only drc`` (stopped before its end) and ``--only routing``. None of these is a sign-off verdict (each says ``SIGNOFF PARTIAL`` or ``FAIL`` for the checks it ran), and ``runs/signoff.csv`` was not written.
 
 ``--only timing`` (2,680 s):
 
@@ -205,6 +205,8 @@ The first short group joins VDD, VSS and signal nets across the die, as the rout
     figures: power_mw=313.98
 
 The workload's power is 314 mW at the typical corner (110 mW of it in the SRAMs, as their Liberty and the configuration's 8 mW each give it, and 101 mW in the clock network), and the static drop is 0.752% on VDD and 0.760% on VSS (13.5 and 13.7 mV, worst at ``u_rec_frame``) against 3%, with the met5 straps fed at the west and east edges.
+
+``--only drc`` ran the kit's KLayout deck on the GDS from 16:47 and had reached line 618 of the deck's 912 after 61 minutes, at 8.9 GB, when it was stopped so that this work could land. DRC has no result from this run.
 
 The rtl check on the synthesized netlist
 ----------------------------------------

@@ -39,6 +39,7 @@ The RTL is frozen at commit 5cd056d. A later change to `rtl/` needs a reason fro
 | Sign-off timing, extracted parasitics | no negative slack in either mode at any corner | setup -3.530 ns (func, slow corner, 764 endpoints), output setup -1.284 ns at `scan_out[0]`, hold -0.350 ns (3 to 15 scan-shift endpoints); shift-mode recovery passes | `signoff --only timing` on the GDS of flow-12, 5088352 |
 | Electrical | Liberty's and the constraints' slew, capacitance and fanout limits | 8,816 pins over the slew limit (up to 6.391 ns) and 294 over a capacitance limit at the slow corner; 256 SRAM outputs up to 210 fF against 27.56 fF | `signoff --only timing` on the GDS of flow-12, 5088352 |
 | LVS | no short, open or misplaced pin | 8,896 shorts; 20,649 places where a wire touches an SRAM's inner met1 | `signoff --only lvs` on the GDS of flow-12, 5088352 |
+| DRC | the kit's deck finds nothing | not measured: the deck was stopped at line 618 of 912 after 61 minutes, so that the work could land | `signoff --only drc` on the GDS of flow-12, 5088352 |
 | Static IR drop | 3% | 0.76% (13.7 mV on VSS, 13.5 mV on VDD, at `u_rec_frame`) at 314 mW of workload power, typical corner | `signoff --only antenna,power,ir` on the GDS of flow-12, 5088352 |
 
 Open items stand in `signoff/pending`.
