@@ -143,6 +143,41 @@ flow-10 read 7.332 ns and 3.316 ns the same way, with an SRAM clock pin as its l
 
 ``make check-idle-power`` with the same parasitics passes: 31.158 mW of standard-cell power in the idle window against 271.074 mW at full load, 11.5% against at most 15%, with 27,009 of 27,013 registers annotated (the typical cell library, as the script does). flow-07's tree had given 9.1% with placement parasitics.
 
+The sign-off verdict
+--------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran afterwards on this run's GDS from the kept build folder, and rebuilt no stage, since no stage's input checksum had changed. ``signoff run`` took 6,414 s, DRC last. Its own process reached 34 GB resident and the machine used up to 21 GB of swap, with trial placements on six threads beside it (run flow-13). The project's checks then ran on the final database with the slow corner's extracted parasitics. The whole target took 1 hour 56 minutes.
+
+.. code-block:: text
+
+    signoff 1.6d: imd_engine (block, sky130hd)
+    PASS  lock, design, bench, coverage, structure, equiv, placement, mutants, gatesim, crossings,
+          grid, parasitics, corners, exceptions, constrained, sdc, power, macros, ir, goals
+    OPEN  size         1 of 2 items passed
+    OPEN  antenna      0 of 1 items passed
+    OPEN  rtl          5 of 6 items passed
+    OPEN  electrical   7 of 19 items passed
+    OPEN  slack        37 of 45 items passed
+    OPEN  clocks       12 of 16 items passed
+    OPEN  lvs          8 of 11 items passed
+    OPEN  routing      4 of 23 items passed
+    FAIL  drc          3 of 21 items passed, 6414 s
+            fail rule/m1.2: 19322 of 'm1.2 : min. m1 spacing : 0.14um' at (1883.93, 1285.15) in imd_engine, ...
+            fail rule/m3.2: 8237 of 'm3.2 : min. m3 spacing : 0.3um' at (2788.72, 2434.22) in imd_engine, ...
+            fail rule/m2.2: 6005 of 'm2.2 : min. m2 spacing : 0.14um' at (2517.24, 1846.88) in imd_engine, ...
+            and 15 more rules
+            note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8, sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+            note: density was not checked
+    SIGNOFF FAIL imd_engine (not signed off): 20 passed; failed: drc; open: size, rtl, routing, antenna, lvs, slack, clocks, electrical
+    signoff: scan-sim passed: SCAN SHIFT PASS: 9 chains, lengths 3362 3362 3363 3362 3362 3363 3362 3363 110
+    signoff: reset-sim passed: RESET SIM PASS: no unknown control output at 679 sample points
+    signoff: check-utilization passed: ... cell utilization 41.0% (no target), core utilization 56.1% (sized at 45%)
+    signoff: check-spares passed: check_spares: PASS area 2.91%, farthest cell 54.5 um, pclk flop 5.0 um from u_apb, clk flop 9.8 um from u_core_link
+    signoff: check-clock-tree FAILED: clk insertion delay 6.901 ns over 3.5 ns; clk skew 2.761 ns over 0.6 ns; clk path skew 2.799 ns over 0.6 ns
+    signoff: check-idle-power passed: check_idle_power: PASS idle 31.158 mW is 11.5% of full load 271.074 mW (limit 15%)
+
+The OPEN groups are those with a row in ``signoff/pending``; DRC had none. Every figure of the open groups equals the one that the parts below gave on the same GDS. The DRC figures are new: 35,378 markers of the kit's deck in 18 rules, 33,564 of them metal spacing on met1 to met3 (m1.2 19,322, m3.2 8,237, m2.2 6,005), then small-hole and minimum-area faults (m1.7 722, m2.7 396, m3.7 125) and cut spacing (ct.2 136, via2.2 33); the sign-off's own router-rule check counts 76,836 router violations on the same layout. They are the detailed router's unrepaired markers, as the routing and lvs groups say, and wait for routing without overflow. ``runs/signoff.csv`` holds the 18 figures that ``--record`` wrote. Every miss has a row in ``signoff/pending`` with its figure.
+
 Sign-off in parts
 -----------------
 

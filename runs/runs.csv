@@ -24,3 +24,4 @@ flow-11,5cd056d,place (scratch) and grt trials,,,,78265,,,placement at density 0
 cts-03,3178ea1 repair of flow-10 (scratch),cts trials,,,,,,,gate clock inputs as SRAM leaves cut the longest SRAM clock hang from 1177.7 to 748.6 um; a tree on the root nets only (880 buffers against 6931) gave 6.643 ns insertion and 2.573 ns skew against 6.322 and 2.447 ns
 cts-04,5088352 repair of flow-12's first attempt (trial folder),cts trials,,,,,,,fixed buffer distance 1000 and 600 um gave 8.004 and 8.624 ns insertion (2.691 and 3.123 ns skew) against 6.372 and 2.357 ns for the flow's tree on flow-12; not taken
 flow-12,5088352,gds; sign-off in parts,-0.951,-130.673,0.047,34856,134566,2619072,slack after the clock tree (placement parasitics); synthesis without FSM recoding (rtl check 1287 of 27151 registers unproved); tie fanout repaired; spares 2.91%; clk 6.901 ns insertion and 2.761 ns skew extracted; idle power 11.5%
+flow-12,5088352,make signoff: SIGNOFF FAIL,-3.530,-482.9,-0.350,34856,35378,2619072,verdict in both modes: 20 groups pass; drc fails (35378 deck markers); size rtl routing antenna lvs slack clocks electrical open; project checks pass but the clock tree (6.901 ns and 2.761 ns); slack and hold from sign-off with extracted parasitics

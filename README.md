@@ -6,7 +6,7 @@
 
 The picture shows the GDS of run flow-12: the SRAM rows, the levels column at the east end and the routed spine between them.
 
-The design is not signed off. The second pass (run flow-12) took the frozen RTL, synthesized without state-machine recoding, through scan stitching, spare cells, the clock tree, global and detailed routing, fill and GDS. Global routing was let through with 34,856 overflowing gcell edges, and detailed routing stopped after one repair iteration with 134,566 router markers. Sign-off has run on this GDS only in parts (`signoff run --only`, each part in its own folder), so there is no verdict of `make signoff` yet: the timing, LVS, routing, antenna, power and IR-drop parts and the project's checks are in the run's record, and their misses stand in `signoff/pending`. The routing congestion in the neighbor manager, the SRAM ports that face the core edge, the clock tree and the cells, about six times the plan, are the main misses.
+The design is not signed off. The second pass (run flow-12) took the frozen RTL, synthesized without state-machine recoding, through scan stitching, spare cells, the clock tree, global and detailed routing, fill and GDS. Global routing was let through with 34,856 overflowing gcell edges, and detailed routing stopped after one repair iteration with 134,566 router markers. `make signoff` ran on this GDS to its verdict in both modes: SIGNOFF FAIL, with 20 groups passing, DRC failing (35,378 markers) and size, rtl, routing, antenna, LVS, slack, clocks and electrical open; of the project's checks, the clock tree fails and the others pass. Every miss stands in `signoff/pending` with its figure, and the run's record gives the tool's lines. The routing congestion in the neighbor manager, the SRAM ports that face the core edge, the clock tree and the cells, about six times the plan, are the main misses. The committed flow already holds the floorplan change for the SRAM ports (run flow-13, judged at global routing); no GDS has been made with it yet.
 
 ## RTL freeze
 
@@ -20,7 +20,7 @@ The RTL is frozen at commit 5cd056d. A later change to `rtl/` needs a reason fro
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; 99.4% lines, 98.5% branches; 29 of 30 and 18 of 20 | `make function`, 5cd056d |
 | 4x4 reconstruction chain | at most 14 cycles | 13 cycles (RTL assertion) | bench, a9dc7d9 |
 | Crossing payloads under resets | a payload changes only while its receiver is idle | no assertion failure in 6,000 reset pulses | rtl-08, 5cd056d |
-| Cells | about 37,000 planned, 74,000 in the limits | 220,197 at synthesis, 209,978 without buffers and ties | `signoff --only size` on the synthesis of flow-12, 5088352 |
+| Cells | about 37,000 planned, 74,000 in the limits | 220,197 at synthesis, 209,978 without buffers and ties | `make signoff` of flow-12 (synthesis), 5088352 |
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
 | Outline | rectangle, 1.5:1, 45% at the first floorplan | 3,770.07 x 2,513.38 um, 45.1% | rtl-02 |
 | Utilization | none beyond the floorplan's sizing | 41.0% of the free rows, 56.1% of the core with SRAMs | `make check-utilization` on the final database of flow-12, 5088352 |
@@ -35,12 +35,12 @@ The RTL is frozen at commit 5cd056d. A later change to `rtl/` needs a reason fro
 | Floorplan, pins, layers, scan flops | the plan's rows and column, pin sides, met1 to met4, scan flops only | all pass | `make flow-check`, e57e682 |
 | Constraints before routing | `signoff --early` | lock, sdc, constrained, exceptions and taps pass | `make flow-early`, e57e682 |
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, faa605f |
-| Equivalence with the RTL | the final netlist matches the RTL | not shown: 1,287 of 27,151 registers of the synthesized netlist, most in small arrays that synthesis regroups into wider words (13,921 of 24,773 in flow-10, with state machines recoded) | `signoff --only rtl` on the synthesis of flow-12, 5088352 |
-| Sign-off timing, extracted parasitics | no negative slack in either mode at any corner | setup -3.530 ns (func, slow corner, 764 endpoints), output setup -1.284 ns at `scan_out[0]`, hold -0.350 ns (3 to 15 scan-shift endpoints); shift-mode recovery passes | `signoff --only timing` on the GDS of flow-12, 5088352 |
-| Electrical | Liberty's and the constraints' slew, capacitance and fanout limits | 8,816 pins over the slew limit (up to 6.391 ns) and 294 over a capacitance limit at the slow corner; 256 SRAM outputs up to 210 fF against 27.56 fF | `signoff --only timing` on the GDS of flow-12, 5088352 |
-| LVS | no short, open or misplaced pin | 8,896 shorts; 20,649 places where a wire touches an SRAM's inner met1 | `signoff --only lvs` on the GDS of flow-12, 5088352 |
-| DRC | the kit's deck finds nothing | not measured: the deck was stopped at line 618 of 912 after 61 minutes, so that the work could land | `signoff --only drc` on the GDS of flow-12, 5088352 |
-| Static IR drop | 3% | 0.76% (13.7 mV on VSS, 13.5 mV on VDD, at `u_rec_frame`) at 314 mW of workload power, typical corner | `signoff --only antenna,power,ir` on the GDS of flow-12, 5088352 |
+| Equivalence with the RTL | the final netlist matches the RTL | not shown: 1,287 of 27,151 registers of the synthesized netlist, most in small arrays that synthesis regroups into wider words (13,921 of 24,773 in flow-10, with state machines recoded) | `make signoff` of flow-12 (synthesized netlist), 5088352 |
+| Sign-off timing, extracted parasitics | no negative slack in either mode at any corner | setup -3.530 ns (func, slow corner, 764 endpoints), output setup -1.284 ns at `scan_out[0]`, hold -0.350 ns (3 to 15 scan-shift endpoints); shift-mode recovery passes | `make signoff` of flow-12, 5088352 |
+| Electrical | Liberty's and the constraints' slew, capacitance and fanout limits | 8,816 pins over the slew limit (up to 6.391 ns) and 294 over a capacitance limit at the slow corner; 256 SRAM outputs up to 210 fF against 27.56 fF | `make signoff` of flow-12, 5088352 |
+| LVS | no short, open or misplaced pin | 8,896 shorts; 20,649 places where a wire touches an SRAM's inner met1 | `make signoff` of flow-12, 5088352 |
+| DRC | the kit's deck finds nothing | 35,378 markers in 18 rules, 33,564 of them metal spacing on met1 to met3 (the router's unrepaired shorts) | `make signoff` of flow-12, 5088352 |
+| Static IR drop | 3% | 0.76% (13.7 mV on VSS, 13.5 mV on VDD, at `u_rec_frame`) at 314 mW of workload power, typical corner | `make signoff` of flow-12, 5088352 |
 
 Open items stand in `signoff/pending`.
 
