@@ -44,6 +44,8 @@ export FLOOR_UTILIZATION = 0.45
 export FLOOR_ASPECT = 1.5
 export FLOOR_CHANNEL = 60
 export FLOOR_EDGE_CHANNEL = 60
+# Rows between the north and south SRAMs and the core edge, for the port that faces it
+export FLOOR_SRAM_EDGE_GAP = 40
 
 # SRAM top edges sit 0.8 um above a multiple of 6.9 um, where their top pins routed.
 export FLOOR_MACRO_PITCH = 6.9

@@ -133,7 +133,7 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_BUILD)/sums/floorplan.sha256
 	$(call run_stage,floorplan,flow/floorplan.tcl,$(FLOW_RESULTS)/1_synth.odb,$@)
 
 # Macro placement
-$(eval $(call checksum,macros,$(FLOW_RESULTS)/2_1_floorplan.odb flow/load.tcl flow/macros.tcl,$(FLOOR_SETTINGS),| $(FLOW_RESULTS)/2_1_floorplan.odb))
+$(eval $(call checksum,macros,$(FLOW_RESULTS)/2_1_floorplan.odb flow/load.tcl flow/macros.tcl,$(FLOOR_SETTINGS) $(FLOOR_SRAM_EDGE_GAP),| $(FLOW_RESULTS)/2_1_floorplan.odb))
 $(FLOW_RESULTS)/2_2_macros.odb: $(FLOW_BUILD)/sums/macros.sha256
 	$(call run_stage,macros,flow/macros.tcl,$(FLOW_RESULTS)/2_1_floorplan.odb,$@)
 
@@ -154,7 +154,7 @@ $(FLOW_RESULTS)/2_5_pdn.odb: $(FLOW_BUILD)/sums/pdn.sha256
 
 # Global placement
 PLACE_SETTINGS = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN)
-$(eval $(call checksum,place,$(FLOW_RESULTS)/2_5_pdn.odb flow/load.tcl flow/checks.tcl flow/place.tcl flow/stitch.tcl flow/spares.tcl $(SDC_FILES),$(PLACE_SETTINGS),| $(FLOW_RESULTS)/2_5_pdn.odb))
+$(eval $(call checksum,place,$(FLOW_RESULTS)/2_5_pdn.odb flow/load.tcl flow/checks.tcl flow/place.tcl flow/capture.tcl flow/stitch.tcl flow/spares.tcl $(SDC_FILES),$(PLACE_SETTINGS),| $(FLOW_RESULTS)/2_5_pdn.odb))
 $(FLOW_RESULTS)/3_1_place.odb: $(FLOW_BUILD)/sums/place.sha256
 	$(call run_stage,place,flow/place.tcl,$(FLOW_RESULTS)/2_5_pdn.odb,$@)
 

@@ -8,6 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set channel $::env(FLOOR_CHANNEL)
 set pitch $::env(FLOOR_MACRO_PITCH)
 set top_offset $::env(FLOOR_MACRO_TOP_OFFSET)
+set edge_gap $::env(FLOOR_SRAM_EDGE_GAP)
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
@@ -58,7 +59,9 @@ proc place_sram {wrapper x y orient} {
 # Lay out the rows west to east
 # Ports 1 of the source and above-row SRAMs and ports 0 of the reconstruction
 # SRAMs carry most data, so each faces the spine between the rows. Port 0 is on
-# the bottom edge in N orientation.
+# the bottom edge in N orientation. The other port faces rows of its own, the edge
+# gap between the SRAM and the core edge: flush with the edge, its outputs and
+# clock pin reached logic only around the macro (run flow-12).
 set site_width 0.46
 set row_channels [list [expr {ceil($channel / $site_width) * $site_width}] [expr {ceil(2 * $channel / $site_width) * $site_width}] 0]
 set north {u_src_even FS u_above_0 FS u_rec_frame N}
@@ -68,8 +71,8 @@ set index 0
 foreach {north_name north_orient} $north {south_name south_orient} $south {
     lassign [size_of [find_sram $north_name]] width north_height
     lassign [size_of [find_sram $south_name]] width south_height
-    place_sram $north_name $x [lower_to_pitch $core_top $north_height $pitch $top_offset] $north_orient
-    place_sram $south_name $x [lift_to_pitch $core_bottom $south_height $pitch $top_offset] $south_orient
+    place_sram $north_name $x [lower_to_pitch [expr {$core_top - $edge_gap}] $north_height $pitch $top_offset] $north_orient
+    place_sram $south_name $x [lift_to_pitch [expr {$core_bottom + $edge_gap}] $south_height $pitch $top_offset] $south_orient
     set x [expr {$x + $width + [lindex $row_channels $index]}]
     incr index
 }
@@ -79,9 +82,9 @@ foreach {north_name north_orient} $north {south_name south_orient} $south {
 lassign [size_of [find_sram u_lvl_0]] width height
 set column_x [expr {$core_right - $width}]
 set middle [expr {($core_bottom + $core_top - $height) / 2.0}]
-place_sram u_lvl_0 $column_x [lift_to_pitch $core_bottom $height $pitch $top_offset] FS
+place_sram u_lvl_0 $column_x [lift_to_pitch [expr {$core_bottom + $edge_gap}] $height $pitch $top_offset] FS
 place_sram u_lvl_1 $column_x [lift_to_pitch $middle $height $pitch $top_offset] N
-place_sram u_lvl_2 $column_x [lower_to_pitch $core_top $height $pitch $top_offset] N
+place_sram u_lvl_2 $column_x [lower_to_pitch [expr {$core_top - $edge_gap}] $height $pitch $top_offset] N
 
 # Check the channels between SRAMs
 set srams {}
@@ -116,6 +119,24 @@ foreach first $srams {
             set blockage [odb::dbBlockage_create $block [$a xMax] $y_low [$b xMin] $y_high]
             $blockage setSoft
             puts [format "flow: soft blockage between %s and %s, %.1f um wide" [$first getName] [$second getName] $gap]
+        }
+    }
+}
+
+# Block the edge gaps softly
+# The rows between an SRAM and the core edge are for the cells of the port that faces the
+# edge: its capture registers and buffers, which the placement stage puts there. Without the
+# blockage the placer filled them with other logic, and global routing overflowed in them.
+if {$edge_gap > 0} {
+    foreach inst $srams {
+        set box [$inst getBBox]
+        foreach {low high} [list [$box yMax] [$core yMax] [$core yMin] [$box yMin]] {
+            set depth [expr {($high - $low) / double($dbu)}]
+            if {$depth > 0 && $depth <= 2 * $edge_gap} {
+                set blockage [odb::dbBlockage_create $block [$box xMin] $low [$box xMax] $high]
+                $blockage setSoft
+                puts [format "flow: soft blockage between %s and the core edge, %.1f um deep" [$inst getName] $depth]
+            }
         }
     }
 }

@@ -28,6 +28,12 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$placer_args
 
+# Put each SRAM output's loads beside the output pin
+# An SRAM output may drive 27.56 fF. The capture registers of the ports that face the core
+# edge were placed around the macro, up to 440 um of wire away (run flow-12).
+source flow/capture.tcl
+place_sram_loads
+
 # Stitch the scan chains and add the spare cells by location
 source flow/stitch.tcl
 source flow/spares.tcl

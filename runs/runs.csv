@@ -25,3 +25,5 @@ cts-03,3178ea1 repair of flow-10 (scratch),cts trials,,,,,,,gate clock inputs as
 cts-04,5088352 repair of flow-12's first attempt (trial folder),cts trials,,,,,,,fixed buffer distance 1000 and 600 um gave 8.004 and 8.624 ns insertion (2.691 and 3.123 ns skew) against 6.372 and 2.357 ns for the flow's tree on flow-12; not taken
 flow-12,5088352,gds; sign-off in parts,-0.951,-130.673,0.047,34856,134566,2619072,slack after the clock tree (placement parasitics); synthesis without FSM recoding (rtl check 1287 of 27151 registers unproved); tie fanout repaired; spares 2.91%; clk 6.901 ns insertion and 2.761 ns skew extracted; idle power 11.5%
 flow-12,5088352,make signoff: SIGNOFF FAIL,-3.530,-482.9,-0.350,34856,35378,2619072,verdict in both modes: 20 groups pass; drc fails (35378 deck markers); size rtl routing antenna lvs slack clocks electrical open; project checks pass but the clock tree (6.901 ns and 2.761 ns); slack and hold from sign-off with extracted parasitics
+flow-13a,5088352 with SRAM edge gap 60 (scratch checkout),grt (trial),-0.901,-55.089,-0.368,66992,,2616396,gap of 60 um between the north and south SRAMs and the core edge; 2nd repair_design left 3 capacitance violations (flow-12: 257); the placer filled the gaps and global routing overflowed there; not taken
+flow-13b,5088352 with edge gap 40 + soft blockage + capture registers by their pins (scratch checkout),grt (trial),-1.198,-163.937,-0.329,41747,,2588316,repair stage -0.095 ns (flow-12 -1.131); no SRAM output left over its capacitance limit at placement; congestion back in the neighbor manager; taken into the flow

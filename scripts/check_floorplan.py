@@ -59,7 +59,7 @@ def main():
 
     settings = read_settings(args.config)
     for name in ("FLOOR_UTILIZATION", "FLOOR_ASPECT", "FLOOR_CHANNEL", "FLOOR_EDGE_CHANNEL", "FLOOR_CELL_AREA",
-                 "FLOOR_MACRO_PITCH", "FLOOR_MACRO_TOP_OFFSET", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
+                 "FLOOR_MACRO_PITCH", "FLOOR_MACRO_TOP_OFFSET", "FLOOR_SRAM_EDGE_GAP", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
         if name not in settings:
             print(f"FAIL  {args.config} does not set {name}", flush=True)
             return 1
@@ -123,11 +123,14 @@ def main():
         pitch = float(settings["FLOOR_MACRO_PITCH"])
         offset = (top - float(settings["FLOOR_MACRO_TOP_OFFSET"])) % pitch
         check(min(offset, pitch - offset) < 0.002, f"{name} top edge {top:.3f} um on the {pitch} um pitch")
-    for row, edge in ((NORTH_ROW, core.yMax()), (SOUTH_ROW, core.yMin())):
+    edge_gap = float(settings["FLOOR_SRAM_EDGE_GAP"])
+    pitch = float(settings["FLOOR_MACRO_PITCH"])
+    for row, edge in ((NORTH_ROW + [EAST_COLUMN[-1]], core.yMax()), (SOUTH_ROW + [EAST_COLUMN[0]], core.yMin())):
         lefts = [boxes[name].xMin() for name in row]
         check(lefts == sorted(lefts), f"{' '.join(row)} run west to east")
-        near = [abs((boxes[name].yMax() if edge == core.yMax() else boxes[name].yMin()) - edge) for name in row]
-        check(max(near) <= 7 * dbu, f"{' '.join(row)} against the core edge")
+        gap = [um(abs((boxes[name].yMax() if edge == core.yMax() else boxes[name].yMin()) - edge)) for name in row]
+        check(all(edge_gap <= g <= edge_gap + pitch for g in gap),
+              f"{' '.join(row)} {min(gap):.1f} to {max(gap):.1f} um from the core edge, the edge gap of {edge_gap:g} um and less than {pitch:g} um more")
     bottoms = [boxes[name].yMin() for name in EAST_COLUMN]
     check(bottoms == sorted(bottoms), f"{' '.join(EAST_COLUMN)} run south to north")
     check(all(boxes[name].xMax() == core.xMax() for name in EAST_COLUMN), "levels column flush with the east core edge")
