@@ -5,11 +5,17 @@
 # could not pair them (run flow-10). SYNTH_ARGS carries -nofsm to the script's later synth
 # calls; its first coarse call, in the hierarchical branch, takes no arguments, so this
 # wrapper adds -nofsm there and stops if the ORFS script no longer has that line.
+#
+# Ahead of that call it maps every register array to flip-flops, one name per entry
+# (proc, opt_clean, memory -nowiden). Otherwise the coarse passes merge the read ports of
+# small arrays and widen their words (u_cost.stage4_maximum: eight 11-bit entries became two
+# 44-bit words), and the registers no longer pair with the RTL's by name (run flow-12).
 set orfs_script [file join $::env(SCRIPTS_DIR) synth.tcl]
 set channel [open $orfs_script]
 set text [read $channel]
 close $channel
-set count [regsub -all -line {^(\s*synth -run :fine)\s*$} $text {\1 -nofsm} text]
+set replacement "\\1yosys proc\n\\1yosys opt_clean\n\\1yosys memory -nowiden\n\\1\\2 -nofsm"
+set count [regsub -all -line {^(\s*)(synth -run :fine)\s*$} $text $replacement text]
 if {$count != 1} {
     error "flow/synth.tcl: expected one 'synth -run :fine' line in $orfs_script, found $count"
 }

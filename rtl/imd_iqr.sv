@@ -645,7 +645,9 @@ module imd_iqr
   logic                               length_ctx;
   logic                               length_mb;
   kind_t                              length_kind;
-  logic [4:0]                         length [LANES];
+  // bitlength(|level|) of each lane; the factor 2 is applied at the statistics port, so that
+  // no register holds a bit that is always zero
+  logic [LANES-1:0][3:0]              length;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -663,7 +665,7 @@ module imd_iqr
       length[l] <= '0;
       for (int b = 0; b < 13; b++) begin
         if (magnitude[l][b]) begin
-          length[l] <= 5'(2 * (b + 1));
+          length[l] <= 4'(b + 1);
         end
       end
     end
@@ -676,13 +678,14 @@ module imd_iqr
   logic                               bits_ctx [BITS_DELAY+1];
   logic                               bits_mb [BITS_DELAY+1];
   kind_t                              bits_kind [BITS_DELAY+1];
-  logic [BITS_WIDTH-1:0]              bits [BITS_DELAY+1];
-  logic [BITS_WIDTH-1:0]              length_sum;
+  logic [BITS_WIDTH-2:0]              bits [BITS_DELAY+1];
+  logic [BITS_WIDTH-2:0]              length_sum;
 
+  // half the level bits of the beat: at most 13 * LANES
   always_comb begin
     length_sum = '0;
     for (int l = 0; l < LANES; l++) begin
-      length_sum = length_sum + BITS_WIDTH'(length[l]);
+      length_sum = length_sum + (BITS_WIDTH-1)'(length[l]);
     end
   end
 
@@ -727,7 +730,8 @@ module imd_iqr
   logic                               bits_last_ctx;
   logic                               bits_last_mb;
   kind_t                              bits_last_kind;
-  logic [BITS_WIDTH-1:0]              bits_last;
+  logic [BITS_WIDTH-2:0]              bits_last;
+  logic [BITS_WIDTH-2:0]              st_half_bits;
 
   assign bits_last_valid = bits_valid[BITS_DELAY];
   assign bits_last_ctx = bits_ctx[BITS_DELAY];
@@ -748,8 +752,10 @@ module imd_iqr
     st_mb <= square_valid ? square_mb : bits_last_mb;
     st_kind <= square_valid ? square_kind : bits_last_kind;
     st_ssd <= square_valid ? square_sum : '0;
-    st_bits <= bits_last_valid ? bits_last : '0;
+    st_half_bits <= bits_last_valid ? bits_last : '0;
   end
+
+  assign st_bits = {st_half_bits, 1'b0};
 
   // chain rules; reset only disables these checks, so its synchronous use is waived
   /* verilator lint_off SYNCASYNCNET */

@@ -12,6 +12,12 @@ The design is not signed off. The second pass (run flow-12) took the frozen RTL,
 
 The RTL is frozen at commit 5cd056d. A later change to `rtl/` needs a reason from a report, a review or a failing test, recorded in `runs/`.
 
+Changes since the freeze:
+
+| Change | Reason | Record |
+|---|---|---|
+| `imd_iqr` keeps bit lengths without their constant zero bit | sign-off's rtl check could not pair 40 registers of the synthesized netlist with the RTL | rtl-10 |
+
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
@@ -20,7 +26,7 @@ The RTL is frozen at commit 5cd056d. A later change to `rtl/` needs a reason fro
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; 99.4% lines, 98.5% branches; 29 of 30 and 18 of 20 | `make function`, 5cd056d |
 | 4x4 reconstruction chain | at most 14 cycles | 13 cycles (RTL assertion) | bench, a9dc7d9 |
 | Crossing payloads under resets | a payload changes only while its receiver is idle | no assertion failure in 6,000 reset pulses | rtl-08, 5cd056d |
-| Cells | about 37,000 planned, 74,000 in the limits | 220,197 at synthesis, 209,978 without buffers and ties | `make signoff` of flow-12 (synthesis), 5088352 |
+| Cells | about 37,000 planned, 74,000 in the limits | 228,196 at synthesis, 217,980 without buffers and ties (flow-12: 220,197 and 209,978) | `signoff --only size` on the synthesis of flow-14 |
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
 | Outline | rectangle, 1.5:1, 45% at the first floorplan | 3,770.07 x 2,513.38 um, 45.1% | rtl-02 |
 | Utilization | none beyond the floorplan's sizing | 41.0% of the free rows, 56.1% of the core with SRAMs | `make check-utilization` on the final database of flow-12, 5088352 |
@@ -35,7 +41,7 @@ The RTL is frozen at commit 5cd056d. A later change to `rtl/` needs a reason fro
 | Floorplan, pins, layers, scan flops | the plan's rows and column, pin sides, met1 to met4, scan flops only | all pass | `make flow-check`, e57e682 |
 | Constraints before routing | `signoff --early` | lock, sdc, constrained, exceptions and taps pass | `make flow-early`, e57e682 |
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, faa605f |
-| Equivalence with the RTL | the final netlist matches the RTL | not shown: 1,287 of 27,151 registers of the synthesized netlist, most in small arrays that synthesis regroups into wider words (13,921 of 24,773 in flow-10, with state machines recoded) | `make signoff` of flow-12 (synthesized netlist), 5088352 |
+| Equivalence with the RTL | the final netlist matches the RTL | synthesized netlist: every register paired and 27,131 of 27,328 proved, the other 197 compared over 64 random runs of 20,000 cycles (flow-12's netlist: 1,287 of 27,151 not shown); final netlist against synthesized: equal in flow-12 | `signoff --only rtl` on the synthesis of rtl-10; `make signoff` of flow-12, 5088352 |
 | Sign-off timing, extracted parasitics | no negative slack in either mode at any corner | setup -3.530 ns (func, slow corner, 764 endpoints), output setup -1.284 ns at `scan_out[0]`, hold -0.350 ns (3 to 15 scan-shift endpoints); shift-mode recovery passes | `make signoff` of flow-12, 5088352 |
 | Electrical | Liberty's and the constraints' slew, capacitance and fanout limits | 8,816 pins over the slew limit (up to 6.391 ns) and 294 over a capacitance limit at the slow corner; 256 SRAM outputs up to 210 fF against 27.56 fF | `make signoff` of flow-12, 5088352 |
 | LVS | no short, open or misplaced pin | 8,896 shorts; 20,649 places where a wire touches an SRAM's inner met1 | `make signoff` of flow-12, 5088352 |
