@@ -76,15 +76,19 @@ module imd_nbr
   input  logic [3:0]                     mask_sub,
   output logic [8:0]                     mask_modes,
 
-  // predictor commands, for their reference edges
+  // predictor commands, for their reference edges; a 4x4 block's slot is that of its source buffer
+  input  logic                           ps_valid,
   input  logic                           ps_ctx,
   input  logic                           ps_mb,
   input  kind_t                          ps_kind,
   input  logic [3:0]                     ps_sub,
+  input  logic [1:0]                     ps_slot,
+  input  logic                           pr_valid,
   input  logic                           pr_ctx,
   input  logic                           pr_mb,
   input  kind_t                          pr_kind,
   input  logic [3:0]                     pr_sub,
+  input  logic [1:0]                     pr_slot,
   input  logic                           prep_valid,
   input  logic                           prep_ctx,
   input  logic                           prep_mb,
@@ -699,6 +703,74 @@ module imd_nbr
   end
 
   // ------------------------------------------------------------------
+  // Reconstruction edges
+  // ------------------------------------------------------------------
+
+  localparam int EDGE_CORNER = 4;
+  localparam int EDGE_TOP = 5;
+
+  logic                        keep_edge;
+  logic                        keep_ctx;
+  logic                        keep_mb;
+  logic [3:0]                  keep_sub;
+  logic [1:0]                  keep_slot;
+  logic [1:0][3:0][12:0][7:0]  kept_samples;
+  logic [1:0][3:0][1:0]        kept_available;
+  logic [1:0][3:0][4:0]        kept_block;
+  logic                        recon_from_store;
+  logic                        recon_from_prep;
+  logic [7:0][7:0]             recon_samples;
+  logic [7:0]                  recon_corner;
+  logic [1:0]                  recon_available;
+
+  // Keep the search edge of each 4x4 block by its source buffer slot
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      keep_edge <= 1'b0;
+    end else begin
+      keep_edge <= ps_valid && ps_kind == KIND_4X4;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    keep_ctx <= ps_ctx;
+    keep_mb <= ps_mb;
+    keep_sub <= ps_sub;
+    keep_slot <= ps_slot;
+    if (keep_edge) begin
+      kept_samples[keep_ctx][keep_slot] <= ps_edge_samples;
+      kept_available[keep_ctx][keep_slot] <= ps_edge_available;
+      kept_block[keep_ctx][keep_slot] <= {keep_mb, keep_sub};
+    end
+  end
+
+  // Check that the slot still holds the block. The block four later in the context reuses the slot,
+  // and its source is loaded, and so searched, only after this block's reconstruction has left the
+  // predictor.
+  assert property (@(posedge gated_clk) recon_from_store |-> kept_block[pr_ctx][pr_slot] == {pr_mb, pr_sub});
+
+  // Take a 4x4 block's kept edge, and 16x16 and chroma edges from the preparation selector, which
+  // is idle while reconstruction runs. These two read only their vertical and horizontal samples,
+  // and 8x8 blocks none, since the predictor filters its own 8x8 edges.
+  assign recon_from_store = pr_valid && pr_kind == KIND_4X4;
+  assign recon_from_prep = pr_valid && (pr_kind == KIND_16X16 || pr_kind == KIND_CHROMA);
+
+  always_ff @(posedge gated_clk) begin
+    if (recon_from_store) begin
+      pr_edge_samples <= kept_samples[pr_ctx][pr_slot];
+      pr_edge_available <= kept_available[pr_ctx][pr_slot];
+    end else if (recon_from_prep) begin
+      for (int i = 0; i < 4; i++) begin
+        pr_edge_samples[EDGE_TOP+i] <= recon_samples[i];
+        pr_edge_samples[EDGE_TOP+4+i] <= recon_samples[3];
+        pr_edge_samples[3-i] <= recon_samples[4+i];
+      end
+      pr_edge_samples[EDGE_CORNER] <= recon_corner;
+      pr_edge_available <= recon_available;
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Reference edges and queries
   // ------------------------------------------------------------------
 
@@ -720,26 +792,6 @@ module imd_nbr
     .block_above_right   (block_above_right),
     .edge_samples        (ps_edge_samples),
     .edge_available      (ps_edge_available)
-  );
-
-  imd_nbr_edge u_recon_edge (
-    .clk                 (gated_clk),
-    .ctx                 (pr_ctx),
-    .mb                  (pr_mb),
-    .kind                (pr_kind),
-    .sub                 (pr_sub),
-    .above_view          (above_view),
-    .left_view           (left_view),
-    .chroma_above_view   (chroma_above_view),
-    .chroma_left_view    (chroma_left_view),
-    .intra4_bottom_row   (intra4_bottom_row),
-    .intra4_right_column (intra4_right_column),
-    .intra4_corners      (intra4_corners),
-    .mb_available        (mb_available),
-    .block_available     (block_available),
-    .block_above_right   (block_above_right),
-    .edge_samples        (pr_edge_samples),
-    .edge_available      (pr_edge_available)
   );
 
   imd_nbr_edge8 u_edge8 (
@@ -775,6 +827,11 @@ module imd_nbr
     .prep_valid          (prep_valid),
     .prep_ctx            (prep_ctx),
     .prep_mb             (prep_mb),
+    .recon_valid         (recon_from_prep),
+    .recon_ctx           (pr_ctx),
+    .recon_mb            (pr_mb),
+    .recon_kind          (pr_kind),
+    .recon_sub           (pr_sub),
     .above_view          (above_view),
     .left_view           (left_view),
     .chroma_above_view   (chroma_above_view),
@@ -785,7 +842,10 @@ module imd_nbr
     .prep_edge_ctx       (prep_edge_ctx),
     .prep_edge_samples   (prep_edge_samples),
     .prep_edge_corner    (prep_edge_corner),
-    .prep_edge_available (prep_edge_available)
+    .prep_edge_available (prep_edge_available),
+    .recon_samples       (recon_samples),
+    .recon_corner        (recon_corner),
+    .recon_available     (recon_available)
   );
 
   imd_nbr_query u_query (

@@ -9,6 +9,13 @@ module imd_nbr_prep
   input  logic                         prep_ctx,
   input  logic                         prep_mb,
 
+  // reconstruction command of a 16x16 or chroma block
+  input  logic                         recon_valid,
+  input  logic                         recon_ctx,
+  input  logic                         recon_mb,
+  input  kind_t                        recon_kind,
+  input  logic [3:0]                   recon_sub,
+
   input  logic [3:0][24:0][7:0]        above_view,
   input  logic [3:0][15:0][7:0]        left_view,
   input  logic [3:0][1:0][8:0][7:0]    chroma_above_view,
@@ -22,7 +29,12 @@ module imd_nbr_prep
   output logic                         prep_edge_ctx,
   output logic [7:0][7:0]              prep_edge_samples,
   output logic [7:0]                   prep_edge_corner,
-  output logic [2:0]                   prep_edge_available
+  output logic [2:0]                   prep_edge_available,
+
+  // above samples 0 to 3, left samples 0 to 3 and the luma corner of the reconstruction command's 4x4 block
+  output logic [7:0][7:0]              recon_samples,
+  output logic [7:0]                   recon_corner,
+  output logic [1:0]                   recon_available
 );
 
   logic        busy;
@@ -31,14 +43,28 @@ module imd_nbr_prep
   logic        busy_mb;
   logic        ctx;
   logic [1:0]  view;
-  logic        component;
+  logic        recon_chroma;
+  logic [2:0]  above_step;
+  logic [2:0]  left_step;
   logic [7:0][7:0] samples;
   logic [7:0]  corner;
 
   // the first step goes out in the cycle after the request
   assign ctx = busy ? busy_ctx : prep_ctx;
-  assign view = {ctx, busy ? busy_mb : prep_mb};
-  assign component = step[1];
+  assign recon_chroma = recon_kind == KIND_CHROMA;
+
+  // Select a step's above and left samples together, and a reconstruction block's apart
+  always_comb begin
+    if (recon_valid) begin
+      view = {recon_ctx, recon_mb};
+      above_step = {recon_chroma, recon_sub[2], recon_sub[0]};
+      left_step = {recon_chroma, recon_chroma ? recon_sub[2] : recon_sub[3], recon_sub[1]};
+    end else begin
+      view = {ctx, busy ? busy_mb : prep_mb};
+      above_step = step;
+      left_step = step;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,6 +86,10 @@ module imd_nbr_prep
   // requests come one at a time, at least eight cycles apart
   assert property (@(posedge clk) !(prep_valid && busy));
 
+  // A phase's reconstruction commands wait for search decisions, and its search waits for both
+  // preparations, so the selector serves one user at a time.
+  assert property (@(posedge clk) !(recon_valid && (prep_valid || busy)));
+
   always_ff @(posedge clk) begin
     if (prep_valid && !busy) begin
       busy_ctx <= prep_ctx;
@@ -69,16 +99,23 @@ module imd_nbr_prep
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      if (step[2]) begin
-        samples[i] = chroma_above_view[view][component][4*step[0] + i + 1];
-        samples[4+i] = chroma_left_view[view][component][4*step[0] + i];
+      if (above_step[2]) begin
+        samples[i] = chroma_above_view[view][above_step[1]][4*above_step[0] + i + 1];
       end else begin
-        samples[i] = above_view[view][4*step[1:0] + i + 1];
-        samples[4+i] = left_view[view][4*step[1:0] + i];
+        samples[i] = above_view[view][4*above_step[1:0] + i + 1];
+      end
+      if (left_step[2]) begin
+        samples[4+i] = chroma_left_view[view][left_step[1]][4*left_step[0] + i];
+      end else begin
+        samples[4+i] = left_view[view][4*left_step[1:0] + i];
       end
     end
-    corner = step[2] ? chroma_above_view[view][component][0] : above_view[view][0];
+    corner = step[2] ? chroma_above_view[view][step[1]][0] : above_view[view][0];
   end
+
+  assign recon_samples = samples;
+  assign recon_corner = above_view[view][0];
+  assign recon_available = mb_available[view][1:0];
 
   always_ff @(posedge clk) begin
     if (prep_valid || busy) begin
