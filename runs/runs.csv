@@ -29,3 +29,4 @@ flow-13a,5088352 with SRAM edge gap 60 (scratch checkout),grt (trial),-0.901,-55
 flow-13b,5088352 with edge gap 40 + soft blockage + capture registers by their pins (scratch checkout),grt (trial),-1.198,-163.937,-0.329,41747,,2588316,repair stage -0.095 ns (flow-12 -1.131); no SRAM output left over its capacitance limit at placement; congestion back in the neighbor manager; taken into the flow
 rtl-10,synthesis with register arrays mapped first + imd_iqr bit lengths,synth (rtl check),,,,,,,signoff --only rtl: 0 of 27328 registers differ (27131 proved; 197 compare points on random runs); 228196 cells (220197 in flow-12); rtl pending row removed
 rtl-11,neighbor manager without u_recon_edge,synth + bench,,,,,,,u_recon_edge removed (reconstruction edges from kept search edges and the preparation selector); bench 16 of 16 at 3490 cycles; coverage 99.36/98.52%; mutants 28/30 and 19/20; 223455 cells
+fn-02,00138d7 with scratch probes in the testbench (scratch checkout),bench,,,,,,,checks on SRAM read-port hold and structure SSD catch mutants 17 and 33 by hand but fail the design check (bench/inside); survivors 17 33 90 stay; mutants 28 of 30 and 19 of 20
