@@ -30,3 +30,4 @@ flow-13b,5088352 with edge gap 40 + soft blockage + capture registers by their p
 rtl-10,synthesis with register arrays mapped first + imd_iqr bit lengths,synth (rtl check),,,,,,,signoff --only rtl: 0 of 27328 registers differ (27131 proved; 197 compare points on random runs); 228196 cells (220197 in flow-12); rtl pending row removed
 rtl-11,neighbor manager without u_recon_edge,synth + bench,,,,,,,u_recon_edge removed (reconstruction edges from kept search edges and the preparation selector); bench 16 of 16 at 3490 cycles; coverage 99.36/98.52%; mutants 28/30 and 19/20; 223455 cells
 fn-02,00138d7 with scratch probes in the testbench (scratch checkout),bench,,,,,,,checks on SRAM read-port hold and structure SSD catch mutants 17 and 33 by hand but fail the design check (bench/inside); survivors 17 33 90 stay; mutants 28 of 30 and 19 of 20
+flow-14,00138d7,grt,-0.881,-100.104,-0.315,7130,,2589497,slack and hold at global routing with its parasitics; repair stage +0.067 ns; tree stage -0.863/-98.9 ns hold +0.050; clk 6.316 ns insertion and 2.256 ns skew at the tree stage; size 213680 logic cells; rtl check passes (207 compare points on random cycles)

@@ -6,7 +6,7 @@
 
 The picture shows the GDS of run flow-12: the SRAM rows, the levels column at the east end and the routed spine between them.
 
-The design is not signed off. The second pass (run flow-12) took the frozen RTL, synthesized without state-machine recoding, through scan stitching, spare cells, the clock tree, global and detailed routing, fill and GDS. Global routing was let through with 34,856 overflowing gcell edges, and detailed routing stopped after one repair iteration with 134,566 router markers. `make signoff` ran on this GDS to its verdict in both modes: SIGNOFF FAIL, with 20 groups passing, DRC failing (35,378 markers) and size, rtl, routing, antenna, LVS, slack, clocks and electrical open; of the project's checks, the clock tree fails and the others pass. Every miss stands in `signoff/pending` with its figure, and the run's record gives the tool's lines. The routing congestion in the neighbor manager, the SRAM ports that face the core edge, the clock tree and the cells, about six times the plan, are the main misses. The committed flow already holds the floorplan change for the SRAM ports (run flow-13, judged at global routing); no GDS has been made with it yet.
+The design is not signed off. The second pass (run flow-12) took the frozen RTL, synthesized without state-machine recoding, through scan stitching, spare cells, the clock tree, global and detailed routing, fill and GDS. Global routing was let through with 34,856 overflowing gcell edges, and detailed routing stopped after one repair iteration with 134,566 router markers. `make signoff` ran on this GDS to its verdict in both modes: SIGNOFF FAIL, with 20 groups passing, DRC failing (35,378 markers) and size, rtl, routing, antenna, LVS, slack, clocks and electrical open; of the project's checks, the clock tree fails and the others pass. Every miss stands in `signoff/pending` with its figure, and the run's record gives the tool's lines. The routing congestion in the neighbor manager, the SRAM ports that face the core edge, the clock tree and the cells, about six times the plan, are the main misses. Since then the flow holds the floorplan change for the SRAM ports (run flow-13), and the RTL two changes with their reasons (runs rtl-10 and rtl-11). Run flow-14 took them through global routing: overflow fell to 7,130 edges, still in the neighbor manager, and setup after repair at placement is met. No GDS has been made from them yet.
 
 ## RTL freeze
 
@@ -24,10 +24,10 @@ Changes since the freeze:
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Pair throughput | at most 3,800 cycles | 3,490 cycles | bench `workload`, 5cd056d |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; 99.4% lines, 98.5% branches; 29 of 30 and 18 of 20 | `make function`, 5cd056d |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (16 of 16 bench items); 99.36% lines, 98.52% branches; 28 of 30 and 19 of 20, survivors 17, 33 and 90 argued in the bench's documentation (run fn-02) | `make function`, 00138d7 |
 | 4x4 reconstruction chain | at most 14 cycles | 13 cycles (RTL assertion) | bench, a9dc7d9 |
 | Crossing payloads under resets | a payload changes only while its receiver is idle | no assertion failure in 6,000 reset pulses | rtl-08, 5cd056d |
-| Cells | about 37,000 planned, 74,000 in the limits | 228,196 at synthesis, 217,980 without buffers and ties (flow-12: 220,197 and 209,978) | `signoff --only size` on the synthesis of flow-14 |
+| Cells | about 37,000 planned, 74,000 in the limits | 223,450 at synthesis, 213,680 without buffers and ties (flow-12: 220,197 and 209,978) | `signoff --only size` on the synthesis of flow-14, 00138d7 |
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
 | Outline | rectangle, 1.5:1, 45% at the first floorplan | 3,770.07 x 2,513.38 um, 45.1% | rtl-02 |
 | Utilization | none beyond the floorplan's sizing | 41.0% of the free rows, 56.1% of the core with SRAMs | `make check-utilization` on the final database of flow-12, 5088352 |
@@ -35,14 +35,14 @@ Changes since the freeze:
 | Reset, four-state | no control output unknown after reset | none unknown at 679 samples in the synthesized netlist (and in the stitched placed netlist, e57e682) | `make reset-sim` on the synthesis of flow-12, 5088352 |
 | Spare cells | at least 2% of cell area, every cell within 60 um | 2.91% (3.61% at placement; flow-10 had 1.89% with five gates a group), farthest cell 54.5 um; spare flops 5.0 um from `u_apb` and 9.8 um from `u_core_link` | `make check-spares` on the final database of flow-12, 5088352 |
 | Idle power | at most 15% of full load | 11.5% (31.16 of 271.07 mW of standard cells, typical cells with the slow corner's extracted parasitics); 9.1% on flow-07's tree with placement parasitics | `make check-idle-power` on the final database of flow-12, 5088352 |
-| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | clk 6.901 ns and 2.761 ns with extracted parasitics (6.372 ns and 2.357 ns estimated at the tree stage; flow-10: 7.332 ns and 3.316 ns) with copies of the unit clock gates; pclk 0.143 ns skew | `make check-clock-tree` with the slow corner's extracted parasitics, flow-12, 5088352; trials in cts-02 to cts-04 |
-| Global routing | no overflow on met1 to met4 | 34,856 overflowing gcell edges after ten iterations (31,385 in flow-10) | flow-12, 5088352 |
+| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | clk 6.901 ns and 2.761 ns with extracted parasitics (6.372 ns and 2.357 ns estimated at the tree stage; flow-10: 7.332 ns and 3.316 ns) with copies of the unit clock gates; pclk 0.143 ns skew. Flow-14 at the tree stage, placement parasitics: clk 6.316 ns and 2.256 ns, pclk 0.142 ns | `make check-clock-tree` with the slow corner's extracted parasitics, flow-12, 5088352; on the tree database of flow-14, 00138d7; trials in cts-02 to cts-04 |
+| Global routing | no overflow on met1 to met4 | 7,130 overflowing gcell edges after ten iterations, in the neighbor manager's region above `u_above_1` (flow-12: 34,856) | flow-14, 00138d7 |
 | Detailed routing | no router marker, no antenna violation | 134,566 markers after one repair iteration (262,174 after the initial route), mostly met1 shorts; sign-off's routing check finds 43,192 shorts and no open; 3,436 nets over the antenna ratio | flow-12 and `signoff --only routing` and `antenna` on its GDS, 5088352 |
-| Core clock at ss, 1.60 V, 100 C | 12.345 ns; placed worst slack no worse than -0.62 ns | -1.131 ns worst at placement after repair (ideal clocks; -0.480 ns in flow-10, before the second slew repair); -0.951 ns worst and -130.7 ns total after the clock tree, placement parasitics | flow-12, 5088352 |
+| Core clock at ss, 1.60 V, 100 C | 12.345 ns; placed worst slack no worse than -0.62 ns | +0.067 ns worst at placement after repair (ideal clocks; flow-12: -1.131 ns); -0.863 ns worst and -98.9 ns total after the clock tree, placement parasitics; -0.881 ns at global routing with its parasitics | flow-14, 00138d7 |
 | Floorplan, pins, layers, scan flops | the plan's rows and column, pin sides, met1 to met4, scan flops only | all pass | `make flow-check`, e57e682 |
 | Constraints before routing | `signoff --early` | lock, sdc, constrained, exceptions and taps pass | `make flow-early`, e57e682 |
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, faa605f |
-| Equivalence with the RTL | the final netlist matches the RTL | synthesized netlist: every register paired and 27,131 of 27,328 proved, the other 197 compared over 64 random runs of 20,000 cycles (flow-12's netlist: 1,287 of 27,151 not shown); final netlist against synthesized: equal in flow-12 | `signoff --only rtl` on the synthesis of rtl-10; `make signoff` of flow-12, 5088352 |
+| Equivalence with the RTL | the final netlist matches the RTL | synthesized netlist: every register paired, 207 of 84,630 compare points resting on 20,000 random cycles (rtl-10: 197; flow-12's netlist: 1,287 of 27,151 registers not shown); final netlist against synthesized: equal in flow-12 | `signoff --only rtl` on the synthesis of flow-14, 00138d7; `make signoff` of flow-12, 5088352 |
 | Sign-off timing, extracted parasitics | no negative slack in either mode at any corner | setup -3.530 ns (func, slow corner, 764 endpoints), output setup -1.284 ns at `scan_out[0]`, hold -0.350 ns (3 to 15 scan-shift endpoints); shift-mode recovery passes | `make signoff` of flow-12, 5088352 |
 | Electrical | Liberty's and the constraints' slew, capacitance and fanout limits | 8,816 pins over the slew limit (up to 6.391 ns) and 294 over a capacitance limit at the slow corner; 256 SRAM outputs up to 210 fF against 27.56 fF | `make signoff` of flow-12, 5088352 |
 | LVS | no short, open or misplaced pin | 8,896 shorts; 20,649 places where a wire touches an SRAM's inner met1 | `make signoff` of flow-12, 5088352 |
