@@ -266,7 +266,7 @@ Power uses met1 rails under the cell rows, met4 straps of 1.6 um at a 27.14 um p
 Clock structure
 ~~~~~~~~~~~~~~~
 
-``clk`` enters at the north edge in the channel between ``u_above_0`` and ``u_rec_frame`` and runs about 1.2 mm down to the middle of the spine. The unit clock gates sit beside their registers, one for each unit or pipeline group, so that their delay takes the place of a tree level. Before the tree is built, the flow splits each gate's registers into groups of about 30 by location and gives each group a copy of the gate (``sdlclkp_4``) at its centre, with the gate's own enable, scan enable and clock, so that every copy stands where a leaf buffer would. The tree builder then balances levels without delaying the ungated registers. The SRAM clock pins hang on the register tree without a gate. The targets are 3.5 ns of insertion delay and 0.6 ns of skew at the slow corner. ``pclk`` has its own small tree at the west end, beside the APB registers.
+``clk`` enters at the north edge in the channel between ``u_above_0`` and ``u_rec_frame`` and runs about 1.2 mm down to the middle of the spine. The unit clock gates sit beside their registers, one for each unit or pipeline group, so that their delay takes the place of a tree level. Before the tree is built, the flow splits each gate's registers into groups of at most 15 by location, none wider than 250 um (half the perimeter of its box), and gives each group a copy of the gate (``sdlclkp_4``) at its centre, with the gate's own enable, scan enable and clock, so that every copy stands where a leaf buffer would. The flow builds the ``clk`` trunk itself. It splits the gate copies and ungated registers into 4 regions, each of those into 8 and each of those into 16, gives every node one ``clkbuf_16`` for each of its regions, and lets the last level drive the gate copies and the leaf buffers of the ungated registers. Delay cells then bring the early branches to the latest. The SRAM clock pins hang on the register tree without a gate. The targets are 3.5 ns of insertion delay and 0.6 ns of skew at the slow corner. ``pclk`` has its own small tree at the west end, beside the APB registers.
 
 Spare cells
 ~~~~~~~~~~~

@@ -4,8 +4,9 @@
 # every group a copy of the gate at its centre. A unit gate drove up to 5,000 registers across
 # the die, and the tree under it was four or five buffer levels deep (run cts-01). Each copy has
 # the same enable, scan enable and clock as the gate, so the registers see the same clock. The
-# gate and its copies take gate_cell, strong enough to drive a group without a buffer.
-proc clone_clock_gates {group_size gate_cell} {
+# gate and its copies take gate_cell, strong enough to drive a group without a buffer, and no
+# group is wider than span (um, half the perimeter of its box).
+proc clone_clock_gates {group_size gate_cell span} {
     set block [ord::get_db_block]
     set clones 0
     set gates 0
@@ -27,7 +28,6 @@ proc clone_clock_gates {group_size gate_cell} {
         incr gates
         $gate swapMaster $strong
         set master $strong
-        if {$groups < 2} continue
 
         # Cut the loads into strips by x, then each strip into groups by y
         set strips [expr {int(ceil(sqrt($groups)))}]
@@ -47,6 +47,29 @@ proc clone_clock_gates {group_size gate_cell} {
                 lappend clusters [lrange $strip $first [expr {$first + $per_group - 1}]]
             }
         }
+
+        # Halve every group wider than the span
+        # A copy drives its registers without a buffer, and a group cut by count alone could
+        # spread over a millimetre (run cts-03).
+        set limit [expr {$span * [$block getDbUnitsPerMicron]}]
+        set pending $clusters
+        set clusters {}
+        while {[llength $pending]} {
+            set cluster [lindex $pending end]
+            set pending [lrange $pending 0 end-1]
+            set xs [lmap entry $cluster {lindex $entry 1}]
+            set ys [lmap entry $cluster {lindex $entry 2}]
+            set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+            set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {[llength $cluster] < 2 || $width + $height <= $limit} {
+                lappend clusters $cluster
+                continue
+            }
+            set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $cluster]
+            set half [expr {[llength $sorted] / 2}]
+            lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+        }
+        if {[llength $clusters] < 2} continue
 
         # Move the gate to its first group, and give each other group a copy
         set index 0

@@ -55,16 +55,21 @@ puts "flow: [llength $sram_pins] SRAM clock pins set aside"
 
 # Copy the unit clock gates beside their registers
 source flow/clone_gates.tcl
-clone_clock_gates $::env(CTS_GATE_GROUP) $::env(CTS_GATE_CELL)
+clone_clock_gates $::env(CTS_GATE_GROUP) $::env(CTS_GATE_CELL) $::env(CTS_GATE_SPAN)
 
-# Build the tree
-# With the gates copied, the builder's delay of the ungated registers to meet the gated subtrees
-# lengthened the tree and widened the skew (run cts-02), so it is left out.
+# Build the clk trunk
+# The builder's binary tree put eight or nine clkbuf_16 levels above the gates (run cts-03).
+# Each node of this trunk has one clkbuf_16 for each of its regions, and the last level drives
+# the gates and leaf buffers directly.
+source flow/clock_trunk.tcl
+build_clock_trunk clk $::env(CTS_TRUNK_FANOUTS) sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_4
+
+# Build the pclk tree
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+clock_tree_synthesis -clk_nets pclk -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
-    -no_insertion_delay -balance_levels -apply_ndr none -repair_clock_nets
+    -no_insertion_delay -apply_ndr none -repair_clock_nets
 
 # Hang each SRAM clock pin on the register tree
 # A buffer beside the pin joins the net that feeds the nearest ungated leaf buffer or clock gate,
@@ -148,6 +153,9 @@ foreach port {clk pclk} {
         -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
         -buffer_name ${port}_port_buffer -net_name ${port}_root
 }
+
+# Delay the early branches of the clk trunk
+balance_clock_tree $::env(CTS_BALANCE_ROUNDS)
 
 # Legalize the clock buffers
 detailed_placement -max_displacement {600 600}

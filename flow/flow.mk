@@ -165,7 +165,7 @@ $(FLOW_RESULTS)/3_2_repair.odb: $(FLOW_BUILD)/sums/repair.sha256
 	$(call run_stage,repair,flow/repair.tcl,$(FLOW_RESULTS)/3_1_place.odb,$@)
 
 # Clock tree
-$(eval $(call checksum,cts,$(FLOW_RESULTS)/3_2_repair.odb flow/load.tcl flow/checks.tcl flow/cts.tcl flow/clone_gates.tcl $(SDC_FILES),$(REPAIR_SETTINGS) $(HOLD_SLACK_MARGIN) $(CTS_GATE_GROUP) $(CTS_GATE_CELL),| $(FLOW_RESULTS)/3_2_repair.odb))
+$(eval $(call checksum,cts,$(FLOW_RESULTS)/3_2_repair.odb flow/load.tcl flow/checks.tcl flow/cts.tcl flow/clone_gates.tcl flow/clock_trunk.tcl $(SDC_FILES),$(REPAIR_SETTINGS) $(HOLD_SLACK_MARGIN) $(CTS_GATE_GROUP) $(CTS_GATE_CELL) $(CTS_GATE_SPAN) $(CTS_TRUNK_FANOUTS) $(CTS_BALANCE_ROUNDS),| $(FLOW_RESULTS)/3_2_repair.odb))
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_BUILD)/sums/cts.sha256
 	$(call run_stage,cts,flow/cts.tcl,$(FLOW_RESULTS)/3_2_repair.odb,$@)
 
