@@ -6,7 +6,7 @@
 
 The picture shows the GDS of run flow-12: the SRAM rows, the levels column at the east end and the routed spine between them.
 
-The design is not signed off. The second pass (run flow-12) took the frozen RTL, synthesized without state-machine recoding, through scan stitching, spare cells, the clock tree, global and detailed routing, fill and GDS. Global routing was let through with 34,856 overflowing gcell edges, and detailed routing stopped after one repair iteration with 134,566 router markers. `make signoff` ran on this GDS to its verdict in both modes: SIGNOFF FAIL, with 20 groups passing, DRC failing (35,378 markers) and size, rtl, routing, antenna, LVS, slack, clocks and electrical open; of the project's checks, the clock tree fails and the others pass. Every miss stands in `signoff/pending` with its figure, and the run's record gives the tool's lines. The routing congestion in the neighbor manager, the SRAM ports that face the core edge, the clock tree and the cells, about six times the plan, are the main misses. Since then the flow holds the floorplan change for the SRAM ports (run flow-13), and the RTL two changes with their reasons (runs rtl-10 and rtl-11). Run flow-14 took them through global routing: overflow fell to 7,130 edges, still in the neighbor manager, and setup after repair at placement is met. No GDS has been made from them yet.
+The design is not signed off. The second pass (run flow-12) took the frozen RTL, synthesized without state-machine recoding, through scan stitching, spare cells, the clock tree, global and detailed routing, fill and GDS. Global routing was let through with 34,856 overflowing gcell edges, and detailed routing stopped after one repair iteration with 134,566 router markers. `make signoff` ran on this GDS to its verdict in both modes: SIGNOFF FAIL, with 20 groups passing, DRC failing (35,378 markers) and size, rtl, routing, antenna, LVS, slack, clocks and electrical open; of the project's checks, the clock tree fails and the others pass. Every miss stands in `signoff/pending` with its figure, and the run's record gives the tool's lines. The routing congestion in the neighbor manager, the SRAM ports that face the core edge, the clock tree and the cells, about six times the plan, are the main misses. Since then the flow holds the floorplan change for the SRAM ports (run flow-13), and the RTL two changes with their reasons (runs rtl-10 and rtl-11). Run flow-14 took them through global routing: overflow fell to 7,130 edges, still in the neighbor manager, and setup after repair at placement is met. The flow now builds its own clk trunk (run cts-05), which took the insertion delay from 6.3 to 4.0 ns and the skew from 2.3 to 0.58 ns at the tree stage, and run flow-16 took it through global routing. No GDS has been made from these changes yet.
 
 ## RTL freeze
 
@@ -35,10 +35,10 @@ Changes since the freeze:
 | Reset, four-state | no control output unknown after reset | none unknown at 679 samples in the synthesized netlist (and in the stitched placed netlist, e57e682) | `make reset-sim` on the synthesis of flow-12, 5088352 |
 | Spare cells | at least 2% of cell area, every cell within 60 um | 2.91% (3.61% at placement; flow-10 had 1.89% with five gates a group), farthest cell 54.5 um; spare flops 5.0 um from `u_apb` and 9.8 um from `u_core_link` | `make check-spares` on the final database of flow-12, 5088352 |
 | Idle power | at most 15% of full load | 11.5% (31.16 of 271.07 mW of standard cells, typical cells with the slow corner's extracted parasitics); 9.1% on flow-07's tree with placement parasitics | `make check-idle-power` on the final database of flow-12, 5088352 |
-| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | clk 6.901 ns and 2.761 ns with extracted parasitics (6.372 ns and 2.357 ns estimated at the tree stage; flow-10: 7.332 ns and 3.316 ns) with copies of the unit clock gates; pclk 0.143 ns skew. Flow-14 at the tree stage, placement parasitics: clk 6.316 ns and 2.256 ns, pclk 0.142 ns | `make check-clock-tree` with the slow corner's extracted parasitics, flow-12, 5088352; on the tree database of flow-14, 00138d7; trials in cts-02 to cts-04 |
-| Global routing | no overflow on met1 to met4 | 7,130 overflowing gcell edges after ten iterations, in the neighbor manager's region above `u_above_1` (flow-12: 34,856) | flow-14, 00138d7 |
+| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | clk 6.901 ns and 2.761 ns with extracted parasitics (6.372 ns and 2.357 ns estimated at the tree stage; flow-10: 7.332 ns and 3.316 ns) with copies of the unit clock gates; pclk 0.143 ns skew. With the flow's own trunk (cts-05), at the tree stage with placement parasitics: clk 3.992 ns insertion, 0.580 ns skew and 1.167 ns path skew (SRAM read ports against their capture registers), pclk 1.252 ns and 0.142 ns; flow-14's builder tree read 6.316 ns and 2.256 ns there | `make check-clock-tree` with the slow corner's extracted parasitics, flow-12, 5088352; on the tree database of flow-16, acb67fc; trials in cts-02 to cts-05 |
+| Global routing | no overflow on met1 to met4 | 7,105 overflowing gcell edges after ten iterations, in the neighbor manager's region above `u_above_1` (flow-14: 7,130; flow-12: 34,856) | flow-16, acb67fc |
 | Detailed routing | no router marker, no antenna violation | 134,566 markers after one repair iteration (262,174 after the initial route), mostly met1 shorts; sign-off's routing check finds 43,192 shorts and no open; 3,436 nets over the antenna ratio | flow-12 and `signoff --only routing` and `antenna` on its GDS, 5088352 |
-| Core clock at ss, 1.60 V, 100 C | 12.345 ns; placed worst slack no worse than -0.62 ns | +0.067 ns worst at placement after repair (ideal clocks; flow-12: -1.131 ns); -0.863 ns worst and -98.9 ns total after the clock tree, placement parasitics; -0.881 ns at global routing with its parasitics | flow-14, 00138d7 |
+| Core clock at ss, 1.60 V, 100 C | 12.345 ns; placed worst slack no worse than -0.62 ns | +0.067 ns worst at placement after repair (ideal clocks; flow-12: -1.131 ns, flow-14); +0.032 ns worst after the clock tree with placement parasitics (flow-14: -0.863 ns); -1.177 ns setup and -0.681 ns hold at global routing with its parasitics | flow-14, 00138d7; flow-16, acb67fc |
 | Floorplan, pins, layers, scan flops | the plan's rows and column, pin sides, met1 to met4, scan flops only | all pass | `make flow-check`, e57e682 |
 | Constraints before routing | `signoff --early` | lock, sdc, constrained, exceptions and taps pass | `make flow-early`, e57e682 |
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, faa605f |
