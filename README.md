@@ -6,7 +6,7 @@
 
 The picture shows the GDS of run flow-12: the SRAM rows, the levels column at the east end and the routed spine between them.
 
-The design is not signed off. The second pass (run flow-12) took the frozen RTL, synthesized without state-machine recoding, through scan stitching, spare cells, the clock tree, global and detailed routing, fill and GDS. Global routing was let through with 34,856 overflowing gcell edges, and detailed routing stopped after one repair iteration with 134,566 router markers. `make signoff` ran on this GDS to its verdict in both modes: SIGNOFF FAIL, with 20 groups passing, DRC failing (35,378 markers) and size, rtl, routing, antenna, LVS, slack, clocks and electrical open; of the project's checks, the clock tree fails and the others pass. Every miss stands in `signoff/pending` with its figure, and the run's record gives the tool's lines. The routing congestion in the neighbor manager, the SRAM ports that face the core edge, the clock tree and the cells, about six times the plan, are the main misses. Since then the flow holds the floorplan change for the SRAM ports (run flow-13), and the RTL two changes with their reasons (runs rtl-10 and rtl-11). Run flow-14 took them through global routing: overflow fell to 7,130 edges, still in the neighbor manager, and setup after repair at placement is met. The flow now builds its own clk trunk (run cts-05), which took the insertion delay from 6.3 to 4.0 ns and the skew from 2.3 to 0.58 ns at the tree stage, and run flow-16 took it through global routing. No GDS has been made from these changes yet.
+The design is not signed off. The second pass (run flow-12) took the frozen RTL, synthesized without state-machine recoding, through scan stitching, spare cells, the clock tree, global and detailed routing, fill and GDS. Global routing was let through with 34,856 overflowing gcell edges, and detailed routing stopped after one repair iteration with 134,566 router markers. `make signoff` ran on this GDS to its verdict in both modes: SIGNOFF FAIL, with 20 groups passing, DRC failing (35,378 markers) and size, rtl, routing, antenna, LVS, slack, clocks and electrical open; of the project's checks, the clock tree fails and the others pass. Every miss stands in `signoff/pending` with its figure, and the run's record gives the tool's lines. The routing congestion in the neighbor manager, the SRAM ports that face the core edge, the clock tree and the cells, about six times the plan, are the main misses. Since then the flow holds the floorplan change for the SRAM ports (run flow-13), and the RTL has two changes with their reasons (runs rtl-10 and rtl-11), after which the rtl check passes on the synthesized netlist. Run flow-14 took them through global routing: overflow fell to 7,130 edges, still in the neighbor manager, and setup after repair at placement is met. The flow now builds its own clk trunk (run cts-05), which took the insertion delay from 6.3 to 4.0 ns and the skew from 2.3 to 0.58 ns at the tree stage, and run flow-16 took it through global routing. No GDS has been made from these changes yet.
 
 ## RTL freeze
 
