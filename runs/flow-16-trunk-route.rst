@@ -68,7 +68,24 @@ Antenna violations, before and after jumpers   5,120 / 4,293        5,146 / 4,30
 Tree and routing stage times (s)               525, 529             296, 524
 =============================================  ===================  ===================
 
+Idle power
+----------
+
+``make check-idle-power`` on the tree database of this run, and on flow-14's tree database rebuilt from the same repaired placement with the tree stage of commit c9c98ad (its stage report matched flow-14's, -0.863 ns and +0.050 ns). Typical cells, placement parasitics:
+
+==========================================  ===================  ===================
+Figure                                      flow-14 tree         flow-16 tree
+==========================================  ===================  ===================
+Full-load power of standard cells           272.29 mW            221.14 mW
+of which clock network                      117 mW               66 mW
+Idle power of standard cells                31.11 mW             45.54 mW
+of which clock network                      22.4 mW              36.9 mW
+Idle over full load (at most 15%)           11.4%, pass          20.6%, fail
+==========================================  ===================  ===================
+
+The own trunk takes 51 mW off the full load, because the gate copies drive their registers without the two buffer levels that the builder put under each gate. But everything above the gates runs in idle too, and there is more of it: the trunk reaches 2,030 gate copies of at most 15 registers (875 copies of 30 before), and the 1,791 delay cells that balance the branches stand ahead of the gates. The idle clock power rose by 14.5 mW, so the ratio fails. Delay cells placed below the gates, and fewer, larger gate copies where the latency allows, are the fixes to try. The check is now listed in ``signoff/pending``.
+
 What this run did not check
 ---------------------------
 
-Detailed routing, extraction, the idle-power check on the new tree and sign-off were not run. The fast corner's clock figures were not measured.
+Detailed routing, extraction and sign-off were not run. The fast corner's clock figures were not measured.

@@ -34,3 +34,4 @@ flow-14,00138d7,grt,-0.881,-100.104,-0.315,7130,,2589497,slack and hold at globa
 flow-15,a1e59ad with placement and router trials (scratch checkouts),place and grt (trials),,,,2131,,,placed flow-14 2131 edges; -routability_use_grt 2345; with the routing adjustments at placement 5391 (placement area +108.69%); u_nbr cell padding ignored by the global placer; 50 router iterations 6699 against 6963 with 10 (53 min against 4); none taken
 cts-05,a1e59ad repair of flow-14,cts trials,0.032,0.000,0.058,,,2494550,trial 4 taken: own clk trunk of 4 8 and 16 regions with 1791 delay cells and gate copies of 15 registers within 250 um; clk insertion 3.992 ns and skew 0.580 ns against 6.316 and 2.256 ns; path skew 1.167 ns (SRAM read port); stage 324 s against 525 s; not routed
 flow-16,acb67fc,grt,-1.177,-112.242,-0.681,7105,,2494550,own clk trunk of run cts-05: tree stage +0.032/0.000 ns hold +0.058 (placement parasitics); clk 3.992 ns insertion 0.580 ns skew 1.167 ns path skew; slack and hold at global routing with its parasitics; hold repair after global routing fixed 421 endpoints with 486 buffers but its incremental route had not ended after 35 min (stopped; not in the flow)
+flow-16,acb67fc,check-idle-power on the tree database,,,,,,,idle power 20.6% of full load (45.54 of 221.14 mW) against 15% with the own clk trunk; flow-14 tree rebuilt from the same placement: 11.4% (31.11 of 272.29 mW); idle clock power 22.4 to 36.9 mW

@@ -34,7 +34,7 @@ Changes since the freeze:
 | Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,362 or 3,363 flops in each clk chain, 110 in the pclk chain; shift simulation passes on the final netlist | `make scan-sim` on the final netlist of flow-12, 5088352 |
 | Reset, four-state | no control output unknown after reset | none unknown at 679 samples in the synthesized netlist (and in the stitched placed netlist, e57e682) | `make reset-sim` on the synthesis of flow-12, 5088352 |
 | Spare cells | at least 2% of cell area, every cell within 60 um | 2.91% (3.61% at placement; flow-10 had 1.89% with five gates a group), farthest cell 54.5 um; spare flops 5.0 um from `u_apb` and 9.8 um from `u_core_link` | `make check-spares` on the final database of flow-12, 5088352 |
-| Idle power | at most 15% of full load | 11.5% (31.16 of 271.07 mW of standard cells, typical cells with the slow corner's extracted parasitics); 9.1% on flow-07's tree with placement parasitics | `make check-idle-power` on the final database of flow-12, 5088352 |
+| Idle power | at most 15% of full load | 11.5% (31.16 of 271.07 mW of standard cells, typical cells with the slow corner's extracted parasitics); with the own clk trunk 20.6% (45.54 of 221.14 mW, placement parasitics), where flow-14's tree read 11.4%: a miss | `make check-idle-power` on the final database of flow-12, 5088352; on the tree databases of flow-16, acb67fc, and flow-14 |
 | Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | clk 6.901 ns and 2.761 ns with extracted parasitics (6.372 ns and 2.357 ns estimated at the tree stage; flow-10: 7.332 ns and 3.316 ns) with copies of the unit clock gates; pclk 0.143 ns skew. With the flow's own trunk (cts-05), at the tree stage with placement parasitics: clk 3.992 ns insertion, 0.580 ns skew and 1.167 ns path skew (SRAM read ports against their capture registers), pclk 1.252 ns and 0.142 ns; flow-14's builder tree read 6.316 ns and 2.256 ns there | `make check-clock-tree` with the slow corner's extracted parasitics, flow-12, 5088352; on the tree database of flow-16, acb67fc; trials in cts-02 to cts-05 |
 | Global routing | no overflow on met1 to met4 | 7,105 overflowing gcell edges after ten iterations, in the neighbor manager's region above `u_above_1` (flow-14: 7,130; flow-12: 34,856) | flow-16, acb67fc |
 | Detailed routing | no router marker, no antenna violation | 134,566 markers after one repair iteration (262,174 after the initial route), mostly met1 shorts; sign-off's routing check finds 43,192 shorts and no open; 3,436 nets over the antenna ratio | flow-12 and `signoff --only routing` and `antenna` on its GDS, 5088352 |
@@ -95,4 +95,4 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the model's self-tests, `signoff run signoff/imd_engine.toml --only lock,design,bench,coverage,mutants`, the flow through stitched, legalized global placement with its checks (no illegal SRAM, no unconnected supply, no unconstrained endpoint, no constraint that matches nothing), the comparison of the sign-off's supply feed points with the power grid, the kept-constant check, the floorplan check and `signoff run --early` on the placed database. Coverage is part of the function checks, so it runs in CI from the RTL freeze on. The function checks run beside the flow, which uses 12 threads. A run from a clean checkout of commit 6f835c1 with an empty HOME took 20 minutes, with a four-thread job beside it.
+It runs the model's self-tests, `signoff run signoff/imd_engine.toml --only lock,design,bench,coverage,mutants`, the flow through stitched, legalized global placement with its checks (no illegal SRAM, no unconnected supply, no unconstrained endpoint, no constraint that matches nothing), the comparison of the sign-off's supply feed points with the power grid, the kept-constant check, the floorplan check and `signoff run --early` on the placed database. Coverage is part of the function checks, so it runs in CI from the RTL freeze on. The function checks run beside the flow, which uses 12 threads. A run from a clean checkout of commit cc2e3c9 with an empty HOME took 21 minutes.
