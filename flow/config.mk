@@ -105,4 +105,9 @@ export DRT_ANTENNA_ROUNDS = 1
 # Margins of the repair with extracted parasitics, before fill.
 export ROUTE_SETUP_MARGIN = 0.0
 export ROUTE_HOLD_MARGIN = 0.03
+# Rounds of antenna repair after the repair's routing, and the margin on the antenna ratio
+# that leaves room for the later rerouting (flow-19: 225 nets still broke the rule after
+# the routing stage's one round).
+export ROUTE_REPAIR_ANTENNA_ROUNDS = 2
+export ROUTE_REPAIR_ANTENNA_MARGIN = 10
 

@@ -8,23 +8,42 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed wires
+# Extract the routed wires in a session of its own (flow/route_extract.tcl)
 # The kit's OpenRCX rules give one corner, used for both.
 proc extract_routed {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -lef_res
-    write_spef $::env(FLOW_REPORTS)/$name.spef
+    set spef $::env(FLOW_REPORTS)/$name.spef
+    set log [file rootname $spef]_extract.log
+    if {[catch {exec env EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit flow/route_extract.tcl >$log 2>@1} message]} {
+        error "extraction of $::env(FLOW_INPUT) failed ($message); see $log"
+    }
     foreach corner {slow fast} {
-        read_spef -corner $corner $::env(FLOW_REPORTS)/$name.spef
+        read_spef -corner $corner $spef
     }
 }
-define_process_corner -ext_model_index 0 routed
 extract_routed route
 report_stage route_before_repair
 
-# Note each cell's master and place
+# Note each cell's master and place, and each net's pins
+# A net whose pins change without a moved cell (a buffer removed and its two nets merged,
+# or two input pins swapped) keeps wires that end at its old pins, so it is routed again too.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
 }
 
 # Start an incremental global route with the routing stage's settings
@@ -97,7 +116,36 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
-puts "flow: $added cells added and $changed cells resized or moved, [dict size $touched] nets to route again"
+set by_cells [dict size $touched]
+set repinned 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $touched $name]} continue
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+        incr repinned
+    }
+}
+# The nets that the routing stage left with markers
+set marked 0
+foreach report [lsort [glob -nocomplain $::env(FLOW_REPORTS)/route_drc*.rpt]] {
+    set last $report
+}
+if {[info exists last]} {
+    set handle [open $last]
+    foreach name [regexp -all -inline {net:(\S+)} [read $handle]] {
+        if {[string match net:* $name]} continue
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![dict exists $touched $name]} {
+            dict set touched $name $net
+            incr marked
+        }
+    }
+    close $handle
+    puts "flow: read $last"
+}
+puts "flow: $added cells added and $changed cells resized or moved; nets to route again: $by_cells on those cells, $repinned with other pins, $marked with routing markers"
 
 # Route the touched nets again
 foreach net [dict values $touched] {
@@ -117,12 +165,23 @@ detailed_route -output_drc $::env(FLOW_REPORTS)/route_repair_drc.rpt -verbose 1
 if {![design_is_routed]} {
     error "the design has unrouted nets"
 }
-set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_route_repair.rpt]
+set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_route_repair_0.rpt]
 puts "flow: $violations antenna violations after the repair"
+# Antenna rounds: diodes, then route again
+for {set round 1} {$round <= $::env(ROUTE_REPAIR_ANTENNA_ROUNDS) && $violations > 0} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN)
+    detailed_route -output_drc $::env(FLOW_REPORTS)/route_repair_drc_$round.rpt -verbose 1
+    set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_route_repair_$round.rpt]
+    puts "flow: $violations antenna violations after antenna round $round"
+}
+if {![design_is_routed]} {
+    error "the design has unrouted nets"
+}
 global_connect
 
 # Check the result
 save_stage
+set ::env(FLOW_INPUT) $::env(FLOW_OUTPUT)
 extract_routed route_repair
 check_supplies
 report_stage route_repair

@@ -144,6 +144,20 @@ The new stage (``flow/route_repair.tcl``) ran twice on ``5_2_route.odb`` and fai
 
 - With the platform's OpenRCX rules it extracted the routing and read -1.059 ns setup, -90.7 ns TNS and -0.098 ns hold. ``repair_design`` resized 3,108 cells and inserted 237 buffers. Setup repair brought the worst slack to +0.007 ns, and hold repair inserted 104 buffers for +0.031 ns.
 - The first run stopped at ``check_placement`` (DPL-0033): 32 tie cells failed their padding. The antenna round's diodes stand beside them, because ``repair_antennas`` legalizes without that padding. The padding was dropped from the stage (commit after b721f58), and the antenna round in ``flow/drt.tcl`` still needs it.
-- The second run legalized 352 new and 3,189 resized or moved cells and marked 9,972 nets to route again. The incremental global route ended at once. The detailed router then stopped in its first iteration with 178 DRT-1010 errors ("Unsupported non-orthogonal wire"), on nets such as ``clknet_trunk_clk_0_0_0_0`` and ``u_apb/net1326``, some of them nets that the stage did not mark. The cause was not found before landing.
+- The second run legalized 352 new and 3,189 resized or moved cells and marked 9,972 nets to route again. The incremental global route ended at once. The detailed router then stopped in its first iteration with 178 DRT-1010 errors ("Unsupported non-orthogonal wire"), on nets such as ``clknet_trunk_clk_0_0_0_0`` and ``u_apb/net1326``, some of them nets that the stage did not mark. A third run, which also routed again every net whose pins had changed (5 nets) and the net with the routing stage's markers, stopped the same way with 180 such errors.
 
-For sign-off trials the detailed routing (``5_2_route.odb``) was filled and streamed to GDS in a scratch build folder, with the flow's own final and GDS rules run past the repair stage (``make -f flow/flow.mk FLOW_INNER=1 FLOW_BUILD=... -o .../5_3_route_repair.odb .../6_final.gds``). ``runs/imd_engine_routed_flow19.png`` is the picture of that GDS. Sign-off's routing, antenna, LVS, power and IR groups were started on it and had not ended at landing.
+The cause was then found by dumping the wire encoding of five of the named nets after each step of the stage (a probe script run outside the flow, not committed): the encodings change at the extraction. OpenRCX reorders each net's wire into one path from its driver, and the detailed router reads a corner of such a path as one diagonal segment. For ``u_src_odd/net13715`` the met4 points (137.54, 103.70), (137.97, 103.70), (137.97, 107.10) um became the reported wire from (137.54, 103.7) to (137.97, 107.1). The stage now extracts in an openroad session of its own (``flow/route_extract.tcl``) and reads that SPEF, so the database that it routes is never extracted. A fourth run with that change started at landing and had not ended.
+
+For sign-off trials the detailed routing (``5_2_route.odb``) was filled and streamed to GDS in a scratch build folder, with the flow's own final and GDS rules run past the repair stage (``make -f flow/flow.mk FLOW_INNER=1 FLOW_BUILD=... -o .../5_3_route_repair.odb .../6_final.gds``). ``runs/imd_engine_routed_flow19.png`` is the picture of that GDS. Sign-off's routing, antenna, LVS, power and IR groups ran on it through a scratch configuration that points the GDS and database at the scratch folder, each group with its own ``--out`` (signoff 1.6d):
+
+.. code-block:: text
+
+    antenna   FAIL  225 nets break the rule; worst u_cost/_05900_ on met3 at u_cost/_34209_/B1,
+                    ratio 534.99 against 400 (312 s)
+    routing   FAIL  5 of 6 items; 4 met2 shorts between u_lvl_buf/net19491 and the keep-out
+                    ring at x 3026.6 um, y 2027.6 and 2389.2 um (1,239 s); 15.52 m of wire
+    lvs       PASS  11 of 11 items (1,699 s); the SRAMs are black boxes, not checked inside
+    power     PASS  305.3 mW at typical on the workload (614 s)
+    ir        PASS  2 of 2 items, 0.839% (15.1 mV) static drop (941 s)
+
+These are figures of the routing before the repair stage: no repair, antenna round or marker fix of the later stages is in them. The LVS pass is the first of this project: the SRAM edge touches of flow-12 are gone with flow-17's keep-out rings. The four shorts are the markers that the routing stage's antenna round left (``route_drc_1.rpt``): the net runs from ``u_lvl_buf/wire19492`` to ``u_lvl_buf/wire19491`` and its diode, and its wire crosses the met2 ring at the west edge of ``u_lvl_2``. Sign-off's DRC group was not run on this GDS.
