@@ -102,6 +102,9 @@ export ROUTE_THREADS = 14
 export DRT_ANTENNA_ROUNDS = 1
 
 # Repair on the routed database
+# 1 repairs and routes again; 0 passes the routed database on. In run flow-22 the router
+# had not converged after the repair (767 violations after 15 iterations, 2 h 5 min).
+export ROUTE_REPAIR = 0
 # Margins of the repair with extracted parasitics, before fill.
 export ROUTE_SETUP_MARGIN = 0.0
 export ROUTE_HOLD_MARGIN = 0.03

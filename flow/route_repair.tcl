@@ -23,6 +23,15 @@ proc extract_routed {name} {
 extract_routed route
 report_stage route_before_repair
 
+# ROUTE_REPAIR=0 passes the routed database on unchanged, with the figures above
+if {!$::env(ROUTE_REPAIR)} {
+    puts "flow: repair on the routed database switched off (ROUTE_REPAIR=0)"
+    check_supplies
+    save_stage
+    report_stage route_repair
+    exit
+}
+
 # Note each cell's master and place, and each net's pins
 # A net whose pins change without a moved cell (a buffer removed and its two nets merged,
 # or two input pins swapped) keeps wires that end at its old pins, so it is routed again too.
@@ -161,7 +170,9 @@ foreach entry $ruled_nets {
 }
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(FLOW_REPORTS)/route_repair_drc.rpt -verbose 1
+# Markers every five iterations show where the router is still working (run flow-22 stopped
+# with 767 violations in one or two regions that no report located).
+detailed_route -output_drc $::env(FLOW_REPORTS)/route_repair_drc.rpt -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
     error "the design has unrouted nets"
 }

@@ -81,6 +81,12 @@ reason = "the STATUS payload holds from the request's rise until the acknowledge
 # Resets
 # In shift mode scan_mode passes the raw resets to every flop, and the tester holds them high.
 [[crossing]]
+scheme = "other"
+from = ["presetn", "rst_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode passes both raw resets to every flop, and the tester holds them high for the whole test, so no reset edge meets a clock"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
