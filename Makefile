@@ -92,7 +92,8 @@ signoff: gds
 		if $(MAKE) --no-print-directory $$check MEASURE_SPEF=$$spef > build/signoff/$$check.log 2>&1; then \
 			echo "signoff: $$check passed: $$(tail -1 build/signoff/$$check.log)"; \
 		else \
-			echo "signoff: $$check FAILED: $$(tail -1 build/signoff/$$check.log)"; status=1; \
+			verdict=$$(grep -E '(PASS|FAIL)' build/signoff/$$check.log | tail -1); \
+			echo "signoff: $$check FAILED: $${verdict:-$$(tail -1 build/signoff/$$check.log)}"; status=1; \
 		fi; \
 	done; \
 	exit $$status

@@ -77,7 +77,7 @@ Pin access took 13 minutes, the initial route 42 and the repair iteration 36, at
     Recheck              0      3      0      3      0      4      0      0
     Short                0  67246     25  12799     50  15830     87   3131
 
-The wires total 19.29 m (met1 5.68 m, met2 5.79 m, met3 5.30 m, met4 2.52 m) with 2,204,273 vias. ``check_antennas`` found 3,431 nets and 5,733 pins in violation. Fill took 231 s and the GDS 60 s (a 423 MB file). ``runs/imd_engine_routed.png`` is the picture of this GDS.
+The wires total 19.29 m (met1 5.68 m, met2 5.79 m, met3 5.30 m, met4 2.52 m) with 2,204,273 vias. ``check_antennas`` found 3,431 nets and 5,733 pins in violation. Fill took 231 s and the GDS 60 s (a 423 MB file). ``runs/imd_engine_routed.png`` was the picture of this GDS until run flow-22 replaced it.
 
 Sign-off
 --------

@@ -127,7 +127,7 @@ The wires total 19.36 m (met1 5.72 m, met2 5.80 m, met3 5.35 m, met4 2.48 m) wit
 
 The first attempt at the GDS stopped at the SRAM LEF copies (``flow/sram_lef.py: Permission denied``): the recipe calls ``$(PYTHON)``, which only the top-level Makefile set, so the stage's own make ran the script as a command, and the file is not executable in a fresh checkout. ``flow/flow.mk`` now sets ``PYTHON`` itself.
 
-On the final database, ``make check-utilization`` passes (41.0% of the free rows, 56.1% of the core with the SRAMs) and ``make check-spares`` passes (2.91% of the standard-cell area, farthest cell 54.5 um, the pclk spare flop 5.0 um from ``u_apb`` and the clk one 9.8 um from ``u_core_link``). ``runs/imd_engine_routed.png`` is now the picture of this GDS.
+On the final database, ``make check-utilization`` passes (41.0% of the free rows, 56.1% of the core with the SRAMs) and ``make check-spares`` passes (2.91% of the standard-cell area, farthest cell 54.5 um, the pclk spare flop 5.0 um from ``u_apb`` and the clk one 9.8 um from ``u_core_link``). ``runs/imd_engine_routed.png`` was the picture of this GDS until run flow-22 replaced it.
 
 ``make scan-sim`` passes on the final netlist (9 chains of 3,362 or 3,363 flops and 110, compile 198 s) and ``make reset-sim`` on the synthesized one (no unknown control output at 679 sample points). ``make check-clock-tree`` with the slow corner's parasitics, extracted by the timing part of sign-off below:
 

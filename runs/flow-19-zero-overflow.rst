@@ -148,7 +148,7 @@ The new stage (``flow/route_repair.tcl``) ran twice on ``5_2_route.odb`` and fai
 
 The cause was then found by dumping the wire encoding of five of the named nets after each step of the stage (a probe script run outside the flow, not committed): the encodings change at the extraction. OpenRCX reorders each net's wire into one path from its driver, and the detailed router reads a corner of such a path as one diagonal segment. For ``u_src_odd/net13715`` the met4 points (137.54, 103.70), (137.97, 103.70), (137.97, 107.10) um became the reported wire from (137.54, 103.7) to (137.97, 107.1). The stage now extracts in an openroad session of its own (``flow/route_extract.tcl``) and reads that SPEF, so the database that it routes is never extracted. A fourth run with that change started at landing and had not ended.
 
-For sign-off trials the detailed routing (``5_2_route.odb``) was filled and streamed to GDS in a scratch build folder, with the flow's own final and GDS rules run past the repair stage (``make -f flow/flow.mk FLOW_INNER=1 FLOW_BUILD=... -o .../5_3_route_repair.odb .../6_final.gds``). ``runs/imd_engine_routed_flow19.png`` is the picture of that GDS. Sign-off's routing, antenna, LVS, power and IR groups ran on it through a scratch configuration that points the GDS and database at the scratch folder, each group with its own ``--out`` (signoff 1.6d):
+For sign-off trials the detailed routing (``5_2_route.odb``) was filled and streamed to GDS in a scratch build folder, with the flow's own final and GDS rules run past the repair stage (``make -f flow/flow.mk FLOW_INNER=1 FLOW_BUILD=... -o .../5_3_route_repair.odb .../6_final.gds``). That GDS gives, byte for byte, the picture that is now ``runs/imd_engine_routed.png`` (the final GDS of run flow-22 has the same routing). Sign-off's routing, antenna, LVS, power and IR groups ran on it through a scratch configuration that points the GDS and database at the scratch folder, each group with its own ``--out`` (signoff 1.6d):
 
 .. code-block:: text
 

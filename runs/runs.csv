@@ -47,3 +47,9 @@ flow-19,381973a (global routing) and e10416d (synthesis to tree),grt,-0.953,-71.
 flow-19,b721f58,drt,,,,0,4,,detailed routing converged to 0 router violations in 10 iterations (48 min at 14 threads 14.6 GB peak); 1937 antenna violations; antenna round with 6166 diodes then routing again: 4 met2 shorts at u_lvl_2's keep-out ring and 225 antenna violations (5950 s in all); sign-off timing groups on the first routing: setup -1.376 ns (363 endpoints) hold -0.071 ns; 2629 slew and 7 SRAM-output capacitance misses; clk tree with sign-off's SPEF 4.895 ns insertion 1.009 ns skew
 flow-20,6d88bd5 (rebuild from an empty build folder),route_repair not ended,-0.953,-71.207,-0.089,0,,2575409,figures of flow-19 repeated exactly to detailed routing (1937 antenna violations then 225 and 4 met2 shorts after the antenna round); stage times synth 185 s place 923 repair 1070 cts 302 grt 787 drt 6668; repair stage on the routed database: -1.059 ns before repair; 352 cells added 3189 resized or moved 9972 nets rerouted; detailed router at 2239 violations after 11 iterations (100 min) when the work landed
 eco-02,6d88bd5 first detailed routing of flow-20 (trial base),eco route,,,,,0,,both ECOs routed at 2 threads in 58 min: 312 28 17 0 router violations; no cell added moved or resized; 21 cells reconnected 11 spares; 3 new antenna violations on ECO nets; respin equiv 6/6 (100 s) and rtl 7/7 (1860 s) pass
+flow-21,435c14c trial checkout with repair at global routing (not committed),grt stopped,-0.953,-71.197,-0.089,0,,2575409,global-route estimate: 714 slew and 15 capacitance misses against 2629 slew misses from sign-off's extraction of the same netlist; repair_design legalized after each batch and was stopped after 50 min (14 passes 121 cells)
+flow-22,435c14c (repair stage with repair on),route_repair stopped,-1.059,-90.732,-0.098,,767,2590839,352 cells added 3189 resized or moved 9978 nets rerouted; router 95681 33401 28389 12408 8463 7228 6478 6113 5239 3530 2239 1373 1005 934 767 in iterations 0 to 14 (2 h 5 min at 14 threads; from iteration 9 one or two regions at a time); stopped
+flow-22,b141a51 (repair stage off: ROUTE_REPAIR 0),final,-1.231,-140.4,-0.077,0,0,2590839,first final GDS of the present flow; make signoff SIGNOFF FAIL 21 passed; drc and lvs clean (failed only on stale pending rows); crossings failed on a missing shift-mode reset entry then passed alone 10/10; open: setup -1.231 ns (356 endpoints) hold -0.077 ns (34) slew 3009 pins cap 2 pins port register 0.529 ns antenna 225 nets routing 4 met2 blockage overlaps; signoff run 5252 s
+eco-03,b141a51 stored pin access with layer jumpers (trial base flow-20 first routing),eco route failed,,,,,,,DRT-1231 on spare_seq_1_mux2_1/S at 70% of the first pass (1 thread)
+eco-04,b141a51 full pin access with layer jumpers (same trial base),eco route failed,,,,,,,DRT-1231 on the same pin at 60% of the first pass (1 thread); jumpers are the common cause
+eco-05,b141a51 stored pin access without jumpers (same trial base),eco route,,,,,0,,312 28 17 0 router violations; NETS section equal to eco-02's; 14 min at 4 threads; 1940 antenna violations; frozen FAIL same 48 nets; layer comparison FAIL same 7 li1 slivers

@@ -2,11 +2,11 @@
 
 `imd_engine` is the MBAFF intra mode-decision and reconstruction engine of an SD H.264 interlaced broadcast encoder (720x576i25, 4:2:0). For each macroblock pair it evaluates the frame and the field structure with Intra 4x4, 8x8 and 16x16 luma and four chroma modes, reconstructs every chosen block in the loop, and sends the levels, modes and reconstruction of the cheaper structure. It is one flat block in sky130hd (sky130A), with an 81 MHz core clock, an APB slave on its own 50 MHz clock and nine OpenRAM SRAMs.
 
-![Routed imd_engine](runs/imd_engine_routed_flow19.png)
+![Routed imd_engine](runs/imd_engine_routed.png)
 
-The picture shows the GDS of run flow-19's detailed routing, before the repair stage on the routed database (a scratch fill and GDS): the north and south SRAM rows with their keep-out rings, the levels column at the east end, and the routed spine between them.
+The picture shows the final GDS of run flow-22 (`flow/layout_image.py`): the north and south SRAM rows with their keep-out rings, the levels column at the east end, and the routed spine between them.
 
-The design is not signed off. Run flow-19 is the first pass in which global routing ends without overflow. It carries the neighbor manager's registered views (run rtl-12, a change after the freeze), a synthesis that merges write enables before the register arrays are mapped (run rtl-13), a power grid sized from the IR budget with met1 and met2 keep-out rings around the SRAMs (run flow-17), scan chains that end near their pins and spare groups with buffers and scan flops (run flow-18), constraints that time `scan_en` in shift mode and derate the SRAMs from the kit's data (run sta-01), and an inverter clock trunk with its balancing below the gates (runs cts-06 and cts-07). The last sign-off verdict, SIGNOFF FAIL, is that of run flow-12's GDS, and its misses stand in `signoff/pending`. Run flow-20 rebuilt the layout from an empty build folder and repeated flow-19's figures exactly through detailed routing (2 h 46 min to that point), and its repair stage on the routed database was still converging in the detailed router after 1 h 40 min when the work landed, so no final GDS of the present flow exists yet. Of the project's checks, the clock tree's insertion delay (3.996 ns against 3.5 ns) and its path skew at an SRAM read port miss. Idle power, spares, scan and reset pass.
+The design is not signed off. Run flow-22 built the first final GDS of the present flow, and `make signoff` on it (commit b141a51) ends in SIGNOFF FAIL with 21 groups passed. Equivalence, the rtl check, gatesim, placement, grid, macros, power, IR drop, parasitics, corners, constraints and exceptions pass. The kit's DRC deck finds nothing in the GDS, and LVS puts every pin and port on its net. Still open (each in `signoff/pending`): setup -1.231 ns and hold -0.077 ns, slew over 0.75 ns on 3,009 pins at the slow corner, one port register 0.529 ns from the mean clock arrival, 225 nets over the antenna ratio, and 4 met2 overlaps with a keep-out ring's routing blockage. Three groups failed in that run on the configuration alone. The drc and lvs groups failed only because their pending rows were still listed, and those rows are now removed. Crossings lacked an entry for the raw resets in shift mode; with it, `--only crossings` passes 10 of 10 items. The final database is the routing stage's own, with its antenna round. The repair stage on the routed database is off (`ROUTE_REPAIR = 0`): its router had 767 violations left after 15 iterations and was still converging in one or two regions at a time (run flow-22). Run flow-19 is the first pass in which global routing ends without overflow, and runs flow-20 and flow-22 repeat it exactly. Of the project's checks, the clock tree's insertion delay and path skew miss; idle power, spares, scan and reset pass (figures in the table).
 
 ## RTL freeze
 
@@ -30,23 +30,23 @@ Changes since the freeze:
 | Crossing payloads under resets | a payload changes only while its receiver is idle | no assertion failure in 6,000 reset pulses | rtl-08, 5cd056d |
 | Cells | 215,000 logic cells planned at `LANES` 8 (the statement of work estimated about 37,000), at most 430,000 | 218,810 at synthesis, 209,587 without buffers and ties: passes | `signoff --only size` on the synthesis of a98a81b (rtl-13) |
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
-| Outline | rectangle, 1.5:1, 45% at the first floorplan; die area at most 9,480,000 um2 | 3,770.07 x 2,513.38 um (9,475,687 um2), 45.1% | rtl-02 |
-| Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,676 or 3,677 flops in each clk chain with the spare flops, 113 in the pclk chain; chain ends 424 to 525 um from their `scan_out` pins; shift simulation passes on the placed netlist | flow-19, e10416d |
-| Reset, four-state | no control output unknown after reset | none unknown at 679 samples of the synthesized netlist | `make reset-sim`, flow-19, e10416d |
-| Spare cells | inverters, NAND2, NOR2, muxes, buffers and scan flops; at least 2% of cell area; every cell within 60 um | 1,583 groups, each with every kind, 464 of them with a scan flop on a clock leaf and in a chain; 4.79% of cell area; farthest cell 55.6 um from a group and 107.8 um from a spare flop (placement) | `make check-spares` on the placed database of flow-19, e10416d |
-| Idle power | at most 15% of full load | 12.9% (33.43 of 258.25 mW of standard cells, typical corner, placement parasitics) | `make check-idle-power` on the tree database of flow-19, e10416d |
-| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | with placement parasitics at the tree stage: clk 3.996 ns insertion (a miss), skew 0.390 ns without derates, path skew 0.920 ns at an SRAM read port (a miss), pclk 1.314 ns and 0.018 ns; with sign-off's extracted parasitics of the first detailed routing: 4.895 ns, 1.009 ns and 1.393 ns, all misses; clock slew at typical passes sign-off's 150 ps | `make check-clock-tree` on the tree database of flow-19, e10416d, and on its first routing with sign-off's SPEF, b721f58 |
+| Outline | rectangle, 1.5:1, 45% at the first floorplan; die area at most 9,480,000 um2 | 3,770.07 x 2,513.38 um (9,475,687 um2), 45.1% at the first floorplan; on the final database the die and core match the floorplan, 42.1% cell and 55.8% core utilization with the SRAMs | rtl-02; `make check-utilization` in `make signoff`, flow-22, b141a51 |
+| Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,676 or 3,677 flops in each clk chain with the spare flops, 113 in the pclk chain; chain ends 424 to 525 um from their `scan_out` pins (flow-19); shift simulation passes on the final netlist | `make scan-sim` in `make signoff`, flow-22, b141a51 |
+| Reset, four-state | no control output unknown after reset | none unknown at 679 samples of the synthesized netlist | `make reset-sim` in `make signoff`, flow-22, b141a51 |
+| Spare cells | inverters, NAND2, NOR2, muxes, buffers and scan flops; at least 2% of cell area; every cell within 60 um | 1,583 groups, each with every kind, 464 of them with a scan flop on a clock leaf and in a chain; on the final database 4.01% of cell area, farthest cell 56.5 um from a spare gate and 107.8 um from a spare flop | `make check-spares` in `make signoff`, flow-22, b141a51 |
+| Idle power | at most 15% of full load | 12.4% (32.43 of 262.26 mW of standard cells, typical corner, sign-off's slow-corner parasitics of the final database; 98.4% of registers annotated) | `make check-idle-power` in `make signoff`, flow-22, b141a51 |
+| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | with placement parasitics at the tree stage: clk 3.996 ns insertion (a miss), skew 0.390 ns without derates, path skew 0.920 ns at an SRAM read port (a miss) (flow-19); on the final database with sign-off's slow-corner parasitics: clk 4.699 ns insertion, 0.826 ns skew without derates, 1.133 ns path skew, all misses; pclk 1.204 ns and 0.026 ns; clock slew at typical passes sign-off's 150 ps | `make check-clock-tree` on the tree database of flow-19, e10416d, and in `make signoff` on the final database of flow-22, b141a51 |
 | Global routing | no overflow on met1 to met4 | no overflowing gcell edge (flow-16: 7,105) | flow-19, 0cea41b |
-| Respin (trial) | at most 30 gates by ECO, proved against the patched RTL, no change through li1 | both ECOs routed on flow-20's first detailed routing with no router violation: no cell added or moved, 11 spares and 21 reconnected cells; equiv 6 of 6 and rtl 7 of 7 pass; li1 changes (48 via changes in the frozen check, 7 slivers of 5 nm in the layer comparison) and 3 new antenna violations: misses | eco-02, 6d88bd5 |
-| Detailed routing | no router marker, no antenna violation | converged to no router violation in ten iterations (48 minutes, 14 threads); 1,937 antenna violations, and after one round of 6,166 diodes and routing again, 225 antenna violations and 4 router shorts on met2 at `u_lvl_2`'s keep-out ring (flow-12: 134,566 markers after one iteration) | flow-19, b721f58 |
+| Respin (trial) | at most 30 gates by ECO, proved against the patched RTL, no change through li1 | both ECOs routed on flow-20's first detailed routing with no router violation: no cell added or moved, 11 spares and 21 reconnected cells; equiv 6 of 6 and rtl 7 of 7 pass (eco-02); with the base's stored pin access points the same routing in 14 minutes at four threads (eco-03); li1 changes (48 nets with via changes in the frozen check, 7 slivers of 5 nm in the layer comparison) and 3 new antenna violations: misses | eco-02, 6d88bd5; eco-03, b141a51 |
+| Detailed routing | no router marker, no antenna violation | the routing stage converges to no router violation in ten iterations (48 minutes, 14 threads); after its antenna round with 6,166 diodes, sign-off reads 225 antenna violations and 4 met2 overlaps of one net with the routing blockage of `u_lvl_2`'s keep-out ring, on drawn metal that drc passes; the repair stage on the routed database did not converge (767 router violations after 15 iterations) and is off | `make signoff` on the final GDS of flow-22, b141a51 |
 | Core clock at ss, 1.60 V, 100 C | 12.345 ns | +0.096 ns after repair at placement; +0.005 ns and hold +0.042 ns after the tree (placement parasitics); -0.953 ns setup and -0.089 ns hold with global-routing parasitics | flow-19, e10416d |
 | Floorplan, pins, layers, scan flops, SRAM keep-outs | the plan's rows and column, pin sides, met1 to met4, scan flops only, a met1 and met2 ring at every SRAM side | all pass | `make flow-check`, flow-19, e10416d |
 | Constraints before routing | `signoff --early` | lock, exceptions, constrained, sdc and placement pass | `make flow-early`, flow-19, e10416d |
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, flow-19, e10416d |
 | Equivalence with the RTL | the final netlist matches the RTL | synthesized netlist: every register paired, 208 of 88,245 compare points resting on 20,000 random cycles | `signoff --only rtl` on the synthesis of a98a81b (rtl-13) |
 | Static IR drop | 3% (the grid is sized for 1.5%) | 0.90% on VDD, 0.93% on VSS with the 300 um met4 pitch (OpenROAD's analysis on flow-16's tree database); sign-off read 0.76% on flow-12's GDS with the old grid | flow-17 |
-| Sign-off timing and electrical | no negative slack in either mode at any corner; Liberty's and the constraints' limits | setup -1.376 ns (363 endpoints, `u_seq/si_valid` to `u_nbr`), hold -0.071 ns (34 endpoints); 2,629 pins over the slew limit (up to 2.47 ns), 7 SRAM outputs up to 75.9 fF against 27.56 fF; one port register 0.540 ns from the mean against 0.5 ns; before the repair stage on the routed database (flow-12's GDS: -3.530 ns, 8,816 slew misses, 256 SRAM outputs) | `signoff --only parasitics,corners,slack,clocks,electrical` on flow-19's first routing, b721f58 |
-| LVS, DRC | no short, open or misplaced pin; the kit's decks clean | on scratch GDS of the detailed routing before the repair stage: lvs passes 11 of 11 items (flow-19), drc passes 3 of 3 items (flow-20, 3,942 s); the final GDS of the present flow has not been checked (flow-12's GDS: 8,896 shorts, 35,378 DRC markers) | `signoff --only lvs`, b721f58, and `signoff --only drc`, 6d88bd5, each with a scratch configuration |
+| Sign-off timing and electrical | no negative slack in either mode at any corner; Liberty's and the constraints' limits | setup -1.231 ns (356 endpoints, `u_seq/si_valid` to `u_nbr`), hold -0.077 ns at fast (34 endpoints, scan inputs in `u_nbr`); 3,009 pins over the slow corner's slew limit (up to 2.654 ns), 2 pins over a capacitance limit, no SRAM output over its limit; one port register 0.529 ns from the mean against 0.5 ns (flow-12's GDS: -3.530 ns, 8,816 slew misses, 256 SRAM outputs) | `make signoff` on the final GDS of flow-22, b141a51 |
+| LVS, DRC | no short, open or misplaced pin; the kit's decks clean | lvs: every pin and port on its net (11 items pass); drc: the kit's deck finds nothing (3 items pass); both groups failed in that run only on their pending rows, now removed (flow-12's GDS: 8,896 shorts, 35,378 DRC markers) | `make signoff` on the final GDS of flow-22, b141a51 |
 
 Open items stand in `signoff/pending`.
 
@@ -83,7 +83,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
     make function       # signoff lock, design, bench, coverage and mutants
     make place          # synthesis through stitched, legalized global placement, in build/flow
     make repair         # timing repair at placement
-    make gds            # clock tree, routing, repair on the routed database, fill and GDS
+    make gds            # clock tree, routing, fill and GDS (ROUTE_REPAIR=1 adds the repair on the routed database)
     make flow-check     # floorplan, pin, layer and scan targets on the placed database
     make signoff        # rebuild to GDS, run the whole sign-off, then the project's checks
     make views          # hand-off views of the routed layout in build/views
@@ -93,7 +93,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
     make eco-gds ECO="1 2"      # the respin's GDS
     make eco-signoff ECO="1 2"  # sign-off of the respin from the patched copy
 
-A rebuild from an empty build folder took, in run flow-20 at 12 threads (14 in the detailed router): synthesis 3 minutes, floorplan to grid under 1, placement 15, repair 18, clock tree 5, global routing 13 and detailed routing 111 with its antenna round. The repair stage on the routed database took more than 100 minutes without ending, fill takes 2 and the GDS under 1. With a whole sign-off run of about three hours (flow-12), `make signoff` does not yet end within one eight-hour session, so sign-off has run in parts, each with its own `--out`.
+A rebuild from an empty build folder took, in run flow-20 at 12 threads (14 in the detailed router): synthesis 3 minutes, floorplan to grid under 1, placement 15, repair 18, clock tree 5, global routing 13 and detailed routing 111 with its antenna round. The repair stage on the routed database, now off, takes 5 minutes to extract and pass the database on; fill takes 2 minutes and the GDS under 1 (flow-22). On the final GDS, `signoff run` took 88 minutes, with the routing group last, and the project's checks after it 13 minutes; the whole target took 1 h 41 min with a peak of 31.4 GB in one process (`/usr/bin/time -v`, flow-22). So `make signoff` from an empty build folder takes about 4 h 35 min with the repair stage off, which fits one eight-hour session.
 
 Each flow stage saves a database in `build/flow/results` and reruns only when the checksum of its inputs changes. The project's own checks are described in `scripts/README.rst` and can be run one by one (`make scan-sim`, `reset-sim`, `check-utilization`, `check-spares`, `check-clock-tree`, `check-idle-power`).
 
