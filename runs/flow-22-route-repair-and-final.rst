@@ -113,6 +113,11 @@ The target printed make's error line in place of it, so it now prints a check's 
 
 The spare cells' share fell from 4.79% at placement to 4.01%, since the repair, tree and antenna diodes added cell area; it still passes.
 
+Hand-off views of the base
+--------------------------
+
+``make views VIEW_THREADS=2 -j 6`` then built the base revision's 16 views from the final database in 11 min 57 s (peak 6.0 GB in one process): the GDS, the synthesized and final netlists (with and without supply pins), the LEF abstract, six timing models (two modes at three corners, each written in a session of its own with only its corner loaded), SPEF at the three corners and the SDC of each mode. Every netlist's and model's ports match the abstract. The clock-to-output of ``lvl_valid`` in ``func`` at the smallest load reads 5.019, 2.836 and 1.880 ns at ss, tt and ff (the routed respin trial of run eco-02 gave 5.031, 2.840 and 1.881 ns). Arcs through the SRAMs rest on their typical view with the constraints' derates, so they are estimates. The views are not committed.
+
 Open
 ----
 
