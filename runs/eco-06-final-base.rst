@@ -12,7 +12,7 @@ Item                                   Result
 Edits                                  every anchor net on its expected pin; ECO 1's 8 buffer inputs
                                        and ECO 2's 4 spare flops and 7 spare gates connected; 46 nets
                                        touched, the wires of 31 destroyed
-Cells (``scripts/count_eco_gates.py``) PASS: none added or removed, 21 with changed connections, 11
+Cells (``count_eco_gates.py``)         PASS: none added or removed, 21 with changed connections, 11
                                        spares used; all 954,864 instances (fill included) kept their
                                        master, place and orientation
 Detailed routing                       240 violations after the first pass, 8 a few passes later, then
@@ -28,7 +28,7 @@ Antennas (``check_antennas``)          227 nets against the base's 225: the two 
 GDS (``make eco-gds``)                 28 s
 =====================================  ===============================================================
 
-The router spent most of its passes on the four overlaps that it cannot clear, since the blockage is fixed. 
+The router spent most of its passes on the four overlaps that it cannot clear, since the blockage is fixed.
 
 Sign-off of the respin
 ----------------------
@@ -44,7 +44,9 @@ Check                                  Result
                                        pass, and li1 fails on 63 nets with li1-to-met1 via changes
                                        (``decide_field``, ``eco2_cfg_frame_force_next`` and 61 more;
                                        the trial base of eco-02 gave 48)
-RTL_RESULT
+``--only rtl -j 3``                    PASS, 7 of 7 items (1,982 s); 210 of 88,257 compare points rest
+                                       on 20,000 random cycles (``u_cost`` stage sums), as on the trial
+                                       base
 =====================================  ===============================================================
 
 Layer comparison

@@ -1,5 +1,5 @@
 Run flow-21: repair at global routing (trial, stopped)
-=====================================================
+======================================================
 
 Question
 --------

@@ -1,5 +1,5 @@
 Run flow-22: the repair stage on the routed database, and the first final GDS of the present flow
-===============================================================================================
+=================================================================================================
 
 Run flow-20 rebuilt the layout to detailed routing and its repair stage on the routed database was still running when that work landed. This run started ``make gds`` again on the same build folder (commit 435c14c, whose only flow change since flow-20 is that the repair stage keeps its routed database ahead of its antenna rounds). Only the repair stage ran again; its inputs and settings were those of flow-20.
 

@@ -53,4 +53,4 @@ flow-22,b141a51 (repair stage off: ROUTE_REPAIR 0),final,-1.231,-140.4,-0.077,0,
 eco-03,b141a51 stored pin access with layer jumpers (trial base flow-20 first routing),eco route failed,,,,,,,DRT-1231 on spare_seq_1_mux2_1/S at 70% of the first pass (1 thread)
 eco-04,b141a51 full pin access with layer jumpers (same trial base),eco route failed,,,,,,,DRT-1231 on the same pin at 60% of the first pass (1 thread); jumpers are the common cause
 eco-05,b141a51 stored pin access without jumpers (same trial base),eco route,,,,,0,,312 28 17 0 router violations; NETS section equal to eco-02's; 14 min at 4 threads; 1940 antenna violations; frozen FAIL same 48 nets; layer comparison FAIL same 7 li1 slivers
-eco-06,dc92586 final base of flow-22,eco route,,,,,4,,both ECOs on the final base: 240 8 ... 4 router violations (the base's 4 met2 blockage overlaps of u_lvl_buf/net19491); 0 cells added moved or resized 21 reconnected 11 spares; 227 antenna nets (2 new on ECO 2 nets); equiv 6/6 PASS; frozen FAIL 63 nets with li1-to-met1 via changes; layer comparison FAIL li1 9 differences; 35 min at 4 threads
+eco-06,dc92586 final base of flow-22,eco route,,,,,4,,both ECOs on the final base: 240 8 ... 4 router violations (the base's 4 met2 blockage overlaps of u_lvl_buf/net19491); 0 cells added moved or resized 21 reconnected 11 spares; 227 antenna nets (2 new on ECO 2 nets); equiv 6/6 PASS; rtl 7/7 PASS (1982 s; 210 points on random cycles); frozen FAIL 63 nets with li1-to-met1 via changes; layer comparison FAIL li1 9 differences; 35 min at 4 threads

@@ -41,7 +41,7 @@ Changes since the freeze:
 | Idle power | at most 15% of full load | 12.4% (32.43 of 262.26 mW of standard cells, typical corner, sign-off's slow-corner parasitics of the final database; 98.4% of registers annotated) | `make check-idle-power` in `make signoff`, flow-22, b141a51 |
 | Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | with placement parasitics at the tree stage: clk 3.996 ns insertion (a miss), skew 0.390 ns without derates, path skew 0.920 ns at an SRAM read port (a miss) (flow-19); on the final database with sign-off's slow-corner parasitics: clk 4.699 ns insertion, 0.826 ns skew without derates, 1.133 ns path skew, all misses; pclk 1.204 ns and 0.026 ns; clock slew at typical passes sign-off's 150 ps | `make check-clock-tree` on the tree database of flow-19, e10416d, and in `make signoff` on the final database of flow-22, b141a51 |
 | Global routing | no overflow on met1 to met4 | no overflowing gcell edge (flow-16: 7,105) | flow-19, 0cea41b |
-| Respin | at most 30 gates by ECO, proved against the patched RTL, no change through li1 | both ECOs on the final base of flow-22 (not signed off): no cell added or moved, 11 spares and 21 reconnected cells; equiv 6 of 6 passes; the router leaves only the base's 4 blockage overlaps; li1 changes (63 nets with via changes in the frozen check, 9 li1 differences in the layer comparison) and 2 new antenna violations on ECO 2 nets: misses; on the trial base equiv and rtl pass (eco-02), and stored pin access gives the same routing without the pin access step (eco-03) | eco-06, dc92586; eco-02, 6d88bd5; eco-03, b141a51 |
+| Respin | at most 30 gates by ECO, proved against the patched RTL, no change through li1 | both ECOs on the final base of flow-22 (not signed off): no cell added or moved, 11 spares and 21 reconnected cells; equiv 6 of 6 and rtl 7 of 7 pass; the router leaves only the base's 4 blockage overlaps; li1 changes (63 nets with via changes in the frozen check, 9 li1 differences in the layer comparison) and 2 new antenna violations on ECO 2 nets: misses; on the trial base equiv and rtl pass (eco-02), and stored pin access gives the same routing without the pin access step (eco-03) | eco-06, dc92586; eco-02, 6d88bd5; eco-03, b141a51 |
 | Detailed routing | no router marker, no antenna violation | the routing stage converges to no router violation in ten iterations (48 minutes, 14 threads); after its antenna round with 6,166 diodes, sign-off reads 225 antenna violations and 4 met2 overlaps of one net with the routing blockage of `u_lvl_2`'s keep-out ring, on drawn metal that drc passes; the repair stage on the routed database did not converge (767 router violations after 15 iterations) and is off | `make signoff` on the final GDS of flow-22, b141a51 |
 | Core clock at ss, 1.60 V, 100 C | 12.345 ns | +0.096 ns after repair at placement; +0.005 ns and hold +0.042 ns after the tree (placement parasitics); -0.953 ns setup and -0.089 ns hold with global-routing parasitics | flow-19, e10416d |
 | Floorplan, pins, layers, scan flops, SRAM keep-outs | the plan's rows and column, pin sides, met1 to met4, scan flops only, a met1 and met2 ring at every SRAM side | all pass | `make flow-check`, flow-19, e10416d |
