@@ -2,7 +2,9 @@
 
 source flow/load.tcl
 source flow/checks.tcl
+source flow/wire_rc.tcl
 load_stage 1
+scale_signal_wire_rc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

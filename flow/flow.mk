@@ -161,13 +161,13 @@ $(FLOW_RESULTS)/3_1_place.odb: $(FLOW_BUILD)/sums/place.sha256
 	$(call run_stage,place,flow/place.tcl,$(FLOW_RESULTS)/2_5_pdn.odb,$@)
 
 # Timing repair
-REPAIR_SETTINGS = $(SETUP_SLACK_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN)
-$(eval $(call checksum,repair,$(FLOW_RESULTS)/3_1_place.odb flow/load.tcl flow/checks.tcl flow/repair.tcl $(SDC_FILES),$(REPAIR_SETTINGS),| $(FLOW_RESULTS)/3_1_place.odb))
+REPAIR_SETTINGS = $(SETUP_SLACK_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(EST_SIGNAL_CAP_SCALE)
+$(eval $(call checksum,repair,$(FLOW_RESULTS)/3_1_place.odb flow/load.tcl flow/checks.tcl flow/wire_rc.tcl flow/repair.tcl $(SDC_FILES),$(REPAIR_SETTINGS),| $(FLOW_RESULTS)/3_1_place.odb))
 $(FLOW_RESULTS)/3_2_repair.odb: $(FLOW_BUILD)/sums/repair.sha256
 	$(call run_stage,repair,flow/repair.tcl,$(FLOW_RESULTS)/3_1_place.odb,$@)
 
 # Clock tree
-$(eval $(call checksum,cts,$(FLOW_RESULTS)/3_2_repair.odb flow/load.tcl flow/checks.tcl flow/cts.tcl flow/clone_gates.tcl flow/clock_trunk.tcl $(SDC_FILES),$(REPAIR_SETTINGS) $(HOLD_SLACK_MARGIN) $(CTS_GATE_GROUP) $(CTS_GATE_CELL) $(CTS_GATE_SPAN) $(CTS_TRUNK_FANOUTS) $(CTS_BALANCE_ROUNDS),| $(FLOW_RESULTS)/3_2_repair.odb))
+$(eval $(call checksum,cts,$(FLOW_RESULTS)/3_2_repair.odb flow/load.tcl flow/checks.tcl flow/wire_rc.tcl flow/cts.tcl flow/clone_gates.tcl flow/clock_trunk.tcl $(SDC_FILES),$(REPAIR_SETTINGS) $(HOLD_SLACK_MARGIN) $(CTS_GATE_GROUP) $(CTS_GATE_CELL) $(CTS_GATE_SPAN) $(CTS_TRUNK_FANOUTS) $(CTS_BALANCE_ROUNDS),| $(FLOW_RESULTS)/3_2_repair.odb))
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_BUILD)/sums/cts.sha256
 	$(call run_stage,cts,flow/cts.tcl,$(FLOW_RESULTS)/3_2_repair.odb,$@)
 
@@ -182,7 +182,7 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_BUILD)/sums/drt.sha256
 	$(call run_stage,drt,flow/drt.tcl,$(FLOW_RESULTS)/5_1_grt.odb,$@)
 
 # Repair with extracted parasitics on the routed database
-$(eval $(call checksum,route_repair,$(FLOW_RESULTS)/5_2_route.odb flow/load.tcl flow/checks.tcl flow/route_repair.tcl flow/route_extract.tcl $(SDC_FILES),$(ROUTE_REPAIR) $(ROUTE_THREADS) $(SLEW_MARGIN) $(CAP_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_REPAIR_ANTENNA_ROUNDS) $(ROUTE_REPAIR_ANTENNA_MARGIN) $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION),| $(FLOW_RESULTS)/5_2_route.odb))
+$(eval $(call checksum,route_repair,$(FLOW_RESULTS)/5_2_route.odb flow/load.tcl flow/checks.tcl flow/route_repair.tcl flow/route_extract.tcl $(ROUTE_RCX_SLOW) $(ROUTE_RCX_FAST) $(SDC_FILES),$(ROUTE_REPAIR) $(ROUTE_THREADS) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_REPAIR_ANTENNA_ROUNDS) $(ROUTE_REPAIR_ANTENNA_MARGIN) $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION),| $(FLOW_RESULTS)/5_2_route.odb))
 $(FLOW_RESULTS)/5_3_route_repair.odb: $(FLOW_BUILD)/sums/route_repair.sha256
 	$(call run_stage,route_repair,flow/route_repair.tcl,$(FLOW_RESULTS)/5_2_route.odb,$@)
 

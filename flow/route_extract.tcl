@@ -5,6 +5,6 @@
 
 read_db $::env(FLOW_INPUT)
 define_process_corner -ext_model_index 0 routed
-extract_parasitics -ext_model_file $::env(RCX_RULES) -lef_res
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES) -lef_res
 write_spef $::env(EXTRACT_SPEF)
 puts "flow: wrote $::env(EXTRACT_SPEF)"

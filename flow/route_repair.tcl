@@ -8,15 +8,17 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed wires in a session of its own (flow/route_extract.tcl)
-# The kit's OpenRCX rules give one corner, used for both.
+# Extract the routed wires in a session of its own for each corner (flow/route_extract.tcl)
+# The slow corner takes the kit's maximum RC rules and the fast one its minimum, as sign-off
+# and the views do. The platform's single rule set read 2,011 slew-limit pins on the routed
+# database of run flow-22, where sign-off read 3,009.
 proc extract_routed {name} {
-    set spef $::env(FLOW_REPORTS)/$name.spef
-    set log [file rootname $spef]_extract.log
-    if {[catch {exec env EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit flow/route_extract.tcl >$log 2>@1} message]} {
-        error "extraction of $::env(FLOW_INPUT) failed ($message); see $log"
-    }
-    foreach corner {slow fast} {
+    foreach corner {slow fast} rules [list $::env(ROUTE_RCX_SLOW) $::env(ROUTE_RCX_FAST)] {
+        set spef $::env(FLOW_REPORTS)/${name}_$corner.spef
+        set log [file rootname $spef]_extract.log
+        if {[catch {exec env EXTRACT_SPEF=$spef EXTRACT_RULES=$rules openroad -no_init -no_splash -exit flow/route_extract.tcl >$log 2>@1} message]} {
+            error "extraction of $::env(FLOW_INPUT) failed ($message); see $log"
+        }
         read_spef -corner $corner $spef
     }
 }
@@ -83,7 +85,7 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, capacitance, setup and hold with the routed parasitics
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 
