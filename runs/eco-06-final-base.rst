@@ -68,9 +68,30 @@ It compared 63 layers through li1 (licon included) and one unlisted layer in abo
    compare_layers: 9 difference polygons in all
    compare_layers: FAIL (1)
 
+Where the via changes come from
+-------------------------------
+
+A later reading of the two DEF files that the frozen check wrote (its start and final layouts), by a script that was not committed: it lists each net's li1-to-met1 vias (via and place) in both, and places each changed via on the cell pin of its net whose box holds it, in the base and the respin databases. The frozen check's 63 nets are exactly the nets whose via list changed, and each of them has at least one via at a place where the base had none, or none where the base had one.
+
+=====================================  ===============================================================
+Cause                                  Vias added and removed
+=====================================  ===============================================================
+Nets that neither ECO touched          19 added and 19 removed on 17 and 18 nets, almost all beside the
+                                       west edge of ``u_lvl_2`` (x 3,009 to 3,022 um), where the base's
+                                       4 blockage overlaps stand, and two beside ECO 2's cells in
+                                       ``u_apb``: the router rerouted neighbours while it worked there
+Spare outputs                          9 added: a spare's output has no net in the base, so no via
+Other pins of the touched nets         55 added and 61 removed on 32 and 27 nets; 45 pins have both:
+                                       at 17 of them the via keeps its place and changes net (tie
+                                       moves of ECO 1 and spare inputs taken off their tie nets), at 28
+                                       the router reached the pin at another access point
+=====================================  ===============================================================
+
+So a round that leaves li1 unchanged needs three things: a base on which the router has nothing left to repair (or the other nets held as special wires while the touched nets are routed), each touched pin reached at its base via's access point, and a via on every spare output in the base. Whether the frozen check then also counts the 17 vias that keep their place but change net was not tried.
+
 Open
 ----
 
-- The frozen check and the layer comparison: each pin's base via must be kept; see run eco-03.
+- The frozen check and the layer comparison: see the causes above.
 - The two new antenna violations on ECO 2 nets: a metal-only respin can add no diode, and the layer jumpers stopped the router (eco-03).
 - The respin's timing, electrical, DRC and LVS groups did not run.

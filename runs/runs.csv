@@ -54,3 +54,4 @@ eco-03,b141a51 stored pin access with layer jumpers (trial base flow-20 first ro
 eco-04,b141a51 full pin access with layer jumpers (same trial base),eco route failed,,,,,,,DRT-1231 on the same pin at 60% of the first pass (1 thread); jumpers are the common cause
 eco-05,b141a51 stored pin access without jumpers (same trial base),eco route,,,,,0,,312 28 17 0 router violations; NETS section equal to eco-02's; 14 min at 4 threads; 1940 antenna violations; frozen FAIL same 48 nets; layer comparison FAIL same 7 li1 slivers
 eco-06,dc92586 final base of flow-22,eco route,,,,,4,,both ECOs on the final base: 240 8 ... 4 router violations (the base's 4 met2 blockage overlaps of u_lvl_buf/net19491); 0 cells added moved or resized 21 reconnected 11 spares; 227 antenna nets (2 new on ECO 2 nets); equiv 6/6 PASS; rtl 7/7 PASS (1982 s; 210 points on random cycles); frozen FAIL 63 nets with li1-to-met1 via changes; layer comparison FAIL li1 9 differences; 35 min at 4 threads
+flow-23,4ad163b (wire estimate 1.6x; slew margin 30%; hold margin 0.15 ns),final,-2.675,-11.29,-0.237,3,0,2916604,repair 3002 s cts 1418 s grt 851 s (3 SRAM pin-edge overflows passed on) drt 3794 s (0 violations; 1410 antenna nets to 102 with 3803 diodes); make signoff SIGNOFF FAIL 24 passed; routing failed only on its stale pending row; open: setup 16 endpoints (u_above_1 SRAM port 1 reads) hold -0.237 ns tt (42) slew 357 pins cap 17 SRAM outputs antenna 102 nets port register 0.971 ns; clock tree 4.772/1.359/1.579 ns; signoff run 4052 s; make signoff 1 h 16 min 34.2 GB
