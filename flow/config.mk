@@ -111,8 +111,9 @@ export DRT_ANTENNA_ROUNDS = 1
 
 # Repair on the routed database
 # 1 repairs and routes again; 0 passes the routed database on. In run flow-22 the router
-# had not converged after the repair (767 violations after 15 iterations, 2 h 5 min).
-export ROUTE_REPAIR = 0
+# had not converged after the repair (767 violations after 15 iterations, 2 h 5 min), with
+# 3,619 slew misses to repair; run flow-23 left 357 slew pins and 16 setup endpoints to it.
+export ROUTE_REPAIR = 1
 # OpenRCX rules of the kit for the routed database's slow and fast corners
 export ROUTE_RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ROUTE_RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
@@ -120,8 +121,12 @@ export ROUTE_RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky
 # margins are smaller than those before routing, which allow for the wires' estimate.
 export ROUTE_SLEW_MARGIN = 10
 export ROUTE_CAP_MARGIN = 10
-export ROUTE_SETUP_MARGIN = 0.0
-export ROUTE_HOLD_MARGIN = 0.03
+# Hold is repaired at the slow and fast corners only, and sign-off's typical corner read up to
+# 0.090 ns less slack than the fast one on the hold misses of run flow-23 (input paths, whose
+# clock arrives later at typical): the hold margin covers that. 1,091 endpoints had less than
+# 0.15 ns of hold slack at the fast corner there, and 153 less than 0.10 ns.
+export ROUTE_SETUP_MARGIN = 0.05
+export ROUTE_HOLD_MARGIN = 0.12
 # Rounds of antenna repair after the repair's routing, and the margin on the antenna ratio
 # that leaves room for the later rerouting (flow-19: 225 nets still broke the rule after
 # the routing stage's one round).
