@@ -115,4 +115,4 @@ The abstract has no antenna data. A net that crosses the block's edge can theref
 Sign-off
 --------
 
-The block is not signed off yet. In its latest final database and GDS (run flow-23) the kit's DRC deck finds nothing, LVS puts every pin and port on its net and the router's rules hold, but setup on 16 SRAM read paths, hold on scan-input and shift paths, slew on 357 pins, 17 SRAM outputs over their capacitance limit, 102 antenna violations and the clock tree stay open. ``make views`` built the 16 views of the previous database (run flow-22), not of this one, and with the block not signed off none has been delivered. The sign-off figures of the latest run are in the project's overview (*imd_engine*, Targets and results). Sign-off of the block covers its DRC, LVS, antenna rules, timing in both modes at the three corners, clock tree, static IR drop within its 3% share and its function against the RTL. Your timing with both clocks' trees balanced, the chip's IR drop up to the block's edges, the nets that cross the block's edge and the DRC of the assembled chip are yours to check.
+The block is not signed off yet. In its latest final database and GDS (run flow-24, the repair on the routed database included) the kit's DRC deck finds nothing, LVS puts every pin and port on its net and the router's rules hold, but setup on 7 SRAM read paths, hold on 16 shift paths, slew on 269 pins, 15 SRAM outputs over their capacitance limit, 15 antenna violations, port-register clock arrivals and the clock tree stay open. The flow has since moved the SRAMs 0.8 um down onto the global-routing cells (run flow-26, routed globally only), so the next layout differs. ``make views`` built the 16 views of an earlier database (run flow-22), not of this one, and with the block not signed off none has been delivered. The sign-off figures of the latest run are in the project's overview (*imd_engine*, Targets and results). Sign-off of the block covers its DRC, LVS, antenna rules, timing in both modes at the three corners, clock tree, static IR drop within its 3% share and its function against the RTL. Your timing with both clocks' trees balanced, the chip's IR drop up to the block's edges, the nets that cross the block's edge and the DRC of the assembled chip are yours to check.

@@ -46,10 +46,16 @@ export FLOOR_CHANNEL = 60
 export FLOOR_EDGE_CHANNEL = 60
 # Rows between the north and south SRAMs and the core edge, for the port that faces it
 export FLOOR_SRAM_EDGE_GAP = 40
+# Depth of the soft placement blockage along the pin edge of each SRAM that faces the core (um, 0: none)
+# Run flow-25: 25 um took the SRAM read-data nets that global routing detoured from 55 to 38.
+export FLOOR_SRAM_PIN_BAND = 25
 
-# SRAM top edges sit 0.8 um above a multiple of 6.9 um, where their top pins routed.
+# SRAM top edges sit on a multiple of 6.9 um, the global-routing cell. At 0.8 um above one
+# (runs flow-19 to flow-25), the cells that held the top pins also held 0.8 um of the macro,
+# and global routing led up to 55 SRAM read-data nets round detours of up to 1.4 mm; with the
+# edges on the cells none (run flow-24's experiments, run flow-26).
 export FLOOR_MACRO_PITCH = 6.9
-export FLOOR_MACRO_TOP_OFFSET = 0.8
+export FLOOR_MACRO_TOP_OFFSET = 0
 
 # Routing layers
 export MIN_ROUTING_LAYER = met1

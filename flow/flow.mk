@@ -135,7 +135,7 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_BUILD)/sums/floorplan.sha256
 	$(call run_stage,floorplan,flow/floorplan.tcl,$(FLOW_RESULTS)/1_synth.odb,$@)
 
 # Macro placement
-$(eval $(call checksum,macros,$(FLOW_RESULTS)/2_1_floorplan.odb flow/load.tcl flow/macros.tcl,$(FLOOR_SETTINGS) $(FLOOR_SRAM_EDGE_GAP),| $(FLOW_RESULTS)/2_1_floorplan.odb))
+$(eval $(call checksum,macros,$(FLOW_RESULTS)/2_1_floorplan.odb flow/load.tcl flow/macros.tcl,$(FLOOR_SETTINGS) $(FLOOR_SRAM_EDGE_GAP) $(FLOOR_SRAM_PIN_BAND),| $(FLOW_RESULTS)/2_1_floorplan.odb))
 $(FLOW_RESULTS)/2_2_macros.odb: $(FLOW_BUILD)/sums/macros.sha256
 	$(call run_stage,macros,flow/macros.tcl,$(FLOW_RESULTS)/2_1_floorplan.odb,$@)
 

@@ -141,6 +141,37 @@ if {$edge_gap > 0} {
     }
 }
 
+# Block the rows along each SRAM's pin edge that faces the core softly
+# The pins leave the SRAM upward on met4 and turn onto met3 and met2 in the first two rows
+# of global routing cells beyond the keep-out ring. Where the neighbour manager's logic filled
+# those rows, global routing took 17 of the read-data nets of u_above_1 round detours of 1.2 to
+# 2.9 mm (run flow-23: up to 558.6 fF on a pin of a 27.56 fF limit). The band leaves the rows to
+# the capture registers, which the placement stage puts there after global placement.
+set band [expr {round($::env(FLOOR_SRAM_PIN_BAND) * $dbu)}]
+if {$band > 0} {
+    foreach inst $srams {
+        set box [$inst getBBox]
+        set top 0
+        set bottom 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            set pin [$iterm getBBox]
+            if {[$box yMax] - [$pin yMax] < $dbu} {incr top}
+            if {[$pin yMin] - [$box yMin] < $dbu} {incr bottom}
+        }
+        foreach {count low high} [list $top [$box yMax] [expr {[$box yMax] + $band}] $bottom [expr {[$box yMin] - $band}] [$box yMin]] {
+            # A side with no pins, or one that faces the core edge (blocked above), gets no band
+            if {$count == 0 || $low < [$core yMin] || $high > [$core yMax]} continue
+            if {[$core yMax] - [$box yMax] <= 2 * $edge_gap * $dbu && $low == [$box yMax]} continue
+            if {[$box yMin] - [$core yMin] <= 2 * $edge_gap * $dbu && $high == [$box yMin]} continue
+            set blockage [odb::dbBlockage_create $block [$box xMin] $low [$box xMax] $high]
+            $blockage setSoft
+            puts [format "flow: soft blockage of %.1f um along the %d pins of %s at y %.1f" \
+                $::env(FLOOR_SRAM_PIN_BAND) $count [$inst getName] [expr {double($low) / $dbu}]]
+        }
+    }
+}
+
 # Keep met1 and met2 routing off the SRAM edges
 # Routed wires crossed into the SRAMs' met1 at their edges (run flow-12). A 3 um ring on met1
 # and met2 keeps the router off. The SRAM pins are on met3 and met4, which stay open.

@@ -4,13 +4,11 @@
 
 ![Routed imd_engine](runs/imd_engine_routed.png)
 
-The picture shows the final GDS of run flow-23 (`flow/layout_image.py`): the north and south SRAM rows with their keep-out rings, the levels column at the east end, and the routed spine between them.
+The picture shows the final GDS of run flow-24 (`flow/layout_image.py`): the north and south SRAM rows with their keep-out rings, the levels column at the east end, and the routed spine between them.
 
-The design is not signed off. Run flow-23 rebuilt the layout from the repair stage on with a wire estimate scaled to the routed wires, and `make signoff` on its final GDS (commit 4ad163b) ends in SIGNOFF FAIL with 24 groups passed. Equivalence, the rtl check, gatesim, crossings, placement, grid, macros, power, IR drop, parasitics, corners, constraints and exceptions pass; the kit's DRC deck finds nothing in the GDS, LVS puts every pin and port on its net, and the router's rules hold on the drawn metal. Still open (each in `signoff/pending`): setup -2.675 ns on 16 endpoints, all reads of one SRAM's second port, whose outputs are also the 17 capacitance misses; hold -0.237 ns on scan-input and shift paths; slew over 0.75 ns on 357 pins at the slow corner; 102 nets over the antenna ratio; and the first register of one scan chain, 0.971 ns from the mean clock arrival.
+The design is not signed off. Run flow-24 repaired flow-23's routed database with extracted parasitics (`ROUTE_REPAIR = 1`, commit 47f1b29), and `make signoff` on its final GDS ends in SIGNOFF OPEN with 25 groups passed and none failed. Equivalence, the rtl check, gatesim, crossings, routing, DRC, LVS, placement, grid, macros, power, IR drop, parasitics, corners, constraints and exceptions pass. Still open (each in `signoff/pending`): setup -2.554 ns on 7 reads of one SRAM's second port, whose outputs are also the 15 capacitance misses; hold -0.216 ns on 16 shift paths; slew over 0.75 ns on 269 pins at the slow corner; 15 antenna nets into SRAM inputs; and clock arrivals at port registers. The repair's antenna rounds routed two clock trunk nets again, 380 and 279 um longer, which made hold, the port registers and the clock tree worse than in flow-23 (run flow-24).
 
-The routing group failed in that run only because its pending row was still listed; the row is removed.
-
-The final database is the routing stage's own, with its antenna round. The repair stage on the routed database is off (`ROUTE_REPAIR = 0`): in run flow-22 its router had 767 violations left after 15 iterations of a repair that touched 9,978 nets. The stages before routing now see most of what routing adds (run flow-23: 3,009 slew pins fell to 357 and 356 setup endpoints to 16), so what is left is a small repair for that stage, which was not run. Of the project's checks on the final database, the clock tree's insertion delay, skew and path skew miss; idle power, spares, utilization, scan and reset pass (figures in the table).
+The SRAM read paths miss because global routing led their nets round detours of up to 1.4 mm: with each SRAM's top edge 0.8 um above a multiple of the 6.9 um global-routing cell, the cells that hold the top pins also hold part of the macro and have almost no way out upward. The flow now puts the edges on the cells (`FLOOR_MACRO_TOP_OFFSET = 0`) and keeps a soft blockage along each pin edge (`FLOOR_SRAM_PIN_BAND = 25`). Run flow-26, a trial of these settings to global routing, had no detoured read-data net and, for the first time, met setup at global routing (+0.421 ns); 12 gcell edges overflow at the source SRAMs' east edges. That floorplan has not been routed or signed off: `make signoff` at this commit rebuilds the layout with it, and the figures below that name flow-24 come from commit 47f1b29's floorplan.
 
 ## RTL freeze
 
@@ -34,23 +32,23 @@ Changes since the freeze:
 | Crossing payloads under resets | a payload changes only while its receiver is idle | no assertion failure in 6,000 reset pulses | rtl-08, 5cd056d |
 | Cells | 215,000 logic cells planned at `LANES` 8 (the statement of work estimated about 37,000), at most 430,000 | 218,810 at synthesis, 209,587 without buffers and ties: passes | `signoff --only size` on the synthesis of a98a81b (rtl-13) |
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
-| Outline | rectangle, 1.5:1, 45% at the first floorplan; die area at most 9,480,000 um2 | 3,770.07 x 2,513.38 um (9,475,687 um2), 45.1% at the first floorplan; on the final database the die and core match the floorplan, 47.6% cell and 59.5% core utilization with the SRAMs | rtl-02; `make check-utilization` in `make signoff`, flow-23, 4ad163b |
-| Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,676 or 3,677 flops in each clk chain with the spare flops, 113 in the pclk chain; chain ends 424 to 525 um from their `scan_out` pins (flow-19); shift simulation passes on the final netlist | `make scan-sim` in `make signoff`, flow-23, 4ad163b |
-| Reset, four-state | no control output unknown after reset | none unknown at 679 samples of the synthesized netlist | `make reset-sim` in `make signoff`, flow-23, 4ad163b |
-| Spare cells | inverters, NAND2, NOR2, muxes, buffers and scan flops; at least 2% of cell area; every cell within 60 um | 1,583 groups, each with every kind, 464 of them with a scan flop on a clock leaf and in a chain; on the final database 3.55% of cell area, farthest cell 57.1 um from a spare gate and 107.8 um from a spare flop | `make check-spares` in `make signoff`, flow-23, 4ad163b |
-| Idle power | at most 15% of full load | 12.0% (32.59 of 271.08 mW of standard cells, typical corner, sign-off's slow-corner parasitics of the final database; 98.4% of registers annotated) | `make check-idle-power` in `make signoff`, flow-23, 4ad163b |
-| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | with placement parasitics at the tree stage: clk 3.996 ns insertion (a miss), skew 0.390 ns without derates, path skew 0.920 ns at an SRAM read port (a miss) (flow-19); on the final database with sign-off's slow-corner parasitics: clk 4.772 ns insertion at `spare_flop_0`, 1.359 ns skew without derates, 1.579 ns path skew, all misses (flow-22: 4.699, 0.826 and 1.133 ns); pclk 1.212 ns and 0.027 ns; clock slew at typical passes sign-off's 150 ps | `make check-clock-tree` on the tree database of flow-19, e10416d, and in `make signoff`, flow-23, 4ad163b |
-| Global routing | no overflow on met1 to met4 | no overflowing gcell edge in flow-19 to flow-22 (flow-16: 7,105); after the larger repair of flow-23, 3 edges over by one route each at SRAM pin edges of no capacity, passed on to the detailed router, which ends with no violation: a miss of the target | flow-19, 0cea41b; flow-23, 4ad163b |
+| Outline | rectangle, 1.5:1, 45% at the first floorplan; die area at most 9,480,000 um2 | 3,770.07 x 2,513.38 um (9,475,687 um2), 45.1% at the first floorplan; on the final database the die and core match the floorplan, 47.7% cell and 59.6% core utilization with the SRAMs | rtl-02; `make check-utilization` in `make signoff`, flow-24, 47f1b29 |
+| Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,676 or 3,677 flops in each clk chain with the spare flops, 113 in the pclk chain; chain ends 424 to 525 um from their `scan_out` pins (flow-19); shift simulation passes on the final netlist | `make scan-sim` in `make signoff`, flow-24, 47f1b29 |
+| Reset, four-state | no control output unknown after reset | none unknown at 679 samples of the synthesized netlist | `make reset-sim` in `make signoff`, flow-24, 47f1b29 |
+| Spare cells | inverters, NAND2, NOR2, muxes, buffers and scan flops; at least 2% of cell area; every cell within 60 um | 1,583 groups, each with every kind, 464 of them with a scan flop on a clock leaf and in a chain; on the final database 3.54% of cell area, farthest cell 57.1 um from a spare gate and 107.8 um from a spare flop | `make check-spares` in `make signoff`, flow-24, 47f1b29 |
+| Idle power | at most 15% of full load | 12.0% (32.62 of 271.13 mW of standard cells, typical corner, sign-off's slow-corner parasitics of the final database; 98.4% of registers annotated) | `make check-idle-power` in `make signoff`, flow-24, 47f1b29 |
+| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | with placement parasitics at the tree stage: clk 3.996 ns insertion (a miss), skew 0.390 ns without derates, path skew 0.920 ns at an SRAM read port (a miss) (flow-19); on the final database with sign-off's slow-corner parasitics: clk 4.772 ns insertion at `spare_flop_0`, 1.359 ns skew without derates, 1.579 ns path skew, all misses (flow-22: 4.699, 0.826 and 1.133 ns); after flow-24's repair on the routed database, whose antenna rounds routed two trunk nets again: 5.293 ns, 1.859 ns and 2.173 ns; pclk 1.212 ns and 0.027 ns; clock slew at typical passes sign-off's 150 ps | `make check-clock-tree` on the tree database of flow-19, e10416d, and in `make signoff`, flow-23, 4ad163b, and flow-24, 47f1b29 |
+| Global routing | no overflow on met1 to met4 | no overflowing gcell edge in flow-19 to flow-22 (flow-16: 7,105); after the larger repair of flow-23, 3 edges over by one route each at SRAM pin edges of no capacity, passed on to the detailed router, which ends with no violation: a miss of the target; with the SRAM top edges on the global-routing cells (flow-26, a trial at 4 threads), 12 edges, all at the source SRAMs' east edges, which lie inside a cell: a miss | flow-19, 0cea41b; flow-23, 4ad163b; flow-26 |
 | Respin | at most 30 gates by ECO, proved against the patched RTL, no change through li1 | both ECOs on the final base of flow-22 (not signed off): no cell added or moved, 11 spares and 21 reconnected cells; equiv 6 of 6 and rtl 7 of 7 pass; the router leaves only the base's 4 blockage overlaps; li1 changes (63 nets with via changes in the frozen check, 9 li1 differences in the layer comparison) and 2 new antenna violations on ECO 2 nets: misses; on the trial base equiv and rtl pass (eco-02), and stored pin access gives the same routing without the pin access step (eco-03); the respin was not built on the base of flow-23 | eco-06, dc92586; eco-02, 6d88bd5; eco-03, b141a51 |
-| Detailed routing | no router marker, no antenna violation | the routing stage converges to no router violation (34 minutes, 14 threads), and again after its antenna round with 3,803 diodes; sign-off's routing group finds no broken rule, and 102 nets over the antenna ratio (flow-22: 225 and 4 blockage overlaps); the repair stage on the routed database did not converge in flow-22 (767 router violations after 15 iterations) and is off | `make signoff`, flow-23, 4ad163b |
-| Core clock at ss, 1.60 V, 100 C | 12.345 ns | with the signal wire estimate at 1.6 times the platform's: -1.077 ns after repair at placement and -0.771 ns after the tree (RSZ-0062); -1.009 ns setup (TNS -3.057 ns) and -0.222 ns hold with global-routing parasitics; -2.419 ns (TNS -8.511 ns) and -0.177 ns hold with the kit's maximum and minimum RC extraction of the routed database | flow-23, 4ad163b |
+| Detailed routing | no router marker, no antenna violation | the routing stage converges to no router violation (34 minutes, 14 threads), and again after its antenna round (flow-23); the repair stage on the routed database routes its 709 changed nets and two antenna rounds to no router violation in 53 minutes, and sign-off's routing group finds no broken rule; 15 nets over the antenna ratio (flow-23: 102, flow-22: 225) | `make signoff`, flow-24, 47f1b29 |
+| Core clock at ss, 1.60 V, 100 C | 12.345 ns | flow-24's floorplan: -0.771 ns after the tree and -1.009 ns with global-routing parasitics (flow-23); -2.089 ns (TNS -3.869 ns) after the repair on the routed database, with the kit's maximum-RC extraction; with the SRAM edges on the global-routing cells (flow-26, trial): -0.020 ns after the tree and +0.421 ns setup, -0.143 ns hold with global-routing parasitics | flow-23, 4ad163b; flow-24, 47f1b29; flow-26 |
 | Floorplan, pins, layers, scan flops, SRAM keep-outs | the plan's rows and column, pin sides, met1 to met4, scan flops only, a met1 and met2 ring at every SRAM side | all pass | `make flow-check`, flow-19, e10416d |
 | Constraints before routing | `signoff --early` | lock, exceptions, constrained, sdc and placement pass | `make flow-early`, flow-19, e10416d |
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, flow-19, e10416d |
 | Equivalence with the RTL | the final netlist matches the RTL | synthesized netlist: every register paired, 208 of 88,245 compare points resting on 20,000 random cycles | `signoff --only rtl` on the synthesis of a98a81b (rtl-13) |
 | Static IR drop | 3% (the grid is sized for 1.5%) | 0.90% on VDD, 0.93% on VSS with the 300 um met4 pitch (OpenROAD's analysis on flow-16's tree database); sign-off read 0.76% on flow-12's GDS with the old grid | flow-17 |
-| Sign-off timing and electrical | no negative slack in either mode at any corner; Liberty's and the constraints' limits | setup -2.675 ns on 16 endpoints, all reads of port 1 of `u_above_1`'s SRAM; hold -0.237 ns at typical (42 endpoints), -0.147 ns at fast (68), from `scan_in[1]` into `spare_flop_0` and on shift paths; 357 pins over the slow corner's slew limit (up to 2.393 ns), 17 SRAM outputs of `u_above_1` over their capacitance limit (up to 558.6 fF); `spare_flop_0` 0.971 ns from the mean arrival against 0.5 ns (flow-22: -1.231 ns on 356 endpoints, 3,009 slew pins) | `make signoff`, flow-23, 4ad163b |
-| LVS, DRC | no short, open or misplaced pin; the kit's decks clean | lvs: every pin and port on its net (11 items pass); drc: the kit's deck finds nothing (3 items pass) (flow-12's GDS: 8,896 shorts, 35,378 DRC markers) | `make signoff`, flow-23, 4ad163b |
+| Sign-off timing and electrical | no negative slack in either mode at any corner; Liberty's and the constraints' limits | setup -2.554 ns on 7 endpoints, reads of port 1 of `u_above_1`'s SRAM over global-routing detours (-1.043 ns at typical, -0.113 ns at fast); hold -0.216 ns at typical (16 endpoints), -0.149 ns at fast (15), -0.152 ns at slow (3), shift paths behind a rerouted trunk net; 269 pins over the slow corner's slew limit (up to 2.020 ns); 15 SRAM outputs of `u_above_1` over their capacitance limit (up to 511.0 fF); `spare_flop_0` 1.228 ns from the mean arrival against 0.5 ns, and 133 registers over 1.2 ns in shift (flow-23: -2.675 ns on 16 endpoints, hold -0.237 ns, 357 slew pins) | `make signoff`, flow-24, 47f1b29 |
+| LVS, DRC | no short, open or misplaced pin; the kit's decks clean | lvs: every pin and port on its net (11 items pass); drc: the kit's deck finds nothing (3 items pass) (flow-12's GDS: 8,896 shorts, 35,378 DRC markers) | `make signoff`, flow-24, 47f1b29 |
 
 Open items stand in `signoff/pending`.
 
@@ -97,7 +95,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
     make eco-gds ECO="1 2"      # the respin's GDS
     make eco-signoff ECO="1 2"  # sign-off of the respin from the patched copy
 
-A rebuild from an empty build folder takes, at 12 threads (14 in the detailed router): synthesis 3 minutes, floorplan to grid under 1 and placement 15 (run flow-20); then repair 50, clock tree 24, global routing 14 and detailed routing 63 with its antenna round (run flow-23). The repair stage on the routed database, now off, takes 6 minutes to extract both corners and pass the database on; fill takes 2 minutes and the GDS under 1 (flow-23). On the final GDS, `signoff run` took 68 minutes and the project's checks after it 9; the whole target took 1 h 16 min with a peak of 34.2 GB in one process (`/usr/bin/time -v`, flow-23). So `make signoff` from an empty build folder takes about 4 h 10 min with the repair stage off, which fits one eight-hour session.
+A rebuild from an empty build folder takes, at 12 threads (14 in the detailed router): synthesis 3 minutes, floorplan to grid under 1 and placement 15 (run flow-20); then repair 50, clock tree 24, global routing 14 and detailed routing 63 with its antenna round (run flow-23). The repair stage on the routed database, now on, took 53 minutes (run flow-24); fill takes 2 minutes and the GDS under 1 (flow-23). On the final GDS, `signoff run` took 68 minutes alone (flow-23) and 91 minutes beside other runs (flow-24), and the project's checks after it 9; the whole target took 1 h 16 min with a peak of 34.2 GB (flow-23) and 1 h 44 min with 38.6 GB beside other runs (flow-24, `/usr/bin/time -v`). So `make signoff` from an empty build folder takes about 5 h with the repair stage on, which fits one eight-hour session; the new floorplan's stage times at 12 threads have not been measured (its trial, flow-26, ran at 4).
 
 Each flow stage saves a database in `build/flow/results` and reruns only when the checksum of its inputs changes. The project's own checks are described in `scripts/README.rst` and can be run one by one (`make scan-sim`, `reset-sim`, `check-utilization`, `check-spares`, `check-clock-tree`, `check-idle-power`).
 
