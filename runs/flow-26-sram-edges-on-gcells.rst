@@ -40,7 +40,7 @@ Every overflowing edge lies in the column of cells from x = 538.2 to 545.1 um, w
 Detailed routing
 ----------------
 
-``make drt`` started on this global routing at 14 threads; its first iterations read 145,690 and then 80,083 violations. The session ended before it converged, and no later stage of this floorplan has run.
+``make drt`` started on this global routing at 14 threads; its first two iterations read 145,690 and 80,083 violations, and it was stopped there to free the machine for a check of the commit from a clean checkout. No later stage of this floorplan has run.
 
 Open
 ----

@@ -57,4 +57,4 @@ eco-06,dc92586 final base of flow-22,eco route,,,,,4,,both ECOs on the final bas
 flow-23,4ad163b (wire estimate 1.6x; slew margin 30%; hold margin 0.15 ns),final,-2.675,-11.29,-0.237,3,0,2916604,repair 3002 s cts 1418 s grt 851 s (3 SRAM pin-edge overflows passed on) drt 3794 s (0 violations; 1410 antenna nets to 102 with 3803 diodes); make signoff SIGNOFF FAIL 24 passed; routing failed only on its stale pending row; open: setup 16 endpoints (u_above_1 SRAM port 1 reads) hold -0.237 ns tt (42) slew 357 pins cap 17 SRAM outputs antenna 102 nets port register 0.971 ns; clock tree 4.772/1.359/1.579 ns; signoff run 4052 s; make signoff 1 h 16 min 34.2 GB
 flow-24,flow-23's routed database with ROUTE_REPAIR 1 (hold margin 0.12 ns; setup margin 0.05 ns),final,-2.554,-5.012,-0.216,3,0,2922140,route repair 53 min: 146 slew 17 cap violations; 252 hold buffers; 709 nets routed again to 0 violations; antenna 114 to 37 to 15 with 809 and 231 diodes; trunk nets clknet_trunk_clk_0_0_0_0 and _3_3_3_1 rerouted 380 and 279 um longer by the antenna rounds; make signoff SIGNOFF OPEN 25 passed; open: setup 7 endpoints (u_above_1 SRAM reads over global-routing detours) hold -0.216 ns tt (16) slew 269 pins cap 15 antenna 15 port register 1.228 ns and 133 shift registers over 1.2 ns; clock tree 5.293/1.859/2.173 ns; signoff run 5446 s; make signoff 1 h 44 min 38.6 GB
 flow-25,4ad163b with FLOOR_SRAM_PIN_BAND 25 (trial at 4 threads),global route,-0.926,-1.851,-0.028,6,,2892857,repair -0.302 ns cts -1.666 ns; 6 overflowing edges all at x 538.2 to 545.1 um; 38 SRAM read-data nets detoured by global routing (flow-23: 55); its tree database served the global-route experiments of flow-24
-flow-26,4ad163b with FLOOR_SRAM_PIN_BAND 25 and FLOOR_MACRO_TOP_OFFSET 0 (trial at 4 threads),global route,0.421,0.000,-0.143,12,,2887880,repair -0.232 ns cts -0.020 ns; setup met at global routing; 0 SRAM read-data nets detoured; 12 overflowing edges all at the source SRAMs' east edge (x 538.2 to 545.1 um); flow-check and flow-early pass; detailed routing started and not finished in the session
+flow-26,4ad163b with FLOOR_SRAM_PIN_BAND 25 and FLOOR_MACRO_TOP_OFFSET 0 (trial at 4 threads),global route,0.421,0.000,-0.143,12,,2887880,repair -0.232 ns cts -0.020 ns; setup met at global routing; 0 SRAM read-data nets detoured; 12 overflowing edges all at the source SRAMs' east edge (x 538.2 to 545.1 um); flow-check and flow-early pass; detailed routing stopped after two iterations (145690 and 80083 violations)
