@@ -287,11 +287,11 @@ East column               ``u_lvl_0``, ``u_lvl_1``,       FS, N, N
                           ``u_lvl_2``
 ========================  ==============================  ======================================
 
-The data pins of each SRAM are met4 on its horizontal edges, and the address and control pins are met3 on its vertical edges, port 0 on the left. Each SRAM turns its busier data port to the spine: the read port of the source and above-row SRAMs, and the write port of the reconstruction and levels SRAMs. No SRAM is rotated. The channels between SRAMs are at least 60 um wide and carry the second port and the address pins, and soft blockages keep the placer from filling them. The SRAMs of the north and south rows, and the top and bottom SRAMs of the levels column, stand at least 40 um and less than 40 um plus 6.9 um from the core edge, with each top edge on a multiple of 6.9 um, the edge of a global-routing cell. Global routing finds almost no way upward out of a cell that holds part of a macro: with the top edges 0.8 um above such a multiple, the cells that held the top pins also held 0.8 um of the macro, and up to 55 read-data nets took detours of up to 1.4 mm, far beyond their 27.56 fF; with the edges on the cells none did (runs flow-24 and flow-26). The east edge of the two source SRAMs (x = 540.04 um) still lies inside a cell, and their east pins are where global routing overflows (run flow-26). Along each SRAM pin edge that faces the core, a soft blockage 25 um deep keeps the global placer's other logic out of the rows where the pins turn onto the lower layers; the capture registers are moved there after global placement (run flow-25). The rows in that edge gap hold the cells of the port that faces the edge: a soft blockage keeps the global placer's other logic out, and after global placement the flow moves the capture register of every SRAM output beside its pin, where legalization and repair place them and their buffers. An SRAM output may drive 27.56 fF; flush with the core edge, the edge-side outputs had reached their capture registers only around the macro. Every SRAM has a routing keep-out of 3 um on met1 and met2 around its outline, and the rows stop 4 um beside and 7 um above and below it, so that no cell or cell pin lies in the keep-out and no met1 or met2 wire can reach the SRAM's own met1 at its edge. The SRAM pins are on met3 and met4, which the keep-out leaves open.
+The data pins of each SRAM are met4 on its horizontal edges, and the address and control pins are met3 on its vertical edges, port 0 on the left. Each SRAM turns its busier data port to the spine: the read port of the source and above-row SRAMs, and the write port of the reconstruction and levels SRAMs. No SRAM is rotated. The channels between SRAMs are at least 60 um wide and carry the second port and the address pins, and soft blockages keep the placer from filling them. The SRAMs of the north and south rows, and the top and bottom SRAMs of the levels column, stand at least 40 um and less than 40 um plus 6.9 um from the core edge, with each top edge on a multiple of 6.9 um, the edge of a global-routing cell. Global routing finds almost no way upward out of a cell that holds part of a macro: with the top edges 0.8 um above such a multiple, the cells that held the top pins also held 0.8 um of the macro, and up to 55 read-data nets took detours of up to 1.4 mm, far beyond their 27.56 fF; with the edges on the cells none did (runs flow-24 and flow-26). The source SRAMs' port 1 address pins lie on their east edge, which with the core's west edge at 60.26 um stood at 540.04 um, inside a cell, where all 12 overflowing edges of run flow-26 lay. The core's west edge is therefore the first site beyond the 60 um edge channel at which the source SRAMs, flush with it, end on a cell edge: 65.32 um, with their east edge at 545.10 um. The first channel between SRAM columns is 62.1 um, nine cells, so that the above-row SRAMs' west edge (their port 0 address pins) stays on a cell edge at 607.20 um, as it stood in run flow-26 at 600.30 um, and the third column keeps its place against the cells (run flow-27). Along each SRAM pin edge that faces the core, a soft blockage 25 um deep keeps the global placer's other logic out of the rows where the pins turn onto the lower layers; the capture registers are moved there after global placement (run flow-25). The rows in that edge gap hold the cells of the port that faces the edge: a soft blockage keeps the global placer's other logic out, and after global placement the flow moves the capture register of every SRAM output beside its pin, where legalization and repair place them and their buffers. An SRAM output may drive 27.56 fF; flush with the core edge, the edge-side outputs had reached their capture registers only around the macro. Every SRAM has a routing keep-out of 3 um on met1 and met2 around its outline, and the rows stop 4 um beside and 7 um above and below it, so that no cell or cell pin lies in the keep-out and no met1 or met2 wire can reach the SRAM's own met1 at its edge. The SRAM pins are on met3 and met4, which the keep-out leaves open.
 
 The planned size is 215,000 logic cells (buffers and ties aside) at ``LANES`` = 8, from the synthesis at the RTL freeze, which counted 213,680. The statement of work estimated about 37,000 cells; every unit came out larger, the reconstruction chain and the quantizer lanes most. The sign-off limit is twice the planned size, since synthesis settings alone move the count by half.
 
-The sizes follow from the first synthesis of the whole RTL (run rtl-02 in ``runs/``):
+The sizes follow from the first synthesis of the whole RTL (run rtl-02 in ``runs/``). The core's west edge stands 5.06 um further east than the edge channel alone would set it, for the source SRAMs' east edge (see above); that takes 12,084 um2 from the core (0.14%), which leaves 8,703,840 um2 (the floorplan stage of run flow-27):
 
 ====================================  ===================
 Item                                  Value
@@ -300,7 +300,7 @@ Standard-cell area at synthesis       1,558,484 um2
 SRAM area (2 x 256x32, 7 x 512x32)    2,373,194 um2
 Core area at 45%                      8,715,924 um2
 Die                                   3,770.07 x 2,513.38 um
-Core                                  60.26, 62.56 to 3,709.90, 2,450.72 um
+Core                                  65.32, 62.56 to 3,709.90, 2,450.72 um
 ====================================  ===================
 
 The source stream, APB, ``pclk``, ``presetn`` and the scan inputs are on the west edge between the SRAM rows, the output streams and scan outputs on the east edge between the levels SRAMs, and ``clk`` and ``rst_n`` on the north edge in the channel between ``u_above_0`` and ``u_rec_frame``. Signals route on met1 to met4.

@@ -32,7 +32,33 @@ set die_height [expr {ceil(100.0 * ($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (
 set die_width [expr {$aspect * $die_height}]
 
 # Snap the core to the site grid
-set core_left [expr {ceil($edge / $site_width) * $site_width}]
+# The west core edge is the first site at or beyond the edge channel at which the source SRAMs,
+# flush with it, end on a multiple of the 6.9 um global-routing cell: their port 1 address pins
+# lie on that east edge, and with the edge 5.06 um inside a cell (core edge at 60.26 um), the
+# cell that held the pins also held part of the macro, and global routing overflowed there on
+# met1 and met3 (run flow-26). 6.9 um is 15 sites, so such a site exists within 15 of them.
+set pitch $::env(FLOOR_MACRO_PITCH)
+set source_width {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "u_src_even/*" [$inst getName]]} {
+        set source_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    }
+}
+if {$source_width eq {}} {
+    error "no SRAM under u_src_even"
+}
+set first_site [expr {int(ceil($edge / $site_width - 1e-9))}]
+set core_left {}
+for {set site $first_site} {$site < $first_site + 15} {incr site} {
+    set east [expr {$site * $site_width + $source_width}]
+    if {abs($east / $pitch - round($east / $pitch)) < 1e-6} {
+        set core_left [expr {round($site * $site_width * 1000.0) / 1000.0}]
+        break
+    }
+}
+if {$core_left eq {}} {
+    error "no site within 15 of the edge channel puts the source SRAMs' east edge on $pitch um"
+}
 set core_bottom [expr {ceil($edge / $row_height) * $row_height}]
 set core_right [expr {floor(($die_width - $edge) / $site_width) * $site_width}]
 set core_top [expr {$core_bottom + floor(($die_height - $edge - $core_bottom) / $row_height) * $row_height}]

@@ -63,7 +63,10 @@ proc place_sram {wrapper x y orient} {
 # gap between the SRAM and the core edge: flush with the edge, its outputs and
 # clock pin reached logic only around the macro (run flow-12).
 set site_width 0.46
-set row_channels [list [expr {ceil($channel / $site_width) * $site_width}] [expr {ceil(2 * $channel / $site_width) * $site_width}] 0]
+# The first channel is a multiple of the 6.9 um global-routing cell, so that the next column's
+# west edge stays on a cell edge, as the source SRAMs' east edge is (see the floorplan stage);
+# the second keeps the third column where it stood against the cells in run flow-26.
+set row_channels [list [expr {ceil($channel / $pitch - 1e-9) * $pitch}] [expr {ceil(2 * $channel / $site_width) * $site_width}] 0]
 set north {u_src_even FS u_above_0 FS u_rec_frame N}
 set south {u_src_odd N u_above_1 N u_rec_field FS}
 set x $core_left

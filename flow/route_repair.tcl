@@ -47,153 +47,190 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set pins_before [$net getName] [net_pins $net]
+proc note_layout {} {
+    set block [ord::get_db_block]
+    set ::before [dict create]
+    foreach inst [$block getInsts] {
+        dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set ::pins_before [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set ::pins_before [$net getName] [net_pins $net]
+    }
 }
 
-# Start an incremental global route with the routing stage's settings
+# Start an incremental global route with the routing stage's settings, and hold the routed
+# cells where they stand, so that only new buffers and resized drivers move in legalization.
 # The trunk's spacing rule is off in global routing, as in the routing stage.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set_macro_extension $::env(GRT_MACRO_EXTENSION)
-set ruled_nets {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend ruled_nets [list $net $rule]
-        $net setNonDefaultRule NULL
+proc start_round {} {
+    set block [ord::get_db_block]
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_macro_extension $::env(GRT_MACRO_EXTENSION)
+    set ::ruled_nets {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            lappend ::ruled_nets [list $net $rule]
+            $net setNonDefaultRule NULL
+        }
+    }
+    global_route -start_incremental
+    set ::locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend ::locked $inst
+        }
     }
 }
-global_route -start_incremental
 
-# Hold the routed cells where they stand
-# Only the new buffers and the resized drivers may then move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Legalize the new and resized cells, and route every net whose pins changed or moved
+# With marked = 1, the nets that the routing stage left with markers are routed again too.
+proc finish_round {drc_report marked_too} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
     }
+    # No tie-cell padding here: the antenna round's diodes already stand beside 32 tie cells
+    # (run flow-19), and the repair adds no tie cell.
+    detailed_placement
+    foreach inst $::locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+    global_connect
+
+    set touched [dict create]
+    set added 0
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {![dict exists $::before $name]} {
+            incr added
+        } elseif {[dict get $::before $name] ne $now} {
+            incr changed
+        } else {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    set by_cells [dict size $touched]
+    set repinned 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {[dict exists $touched $name]} continue
+        if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]} {
+            dict set touched $name $net
+            incr repinned
+        }
+    }
+    set marked 0
+    if {$marked_too} {
+        foreach report [lsort [glob -nocomplain $::env(FLOW_REPORTS)/route_drc*.rpt]] {
+            set last $report
+        }
+        if {[info exists last]} {
+            set handle [open $last]
+            foreach name [regexp -all -inline {net:(\S+)} [read $handle]] {
+                if {[string match net:* $name]} continue
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![dict exists $touched $name]} {
+                    dict set touched $name $net
+                    incr marked
+                }
+            }
+            close $handle
+            puts "flow: read $last"
+        }
+    }
+    puts "flow: $added cells added and $changed cells resized or moved; nets to route again: $by_cells on those cells, $repinned with other pins, $marked with routing markers"
+
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    foreach entry $::ruled_nets {
+        lassign $entry net rule
+        $net setNonDefaultRule $rule
+    }
+    set_thread_count $::env(ROUTE_THREADS)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    # Markers every five iterations show where the router is still working (run flow-22 stopped
+    # with 767 violations in one or two regions that no report located).
+    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+    if {![design_is_routed]} {
+        error "the design has unrouted nets"
+    }
+}
+
+# Antenna rounds: diodes, then route again
+proc antenna_rounds {name first rounds} {
+    set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_${name}_$first.rpt]
+    puts "flow: $violations antenna violations before the antenna rounds of $name"
+    for {set round [expr {$first + 1}]} {$round <= $first + $rounds && $violations > 0} {incr round} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN)
+        detailed_route -output_drc $::env(FLOW_REPORTS)/${name}_drc_$round.rpt -verbose 1
+        set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_${name}_$round.rpt]
+        puts "flow: $violations antenna violations after antenna round $round"
+    }
+    if {![design_is_routed]} {
+        error "the design has unrouted nets"
+    }
+    return $violations
 }
 
 # Repair slew, capacitance, setup and hold with the routed parasitics
+note_layout
+start_round
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-
-# Legalize the new and resized cells
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-# No tie-cell padding here: the antenna round's diodes already stand beside 32 tie cells (run flow-19),
-# and the repair adds no tie cell.
-detailed_placement
-foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-global_connect
-
-# Find the nets whose pins changed or moved
-set touched [dict create]
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before $name]} {
-        incr added
-    } elseif {[dict get $before $name] ne $now} {
-        incr changed
-    } else {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
-set by_cells [dict size $touched]
-set repinned 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[dict exists $touched $name]} continue
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set touched $name $net
-        incr repinned
-    }
-}
-# The nets that the routing stage left with markers
-set marked 0
-foreach report [lsort [glob -nocomplain $::env(FLOW_REPORTS)/route_drc*.rpt]] {
-    set last $report
-}
-if {[info exists last]} {
-    set handle [open $last]
-    foreach name [regexp -all -inline {net:(\S+)} [read $handle]] {
-        if {[string match net:* $name]} continue
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![dict exists $touched $name]} {
-            dict set touched $name $net
-            incr marked
-        }
-    }
-    close $handle
-    puts "flow: read $last"
-}
-puts "flow: $added cells added and $changed cells resized or moved; nets to route again: $by_cells on those cells, $repinned with other pins, $marked with routing markers"
-
-# Route the touched nets again
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
-foreach entry $ruled_nets {
-    lassign $entry net rule
-    $net setNonDefaultRule $rule
-}
-set_thread_count $::env(ROUTE_THREADS)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# Markers every five iterations show where the router is still working (run flow-22 stopped
-# with 767 violations in one or two regions that no report located).
-detailed_route -output_drc $::env(FLOW_REPORTS)/route_repair_drc.rpt -drc_report_iter_step 5 -verbose 1
-if {![design_is_routed]} {
-    error "the design has unrouted nets"
-}
+finish_round $::env(FLOW_REPORTS)/route_repair_drc.rpt 1
 
 # Keep the repaired routing, in case the antenna rounds are stopped
 write_db [file rootname $::env(FLOW_OUTPUT)]_routed.odb
-set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_route_repair_0.rpt]
-puts "flow: $violations antenna violations after the repair"
-# Antenna rounds: diodes, then route again
-for {set round 1} {$round <= $::env(ROUTE_REPAIR_ANTENNA_ROUNDS) && $violations > 0} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN)
-    detailed_route -output_drc $::env(FLOW_REPORTS)/route_repair_drc_$round.rpt -verbose 1
-    set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_route_repair_$round.rpt]
-    puts "flow: $violations antenna violations after antenna round $round"
-}
-if {![design_is_routed]} {
-    error "the design has unrouted nets"
-}
+antenna_rounds route_repair 0 $::env(ROUTE_REPAIR_ANTENNA_ROUNDS)
 global_connect
+
+# Repair hold once more after the antenna rounds
+# Their diodes and routes moved clock arrivals: in run flow-24 they routed two clock trunk nets
+# again, 380 and 279 um longer, and hold, repaired to +0.120 ns before them, read -0.137 ns
+# after them. This round extracts the routed database again, repairs hold alone with the same
+# margin, routes the changed nets, and gives their antennas one round of diodes.
+set antenna_db [file rootname $::env(FLOW_OUTPUT)]_antenna.odb
+write_db $antenna_db
+set ::env(FLOW_INPUT) $antenna_db
+extract_routed route_antenna
+report_stage route_antenna
+set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+if {$hold < $::env(ROUTE_HOLD_MARGIN)} {
+    note_layout
+    start_round
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+    finish_round $::env(FLOW_REPORTS)/route_hold_drc.rpt 0
+    antenna_rounds route_hold 0 1
+    global_connect
+} else {
+    puts [format "flow: hold %.3f ns after the antenna rounds, no second hold round" $hold]
+}
 
 # Check the result
 save_stage
