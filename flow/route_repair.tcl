@@ -210,27 +210,25 @@ write_db [file rootname $::env(FLOW_OUTPUT)]_routed.odb
 antenna_rounds route_repair 0 $::env(ROUTE_REPAIR_ANTENNA_ROUNDS)
 global_connect
 
-# Repair hold once more after the antenna rounds
-# Their diodes and routes moved clock arrivals: in run flow-24 they routed two clock trunk nets
-# again, 380 and 279 um longer, and hold, repaired to +0.120 ns before them, read -0.137 ns
-# after them. This round extracts the routed database again, repairs hold alone with the same
-# margin, routes the changed nets, and gives their antennas one round of diodes.
+# Repair slew, capacitance and hold once more after the antenna rounds
+# Their diodes and routes change loads and clock arrivals: in run flow-24 they routed two clock
+# trunk nets again, 380 and 279 um longer, and hold, repaired to +0.120 ns before them, read
+# -0.137 ns after them; sign-off then read 269 slew misses where this stage had repaired 146.
+# This round extracts the routed database again, repairs the electrical misses and hold with
+# the same margins, routes the changed nets, and gives their antennas one round of diodes.
 set antenna_db [file rootname $::env(FLOW_OUTPUT)]_antenna.odb
 write_db $antenna_db
 set ::env(FLOW_INPUT) $antenna_db
 extract_routed route_antenna
 report_stage route_antenna
-set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-if {$hold < $::env(ROUTE_HOLD_MARGIN)} {
-    note_layout
-    start_round
-    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-    finish_round $::env(FLOW_REPORTS)/route_hold_drc.rpt 0
-    antenna_rounds route_hold 0 1
-    global_connect
-} else {
-    puts [format "flow: hold %.3f ns after the antenna rounds, no second hold round" $hold]
-}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_REPORTS)/route_antenna_electrical.rpt
+note_layout
+start_round
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+finish_round $::env(FLOW_REPORTS)/route_second_drc.rpt 0
+antenna_rounds route_second 0 1
+global_connect
 
 # Check the result
 save_stage
@@ -238,3 +236,7 @@ set ::env(FLOW_INPUT) $::env(FLOW_OUTPUT)
 extract_routed route_repair
 check_supplies
 report_stage route_repair
+# The electrical misses as this session sees them, for comparison with sign-off's
+# (run flow-24: 146 slew misses at the repair's margin, 269 pins at sign-off).
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_REPORTS)/route_repair_electrical.rpt
+puts "flow: wrote $::env(FLOW_REPORTS)/route_repair_electrical.rpt"
