@@ -175,9 +175,50 @@ proc finish_round {drc_report marked_too} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     # Markers every five iterations show where the router is still working (run flow-22 stopped
     # with 767 violations in one or two regions that no report located).
-    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+    route_with_retry -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
     if {![design_is_routed]} {
         error "the design has unrouted nets"
+    }
+}
+
+# Route, and route again where the router finds a pin without an access point
+# The router can stop with DRT-1231 on a cell pin (run flow-27: RESET_B of u_seq/ps_tag[3]).
+# The wires of every signal net of that cell are destroyed and the router runs again, up to
+# five times; any other error stops the stage.
+proc route_with_retry {args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {$attempt > 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            error $message
+        }
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "DRT-1231 on $pin, whose instance is not in the database"
+        }
+        # The wires of the cell's other pins may be what blocks the pin, so every signal net of
+        # the cell is routed again.
+        set names {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            lappend names [$net getName]
+        }
+        puts "flow: no access point on $pin (attempt $attempt): wires of [join $names {, }] destroyed, routing again"
     }
 }
 
@@ -187,7 +228,7 @@ proc antenna_rounds {name first rounds} {
     puts "flow: $violations antenna violations before the antenna rounds of $name"
     for {set round [expr {$first + 1}]} {$round <= $first + $rounds && $violations > 0} {incr round} {
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN)
-        detailed_route -output_drc $::env(FLOW_REPORTS)/${name}_drc_$round.rpt -verbose 1
+        route_with_retry -output_drc $::env(FLOW_REPORTS)/${name}_drc_$round.rpt -verbose 1
         set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_${name}_$round.rpt]
         puts "flow: $violations antenna violations after antenna round $round"
     }
