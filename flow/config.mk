@@ -138,4 +138,8 @@ export ROUTE_HOLD_MARGIN = 0.12
 # the routing stage's one round).
 export ROUTE_REPAIR_ANTENNA_ROUNDS = 2
 export ROUTE_REPAIR_ANTENNA_MARGIN = 10
+# Cells whose nets each round of the repair routes again. The router stopped with DRT-1231
+# (no access point) on RESET_B of u_seq/ps_tag[3] after the repair had touched its reset net
+# (run flow-27); routed again with the cell's other nets, it found one.
+export ROUTE_REPAIR_REROUTE_CELLS = u_seq/ps_tag[3]$$_DFF_PN0_
 

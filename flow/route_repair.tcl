@@ -158,7 +158,14 @@ proc finish_round {drc_report marked_too} {
             puts "flow: read $last"
         }
     }
-    puts "flow: $added cells added and $changed cells resized or moved; nets to route again: $by_cells on those cells, $repinned with other pins, $marked with routing markers"
+    set listed 0
+    foreach net [reroute_cells] {
+        if {![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr listed
+        }
+    }
+    puts "flow: $added cells added and $changed cells resized or moved; nets to route again: $by_cells on those cells, $repinned with other pins, $marked with routing markers, $listed on the cells of ROUTE_REPAIR_REROUTE_CELLS"
 
     foreach net [dict values $touched] {
         set wire [$net getWire]
@@ -175,51 +182,52 @@ proc finish_round {drc_report marked_too} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     # Markers every five iterations show where the router is still working (run flow-22 stopped
     # with 767 violations in one or two regions that no report located).
-    route_with_retry -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+    route_checked -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
     if {![design_is_routed]} {
         error "the design has unrouted nets"
     }
 }
 
-# Route, and route again where the router finds a pin without an access point
-# The router can stop with DRT-1231 on a cell pin (run flow-27: RESET_B of u_seq/ps_tag[3]).
-# The wires of every signal net of that cell are destroyed and the router runs again, up to
-# five times; any other error stops the stage.
-proc route_with_retry {args} {
+# Route, and name the pin where the router finds no access point
+# The router can stop with DRT-1231 on a pin of a cell that the repair did not change (run flow-27:
+# RESET_B of u_seq/ps_tag[3], whose reset net the repair had touched). Destroying that cell's
+# wires and routing again in the same session ended in 843 shorts that the router never cleared
+# (run flow-27), so the stage stops instead and names the cell for ROUTE_REPAIR_REROUTE_CELLS,
+# whose nets every round then routes again from the start.
+proc route_checked {args} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        return
+    }
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+        set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        error "no access point on $pin: add [string map {\\ {}} $cell] to ROUTE_REPAIR_REROUTE_CELLS"
+    }
+    error $message
+}
+
+# The cells whose nets every round routes again (see route_checked)
+proc reroute_cells {} {
     set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$args} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        if {$attempt > 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-            error $message
-        }
-        set slash [string last / $pin]
-        set inst_name [string range $pin 0 [expr {$slash - 1}]]
-        set inst [$block findInst $inst_name]
+    set nets {}
+    foreach name $::env(ROUTE_REPAIR_REROUTE_CELLS) {
+        set inst [$block findInst $name]
         if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
         }
         if {$inst eq "NULL"} {
-            error "DRT-1231 on $pin, whose instance is not in the database"
+            error "ROUTE_REPAIR_REROUTE_CELLS names $name, which is not in the database"
         }
-        # The wires of the cell's other pins may be what blocks the pin, so every signal net of
-        # the cell is routed again.
-        set names {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
             }
-            lappend names [$net getName]
         }
-        puts "flow: no access point on $pin (attempt $attempt): wires of [join $names {, }] destroyed, routing again"
     }
+    return $nets
 }
 
 # Antenna rounds: diodes, then route again
@@ -227,8 +235,22 @@ proc antenna_rounds {name first rounds} {
     set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_${name}_$first.rpt]
     puts "flow: $violations antenna violations before the antenna rounds of $name"
     for {set round [expr {$first + 1}]} {$round <= $first + $rounds && $violations > 0} {incr round} {
+        # Global routing inside the diode insertion stopped with GRT-0183 (heap underflow) once it
+        # had taken the spacing rule off a trunk net (run flow-27), so the rules are off meanwhile.
+        set ruled {}
+        foreach net [[ord::get_db_block] getNets] {
+            set rule [$net getNonDefaultRule]
+            if {$rule ne "NULL"} {
+                lappend ruled [list $net $rule]
+                $net setNonDefaultRule NULL
+            }
+        }
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN)
-        route_with_retry -output_drc $::env(FLOW_REPORTS)/${name}_drc_$round.rpt -verbose 1
+        foreach entry $ruled {
+            lassign $entry net rule
+            $net setNonDefaultRule $rule
+        }
+        route_checked -output_drc $::env(FLOW_REPORTS)/${name}_drc_$round.rpt -verbose 1
         set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_${name}_$round.rpt]
         puts "flow: $violations antenna violations after antenna round $round"
     }
