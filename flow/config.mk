@@ -105,6 +105,8 @@ export GRT_CONGESTION_ITERATIONS = 50
 # Global routing ended without overflow from run flow-19 to flow-22 and stopped the stage
 # otherwise. After the larger repair of run flow-23 it left 3 overflowing edges, each one
 # route over a gcell of no capacity at an SRAM's pin edge, which is left to the detailed router.
+# With the SRAM top edges and the source SRAMs' east edge on cell boundaries (run flow-27) none
+# overflowed; the setting stays at 1 until a rebuild from global routing can confirm 0.
 export GRT_ALLOW_CONGESTION = 1
 # Antenna diodes at global routing (0: layer jumpers only)
 export GRT_ANTENNA_DIODES = 0

@@ -60,6 +60,25 @@ proc note_layout {} {
     }
 }
 
+# Take the non-default rules (the trunk's spacing rule) off every net, and put them back
+proc rules_off {} {
+    set ruled {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            lappend ruled [list $net $rule]
+            $net setNonDefaultRule NULL
+        }
+    }
+    return $ruled
+}
+proc rules_on {ruled} {
+    foreach entry $ruled {
+        lassign $entry net rule
+        $net setNonDefaultRule $rule
+    }
+}
+
 # Start an incremental global route with the routing stage's settings, and hold the routed
 # cells where they stand, so that only new buffers and resized drivers move in legalization.
 # The trunk's spacing rule is off in global routing, as in the routing stage.
@@ -70,14 +89,7 @@ proc start_round {} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     set_macro_extension $::env(GRT_MACRO_EXTENSION)
-    set ::ruled_nets {}
-    foreach net [$block getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL"} {
-            lappend ::ruled_nets [list $net $rule]
-            $net setNonDefaultRule NULL
-        }
-    }
+    set ::ruled_nets [rules_off]
     global_route -start_incremental
     set ::locked {}
     foreach inst [$block getInsts] {
@@ -174,10 +186,7 @@ proc finish_round {drc_report marked_too} {
         }
     }
     global_route -end_incremental
-    foreach entry $::ruled_nets {
-        lassign $entry net rule
-        $net setNonDefaultRule $rule
-    }
+    rules_on $::ruled_nets
     set_thread_count $::env(ROUTE_THREADS)
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     # Markers every five iterations show where the router is still working (run flow-22 stopped
@@ -237,19 +246,9 @@ proc antenna_rounds {name first rounds} {
     for {set round [expr {$first + 1}]} {$round <= $first + $rounds && $violations > 0} {incr round} {
         # Global routing inside the diode insertion stopped with GRT-0183 (heap underflow) once it
         # had taken the spacing rule off a trunk net (run flow-27), so the rules are off meanwhile.
-        set ruled {}
-        foreach net [[ord::get_db_block] getNets] {
-            set rule [$net getNonDefaultRule]
-            if {$rule ne "NULL"} {
-                lappend ruled [list $net $rule]
-                $net setNonDefaultRule NULL
-            }
-        }
+        set ruled [rules_off]
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN)
-        foreach entry $ruled {
-            lassign $entry net rule
-            $net setNonDefaultRule $rule
-        }
+        rules_on $ruled
         route_checked -output_drc $::env(FLOW_REPORTS)/${name}_drc_$round.rpt -verbose 1
         set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_${name}_$round.rpt]
         puts "flow: $violations antenna violations after antenna round $round"

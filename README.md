@@ -8,7 +8,7 @@ The picture shows the final GDS of run flow-24 (`flow/layout_image.py`): the nor
 
 The design is not signed off. Run flow-24 repaired flow-23's routed database with extracted parasitics (`ROUTE_REPAIR = 1`, commit 47f1b29), and `make signoff` on its final GDS ends in SIGNOFF OPEN with 25 groups passed and none failed. Equivalence, the rtl check, gatesim, crossings, routing, DRC, LVS, placement, grid, macros, power, IR drop, parasitics, corners, constraints and exceptions pass. Still open (each in `signoff/pending`): setup -2.554 ns on 7 reads of one SRAM's second port, whose outputs are also the 15 capacitance misses; hold -0.216 ns on 16 shift paths; slew over 0.75 ns on 269 pins at the slow corner; 15 antenna nets into SRAM inputs; and clock arrivals at port registers. The repair's antenna rounds routed two clock trunk nets again, 380 and 279 um longer, which made hold, the port registers and the clock tree worse than in flow-23 (run flow-24).
 
-The SRAM read paths miss because global routing led their nets round detours of up to 1.4 mm: with each SRAM's top edge 0.8 um above a multiple of the 6.9 um global-routing cell, the cells that hold the top pins also hold part of the macro and have almost no way out upward. The flow now puts the edges on the cells (`FLOOR_MACRO_TOP_OFFSET = 0`) and keeps a soft blockage along each pin edge (`FLOOR_SRAM_PIN_BAND = 25`). Run flow-26, a trial of these settings to global routing, had no detoured read-data net and, for the first time, met setup at global routing (+0.421 ns); 12 gcell edges overflow at the source SRAMs' east edges. That floorplan has not been routed or signed off: `make signoff` at this commit rebuilds the layout with it, and the figures below that name flow-24 come from commit 47f1b29's floorplan.
+The SRAM read paths missed because global routing led their nets round detours of up to 1.4 mm: with each SRAM's top edge 0.8 um above a multiple of the 6.9 um global-routing cell, the cells that hold the top pins also hold part of the macro and have almost no way out upward. The flow now puts the SRAM edges that carry pins on the cells (`FLOOR_MACRO_TOP_OFFSET = 0`, and a core west edge at 65.32 um for the source SRAMs' east edge) and keeps a soft blockage along each pin edge (`FLOOR_SRAM_PIN_BAND = 25`). Run flow-27 rebuilt the layout with this floorplan from an empty build folder: global routing ends with no overflowing edge, detailed routing converges to no violation, and the kit's maximum-RC extraction of the routed database reads setup +0.423 ns and hold +0.053 ns before any repair (flow-24: -2.419 ns and -0.177 ns). Its repair on the routed database had not ended when this commit landed, and that layout has not been signed off: the figures below that name flow-24 come from commit 47f1b29's floorplan, and `make signoff` at this commit rebuilds with the new one.
 
 ## RTL freeze
 
@@ -38,10 +38,10 @@ Changes since the freeze:
 | Spare cells | inverters, NAND2, NOR2, muxes, buffers and scan flops; at least 2% of cell area; every cell within 60 um | 1,583 groups, each with every kind, 464 of them with a scan flop on a clock leaf and in a chain; on the final database 3.54% of cell area, farthest cell 57.1 um from a spare gate and 107.8 um from a spare flop | `make check-spares` in `make signoff`, flow-24, 47f1b29 |
 | Idle power | at most 15% of full load | 12.0% (32.62 of 271.13 mW of standard cells, typical corner, sign-off's slow-corner parasitics of the final database; 98.4% of registers annotated) | `make check-idle-power` in `make signoff`, flow-24, 47f1b29 |
 | Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | with placement parasitics at the tree stage: clk 3.996 ns insertion (a miss), skew 0.390 ns without derates, path skew 0.920 ns at an SRAM read port (a miss) (flow-19); on the final database with sign-off's slow-corner parasitics: clk 4.772 ns insertion at `spare_flop_0`, 1.359 ns skew without derates, 1.579 ns path skew, all misses (flow-22: 4.699, 0.826 and 1.133 ns); after flow-24's repair on the routed database, whose antenna rounds routed two trunk nets again: 5.293 ns, 1.859 ns and 2.173 ns; pclk 1.212 ns and 0.027 ns; clock slew at typical passes sign-off's 150 ps | `make check-clock-tree` on the tree database of flow-19, e10416d, and in `make signoff`, flow-23, 4ad163b, and flow-24, 47f1b29 |
-| Global routing | no overflow on met1 to met4 | no overflowing gcell edge in flow-19 to flow-22 (flow-16: 7,105); after the larger repair of flow-23, 3 edges over by one route each at SRAM pin edges of no capacity, passed on to the detailed router, which ends with no violation: a miss of the target; with the SRAM top edges on the global-routing cells (flow-26, a trial at 4 threads), 12 edges, all at the source SRAMs' east edges, which lie inside a cell: a miss | flow-19, 0cea41b; flow-23, 4ad163b; flow-26 |
+| Global routing | no overflow on met1 to met4 | no overflowing gcell edge in flow-19 to flow-22 (flow-16: 7,105); after the larger repair of flow-23, 3 edges over by one route each at SRAM pin edges of no capacity, passed on to the detailed router, which ends with no violation: a miss of the target; with the SRAM top edges on the global-routing cells (flow-26, a trial at 4 threads), 12 edges, all at the source SRAMs' east edges, which lay inside a cell: a miss; with that edge on a cell too, no overflowing edge (flow-27, `GRT_ALLOW_CONGESTION` still 1, which passes such edges on but found none) | flow-19, 0cea41b; flow-23, 4ad163b; flow-26; flow-27, 4cf00f5 |
 | Respin | at most 30 gates by ECO, proved against the patched RTL, no change through li1 | both ECOs on the final base of flow-22 (not signed off): no cell added or moved, 11 spares and 21 reconnected cells; equiv 6 of 6 and rtl 7 of 7 pass; the router leaves only the base's 4 blockage overlaps; li1 changes (63 nets with via changes in the frozen check, 9 li1 differences in the layer comparison) and 2 new antenna violations on ECO 2 nets: misses; on the trial base equiv and rtl pass (eco-02), and stored pin access gives the same routing without the pin access step (eco-03); the respin was not built on the base of flow-23 | eco-06, dc92586; eco-02, 6d88bd5; eco-03, b141a51 |
-| Detailed routing | no router marker, no antenna violation | the routing stage converges to no router violation (34 minutes, 14 threads), and again after its antenna round (flow-23); the repair stage on the routed database routes its 709 changed nets and two antenna rounds to no router violation in 53 minutes, and sign-off's routing group finds no broken rule; 15 nets over the antenna ratio (flow-23: 102, flow-22: 225) | `make signoff`, flow-24, 47f1b29 |
-| Core clock at ss, 1.60 V, 100 C | 12.345 ns | flow-24's floorplan: -0.771 ns after the tree and -1.009 ns with global-routing parasitics (flow-23); -2.089 ns (TNS -3.869 ns) after the repair on the routed database, with the kit's maximum-RC extraction; with the SRAM edges on the global-routing cells (flow-26, trial): -0.020 ns after the tree and +0.421 ns setup, -0.143 ns hold with global-routing parasitics | flow-23, 4ad163b; flow-24, 47f1b29; flow-26 |
+| Detailed routing | no router marker, no antenna violation | the routing stage converges to no router violation (34 minutes, 14 threads), and again after its antenna round (flow-23); the repair stage on the routed database routes its 709 changed nets and two antenna rounds to no router violation in 53 minutes, and sign-off's routing group finds no broken rule; 15 nets over the antenna ratio (flow-23: 102, flow-22: 225); the new floorplan's routing stage converges to no violation too, 1,403 antenna nets to 111 after its round (87 minutes, flow-27) | `make signoff`, flow-24, 47f1b29; flow-27, 4cf00f5 |
+| Core clock at ss, 1.60 V, 100 C | 12.345 ns | flow-24's floorplan: -0.771 ns after the tree and -1.009 ns with global-routing parasitics (flow-23); -2.089 ns (TNS -3.869 ns) after the repair on the routed database, with the kit's maximum-RC extraction; with the SRAM edges on the global-routing cells (flow-26, trial): -0.020 ns after the tree and +0.421 ns setup, -0.143 ns hold with global-routing parasitics; rebuilt at the pinned threads with the source SRAMs' east edge on a cell (flow-27): -0.037 ns after the tree, +0.443 ns with global-routing parasitics, and +0.423 ns setup, +0.053 ns hold at fast with the kit's maximum- and minimum-RC extraction of the routed database before its repair | flow-23, 4ad163b; flow-24, 47f1b29; flow-26; flow-27, 4cf00f5 |
 | Floorplan, pins, layers, scan flops, SRAM keep-outs | the plan's rows and column, pin sides, met1 to met4, scan flops only, a met1 and met2 ring at every SRAM side | all pass | `make flow-check`, flow-19, e10416d |
 | Constraints before routing | `signoff --early` | lock, exceptions, constrained, sdc and placement pass | `make flow-early`, flow-19, e10416d |
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, flow-19, e10416d |
@@ -95,7 +95,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
     make eco-gds ECO="1 2"      # the respin's GDS
     make eco-signoff ECO="1 2"  # sign-off of the respin from the patched copy
 
-A rebuild from an empty build folder takes, at 12 threads (14 in the detailed router): synthesis 3 minutes, floorplan to grid under 1 and placement 15 (run flow-20); then repair 50, clock tree 24, global routing 14 and detailed routing 63 with its antenna round (run flow-23). The repair stage on the routed database, now on, took 53 minutes (run flow-24); fill takes 2 minutes and the GDS under 1 (flow-23). On the final GDS, `signoff run` took 68 minutes alone (flow-23) and 91 minutes beside other runs (flow-24), and the project's checks after it 9; the whole target took 1 h 16 min with a peak of 34.2 GB (flow-23) and 1 h 44 min with 38.6 GB beside other runs (flow-24, `/usr/bin/time -v`). So `make signoff` from an empty build folder takes about 5 h with the repair stage on, which fits one eight-hour session; the new floorplan's stage times at 12 threads have not been measured (its trial, flow-26, ran at 4).
+A rebuild from an empty build folder with the present floorplan took, at 12 threads (14 in the detailed router): synthesis 3 minutes, floorplan to grid under 1, placement 14, repair 51, clock tree 22, global routing 9 and detailed routing 87 with its antenna round (run flow-27). The repair stage on the routed database took 53 minutes in flow-24; in flow-27 its first antenna round alone took more than 40 minutes, and the stage, which now has a second round, had not ended after 90 minutes when this commit landed. Fill takes 2 minutes and the GDS under 1 (flow-23). On the final GDS, `signoff run` took 68 minutes alone (flow-23) and 91 minutes beside other runs (flow-24), and the project's checks after it 9; the whole target took 1 h 16 min with a peak of 34.2 GB (flow-23) and 1 h 44 min with 38.6 GB beside other runs (flow-24, `/usr/bin/time -v`). So `make signoff` from an empty build folder takes more than 6 h 30 min: it does not fit the five hours planned, and within one eight-hour session only with little to spare. Synthesis through detailed routing (3 h 7 min) and the repair on the routed database can run in one session and sign-off in the next, since each stage reruns only when its inputs change.
 
 Each flow stage saves a database in `build/flow/results` and reruns only when the checksum of its inputs changes. The project's own checks are described in `scripts/README.rst` and can be run one by one (`make scan-sim`, `reset-sim`, `check-utilization`, `check-spares`, `check-clock-tree`, `check-idle-power`).
 
