@@ -143,5 +143,9 @@ export ROUTE_REPAIR_ANTENNA_MARGIN = 10
 # Cells whose nets each round of the repair routes again. The router stopped with DRT-1231
 # (no access point) on RESET_B of u_seq/ps_tag[3] after the repair had touched its reset net
 # (run flow-27); routed again with the cell's other nets, it found one.
+# A second round after the antenna rounds (slew, capacitance and hold again): off, since its
+# repair_design stopped with RSZ-0074 in run flow-27, where hold read +0.109 ns at the fast
+# corner after the antenna rounds.
+export ROUTE_REPAIR_SECOND_ROUND = 0
 export ROUTE_REPAIR_REROUTE_CELLS = u_seq/ps_tag[3]$$_DFF_PN0_
 

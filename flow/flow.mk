@@ -182,7 +182,7 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_BUILD)/sums/drt.sha256
 	$(call run_stage,drt,flow/drt.tcl,$(FLOW_RESULTS)/5_1_grt.odb,$@)
 
 # Repair with extracted parasitics on the routed database
-$(eval $(call checksum,route_repair,$(FLOW_RESULTS)/5_2_route.odb flow/load.tcl flow/checks.tcl flow/route_repair.tcl flow/route_extract.tcl $(ROUTE_RCX_SLOW) $(ROUTE_RCX_FAST) $(SDC_FILES),$(ROUTE_REPAIR) $(ROUTE_THREADS) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_REPAIR_ANTENNA_ROUNDS) $(ROUTE_REPAIR_ANTENNA_MARGIN) $(ROUTE_REPAIR_REROUTE_CELLS) $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION),| $(FLOW_RESULTS)/5_2_route.odb))
+$(eval $(call checksum,route_repair,$(FLOW_RESULTS)/5_2_route.odb flow/load.tcl flow/checks.tcl flow/route_repair.tcl flow/route_extract.tcl $(ROUTE_RCX_SLOW) $(ROUTE_RCX_FAST) $(SDC_FILES),$(ROUTE_REPAIR) $(ROUTE_THREADS) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_REPAIR_ANTENNA_ROUNDS) $(ROUTE_REPAIR_ANTENNA_MARGIN) $(ROUTE_REPAIR_REROUTE_CELLS) $(ROUTE_REPAIR_SECOND_ROUND) $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION),| $(FLOW_RESULTS)/5_2_route.odb))
 $(FLOW_RESULTS)/5_3_route_repair.odb: $(FLOW_BUILD)/sums/route_repair.sha256
 	$(call run_stage,route_repair,flow/route_repair.tcl,$(FLOW_RESULTS)/5_2_route.odb,$@)
 

@@ -278,19 +278,25 @@ global_connect
 # -0.137 ns after them; sign-off then read 269 slew misses where this stage had repaired 146.
 # This round extracts the routed database again, repairs the electrical misses and hold with
 # the same margins, routes the changed nets, and gives their antennas one round of diodes.
-set antenna_db [file rootname $::env(FLOW_OUTPUT)]_antenna.odb
-write_db $antenna_db
-set ::env(FLOW_INPUT) $antenna_db
-extract_routed route_antenna
-report_stage route_antenna
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_REPORTS)/route_antenna_electrical.rpt
-note_layout
-start_round
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-finish_round $::env(FLOW_REPORTS)/route_second_drc.rpt 0
-antenna_rounds route_second 0 1
-global_connect
+# ROUTE_REPAIR_SECOND_ROUND = 0 leaves it out: in run flow-27 its repair_design stopped with
+# RSZ-0074 (no global route to a pin of a net that the first round had buffered).
+if {$::env(ROUTE_REPAIR_SECOND_ROUND)} {
+    set antenna_db [file rootname $::env(FLOW_OUTPUT)]_antenna.odb
+    write_db $antenna_db
+    set ::env(FLOW_INPUT) $antenna_db
+    extract_routed route_antenna
+    report_stage route_antenna
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_REPORTS)/route_antenna_electrical.rpt
+    note_layout
+    start_round
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+    finish_round $::env(FLOW_REPORTS)/route_second_drc.rpt 0
+    antenna_rounds route_second 0 1
+    global_connect
+} else {
+    puts "flow: no second round (ROUTE_REPAIR_SECOND_ROUND = 0)"
+}
 
 # Check the result
 save_stage

@@ -47,7 +47,9 @@ Its first attempt found 78 slew misses (46 cells resized), no setup miss, and 10
 
 A second attempt destroyed the wires of every signal net of that flop (six, its clock leaf net included) and ran the router again in the same session. It routed, but ended with 843 violations (787 shorts, 54 spacing) that did not change over 64 iterations, spread over the die, and diode insertion then stopped with GRT-0183 (heap underflow on ``u_above_1/net29673``) right after its global routing had taken the spacing rule off the trunk net ``clknet_trunk_clk_0_0_3_0``. So a second router call in a session whose first one failed is not usable. The stage now stops on DRT-1231 and names the cell; ``ROUTE_REPAIR_REROUTE_CELLS`` lists such cells, whose nets each round routes again from the start, and the spacing rules are off while diodes are inserted, as the tree stage does for global routing.
 
-The third attempt (commit 6452cbd, with ``u_seq/ps_tag[3]`` listed) routed the same 293 nets and the flop's 6 to no violation (1,618, 204, 157, 22, 0 over its iterations). ``check_antennas`` then counted 118 nets, and the first antenna round inserted 790 diodes. Its routing went from 23,923 violations to 0 over 22 iterations in about 50 minutes (flow-24's first round took its 809 diodes in less), and ``check_antennas`` then counted 37 nets, as in flow-24. The session ended there: no final database, GDS or sign-off of this floorplan exists yet.
+The third attempt (commit 6452cbd, with ``u_seq/ps_tag[3]`` listed) routed the same 293 nets and the flop's 6 to no violation (1,618, 204, 157, 22, 0 over its iterations). ``check_antennas`` then counted 118 nets, and the first antenna round inserted 790 diodes. Its routing went from 23,923 violations to 0 over 22 iterations in about 50 minutes (flow-24's first round took its 809 diodes in less), and ``check_antennas`` then counted 37 nets, as in flow-24. The second antenna round inserted 219 diodes, routed from 3,395 violations to 0 in 13 iterations, and left 19 antenna nets (flow-24: 15).
+
+The second round (commit f472a35) then extracted the routed database again: setup +0.441 ns (TNS 0), hold +0.109 ns at the fast corner, and 29 slew misses over 0.75 ns (worst 1.16 ns at ``u_nbr/_23147_/A2``), with no capacitance or fanout miss. Its ``repair_design`` stopped at once with RSZ-0074: ``Failed to build tree from global routes for pin 'u_seq/rebuffer34565/X' and net 'u_seq/net34564' ... found route to 1 pins, expected 2``, a net that the first round had buffered, whose global route the incremental session no longer held. The round is therefore behind ``ROUTE_REPAIR_SECOND_ROUND``, 0 by default, so that the stage ends as in flow-24 after its antenna rounds. No final database, GDS or sign-off of this floorplan exists yet.
 
 What it showed
 --------------
@@ -60,6 +62,7 @@ What it showed
 Open
 ----
 
-- The repair stage's second round and the sign-off of this floorplan.
+- The sign-off of this floorplan: the repair stage reruns from the routed database (about 1 h 40 min with its two antenna rounds), then the final GDS and ``make signoff``.
+- The second round (RSZ-0074) and the 29 slew misses that the antenna rounds leave.
 - ``GRT_ALLOW_CONGESTION = 0``.
 - The time of the antenna rounds in the repair stage: 790 diodes for 118 nets, and an hour of routing.

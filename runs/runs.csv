@@ -58,4 +58,4 @@ flow-23,4ad163b (wire estimate 1.6x; slew margin 30%; hold margin 0.15 ns),final
 flow-24,flow-23's routed database with ROUTE_REPAIR 1 (hold margin 0.12 ns; setup margin 0.05 ns),final,-2.554,-5.012,-0.216,3,0,2922140,route repair 53 min: 146 slew 17 cap violations; 252 hold buffers; 709 nets routed again to 0 violations; antenna 114 to 37 to 15 with 809 and 231 diodes; trunk nets clknet_trunk_clk_0_0_0_0 and _3_3_3_1 rerouted 380 and 279 um longer by the antenna rounds; make signoff SIGNOFF OPEN 25 passed; open: setup 7 endpoints (u_above_1 SRAM reads over global-routing detours) hold -0.216 ns tt (16) slew 269 pins cap 15 antenna 15 port register 1.228 ns and 133 shift registers over 1.2 ns; clock tree 5.293/1.859/2.173 ns; signoff run 5446 s; make signoff 1 h 44 min 38.6 GB
 flow-25,4ad163b with FLOOR_SRAM_PIN_BAND 25 (trial at 4 threads),global route,-0.926,-1.851,-0.028,6,,2892857,repair -0.302 ns cts -1.666 ns; 6 overflowing edges all at x 538.2 to 545.1 um; 38 SRAM read-data nets detoured by global routing (flow-23: 55); its tree database served the global-route experiments of flow-24
 flow-26,4ad163b with FLOOR_SRAM_PIN_BAND 25 and FLOOR_MACRO_TOP_OFFSET 0 (trial at 4 threads),global route,0.421,0.000,-0.143,12,,2887880,repair -0.232 ns cts -0.020 ns; setup met at global routing; 0 SRAM read-data nets detoured; 12 overflowing edges all at the source SRAMs' east edge (x 538.2 to 545.1 um); flow-check and flow-early pass; detailed routing stopped after two iterations (145690 and 80083 violations)
-flow-27,4cf00f5 (core west edge 65.32 um: source SRAM east edges on the 6.9 um cell; first channel 62.1 um) and the repair stage of 6452cbd,route repair (not ended),0.423,0.000,0.053,0,,2896329,rebuilt from an empty build folder at 12/14 threads: synth 196 s place 846 s repair 3049 s (-0.577 ns) cts 1310 s (-0.037 ns) grt 555 s (0 overflow; +0.443 ns; hold -0.097 ns) drt 5215 s (0 violations; 1403 antenna nets to 111); routed extraction before repair +0.423 ns hold +0.053 ns; route repair: 78 slew 104 hold endpoints 101 cells added 46 resized; DRT-1231 on u_seq/ps_tag[3] RESET_B; an in-session retry left 843 shorts and GRT-0183 in diode insertion; with the cell listed the nets routed to 0; first antenna round 790 diodes still routing at landing
+flow-27,4cf00f5 (core west edge 65.32 um: source SRAM east edges on the 6.9 um cell; first channel 62.1 um) and the repair stage of 6452cbd,route repair (stopped in its second round),0.423,0.000,0.053,0,,2896329,rebuilt from an empty build folder at 12/14 threads: synth 196 s place 846 s repair 3049 s (-0.577 ns) cts 1310 s (-0.037 ns) grt 555 s (0 overflow; +0.443 ns; hold -0.097 ns) drt 5215 s (0 violations; 1403 antenna nets to 111); routed extraction before repair +0.423 ns hold +0.053 ns; route repair: 78 slew 104 hold endpoints 101 cells added 46 resized; DRT-1231 on u_seq/ps_tag[3] RESET_B; an in-session retry left 843 shorts and GRT-0183 in diode insertion; with the cell listed the nets routed to 0; antenna rounds 118 to 37 to 19 nets (790 and 219 diodes); after them +0.441 ns hold +0.109 ns 29 slew misses; second round stopped with RSZ-0074 and is now off (ROUTE_REPAIR_SECOND_ROUND 0); no final GDS

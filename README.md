@@ -8,7 +8,7 @@ The picture shows the final GDS of run flow-24 (`flow/layout_image.py`): the nor
 
 The design is not signed off. Run flow-24 repaired flow-23's routed database with extracted parasitics (`ROUTE_REPAIR = 1`, commit 47f1b29), and `make signoff` on its final GDS ends in SIGNOFF OPEN with 25 groups passed and none failed. Equivalence, the rtl check, gatesim, crossings, routing, DRC, LVS, placement, grid, macros, power, IR drop, parasitics, corners, constraints and exceptions pass. Still open (each in `signoff/pending`): setup -2.554 ns on 7 reads of one SRAM's second port, whose outputs are also the 15 capacitance misses; hold -0.216 ns on 16 shift paths; slew over 0.75 ns on 269 pins at the slow corner; 15 antenna nets into SRAM inputs; and clock arrivals at port registers. The repair's antenna rounds routed two clock trunk nets again, 380 and 279 um longer, which made hold, the port registers and the clock tree worse than in flow-23 (run flow-24).
 
-The SRAM read paths missed because global routing led their nets round detours of up to 1.4 mm: with each SRAM's top edge 0.8 um above a multiple of the 6.9 um global-routing cell, the cells that hold the top pins also hold part of the macro and have almost no way out upward. The flow now puts the SRAM edges that carry pins on the cells (`FLOOR_MACRO_TOP_OFFSET = 0`, and a core west edge at 65.32 um for the source SRAMs' east edge) and keeps a soft blockage along each pin edge (`FLOOR_SRAM_PIN_BAND = 25`). Run flow-27 rebuilt the layout with this floorplan from an empty build folder: global routing ends with no overflowing edge, detailed routing converges to no violation, and the kit's maximum-RC extraction of the routed database reads setup +0.423 ns and hold +0.053 ns before any repair (flow-24: -2.419 ns and -0.177 ns). Its repair on the routed database had not ended when this commit landed, and that layout has not been signed off: the figures below that name flow-24 come from commit 47f1b29's floorplan, and `make signoff` at this commit rebuilds with the new one.
+The SRAM read paths missed because global routing led their nets round detours of up to 1.4 mm: with each SRAM's top edge 0.8 um above a multiple of the 6.9 um global-routing cell, the cells that hold the top pins also hold part of the macro and have almost no way out upward. The flow now puts the SRAM edges that carry pins on the cells (`FLOOR_MACRO_TOP_OFFSET = 0`, and a core west edge at 65.32 um for the source SRAMs' east edge) and keeps a soft blockage along each pin edge (`FLOOR_SRAM_PIN_BAND = 25`). Run flow-27 rebuilt the layout with this floorplan from an empty build folder: global routing ends with no overflowing edge, detailed routing converges to no violation, and the kit's maximum-RC extraction of the routed database reads setup +0.423 ns and hold +0.053 ns before any repair (flow-24: -2.419 ns and -0.177 ns). Its repair on the routed database ran its first round and two antenna rounds (19 antenna nets left, setup +0.441 ns, hold +0.109 ns at fast, 29 slew misses by the flow's count) and then stopped in a new second round with RSZ-0074, which is now off by default (`ROUTE_REPAIR_SECOND_ROUND = 0`). That layout has no final GDS and has not been signed off: the figures below that name flow-24 come from commit 47f1b29's floorplan, and `make signoff` at this commit rebuilds with the new one.
 
 ## RTL freeze
 
@@ -95,7 +95,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
     make eco-gds ECO="1 2"      # the respin's GDS
     make eco-signoff ECO="1 2"  # sign-off of the respin from the patched copy
 
-A rebuild from an empty build folder with the present floorplan took, at 12 threads (14 in the detailed router): synthesis 3 minutes, floorplan to grid under 1, placement 14, repair 51, clock tree 22, global routing 9 and detailed routing 87 with its antenna round (run flow-27). The repair stage on the routed database took 53 minutes in flow-24; in flow-27 its first antenna round alone took more than 40 minutes, and the stage, which now has a second round, had not ended after 90 minutes when this commit landed. Fill takes 2 minutes and the GDS under 1 (flow-23). On the final GDS, `signoff run` took 68 minutes alone (flow-23) and 91 minutes beside other runs (flow-24), and the project's checks after it 9; the whole target took 1 h 16 min with a peak of 34.2 GB (flow-23) and 1 h 44 min with 38.6 GB beside other runs (flow-24, `/usr/bin/time -v`). So `make signoff` from an empty build folder takes more than 6 h 30 min: it does not fit the five hours planned, and within one eight-hour session only with little to spare. Synthesis through detailed routing (3 h 7 min) and the repair on the routed database can run in one session and sign-off in the next, since each stage reruns only when its inputs change.
+A rebuild from an empty build folder with the present floorplan took, at 12 threads (14 in the detailed router): synthesis 3 minutes, floorplan to grid under 1, placement 14, repair 51, clock tree 22, global routing 9 and detailed routing 87 with its antenna round (run flow-27). The repair stage on the routed database took 53 minutes in flow-24; in flow-27 its first round and two antenna rounds took about 2 h 10 min (the first antenna round alone about 50 minutes), including one stop and restart on DRT-1231. Fill takes 2 minutes and the GDS under 1 (flow-23). On the final GDS, `signoff run` took 68 minutes alone (flow-23) and 91 minutes beside other runs (flow-24), and the project's checks after it 9; the whole target took 1 h 16 min with a peak of 34.2 GB (flow-23) and 1 h 44 min with 38.6 GB beside other runs (flow-24, `/usr/bin/time -v`). So `make signoff` from an empty build folder takes more than 6 h 30 min: it does not fit the five hours planned, and within one eight-hour session only with little to spare. Synthesis through detailed routing (3 h 7 min) and the repair on the routed database can run in one session and sign-off in the next, since each stage reruns only when its inputs change.
 
 Each flow stage saves a database in `build/flow/results` and reruns only when the checksum of its inputs changes. The project's own checks are described in `scripts/README.rst` and can be run one by one (`make scan-sim`, `reset-sim`, `check-utilization`, `check-spares`, `check-clock-tree`, `check-idle-power`).
 
