@@ -527,7 +527,9 @@ module imd_seq
   assign rec_draining_next = (rec_draining && !rb_drain_done) || rb_drain_start;
   assign lvl_draining_next = (lvl_draining && !lb_drain_done) || lb_decide;
   assign wb_pending_next = (wb_pending && !wb_done) || rb_drain_start;
-  assign busy = receiving || pair_avail || pair_state != PAIR_IDLE || rec_draining || lvl_draining || wb_pending;
+  // Cover the hand-off cycle, in which the pair state is idle and the drains start only at the next edge
+  assign busy = receiving || pair_avail || pair_state != PAIR_IDLE || lb_decide || rb_drain_start
+             || rec_draining || lvl_draining || wb_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1413,6 +1415,26 @@ module imd_seq
       reconstruction_in_phase: assert (!rc_valid || rc_mb == phase);
       chain_flushed: assert (chain_quiet != '0 || !(rc_valid || st_valid));
       drain_flags_agree: assert (!rb_draining || rec_draining);
+    end
+  end
+
+  // Check that busy falls only after a drain or the write-back completes, or with the source words alone
+  // The source side checks its own hand-off to pair_avail, and a discarded pair drops receiving.
+  logic busy_before;
+  logic done_before;
+  logic source_only_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_before <= 1'b0;
+      done_before <= 1'b0;
+      source_only_before <= 1'b0;
+    end else begin
+      busy_before <= busy;
+      done_before <= rb_drain_done || lb_drain_done || wb_done;
+      source_only_before <= receiving && !pair_avail && pair_state == PAIR_IDLE && !lb_decide && !rb_drain_start
+                         && !rec_draining && !lvl_draining && !wb_pending;
+      busy_held: assert (busy || !busy_before || done_before || source_only_before);
     end
   end
 

@@ -282,4 +282,21 @@ module imd_src_in
   assert property (@(posedge clk) disable iff (!rst_n) fifo_count <= 3'(FIFO_DEPTH));
   /* verilator lint_on SYNCASYNCNET */
 
+  // Check that receiving hands over to pair_avail without a gap, unless the pair was discarded
+  logic receiving_before;
+  logic discarding;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      receiving_before <= 1'b0;
+      discarding <= 1'b0;
+    end else begin
+      receiving_before <= receiving;
+      if (header_word) begin
+        discarding <= ~header_good;
+      end
+      receiving_handoff: assert (receiving || !receiving_before || pair_avail || discarding);
+    end
+  end
+
 endmodule

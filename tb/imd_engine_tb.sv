@@ -35,6 +35,8 @@ module imd_engine_tb;
   localparam real CONFIG_SETTLE_NS = 3000.0;
   localparam real STATUS_SETTLE_NS = 2000.0;
   localparam real STATUS_LAG_NS = 1000.0;
+  localparam int STATUS_LAG_CLK = 15;
+  localparam int STATUS_LAG_PCLK = 11;
   localparam real ENABLE_HOLD_NS = 2000.0;
   localparam real RUN_LIMIT_NS = 12.0e6;
   localparam int WATCHDOG_CYCLES = 40000;
@@ -43,6 +45,8 @@ module imd_engine_tb;
   localparam int QUIET_CYCLES = 1000;
   localparam int REPORT_LIMIT = 20;
   localparam int MISMATCH_LIMIT = 10;
+  localparam int BUSY_PAIRS = 80;
+  localparam int BUSY_GAP_CYCLES = 16;
 
   // random streams
   localparam int RNG_MAIN = 0;
@@ -1052,6 +1056,7 @@ module imd_engine_tb;
       names[0] = test_name;
     else if (test_name == "workload" || test_name == "backpressure") names[0] = "workload";
     else if (test_name == "src_stalls") names[0] = "slices";
+    else if (test_name == "busy_status") names[0] = "rows";
     else if (test_name == "core_reset") names = '{"workload", "after_reset"};
     else if (test_name == "apb_reset") names = '{"no8x8", "workload"};
     else if (test_name == "cdc_reset") names = '{"no8x8", "qp_extremes"};
@@ -1225,6 +1230,75 @@ module imd_engine_tb;
     free_readies();
     send_case(0, GAPS_RANDOM);
     check_status("after source gaps", !case_open_end[0]);
+  endtask
+
+  // Send one pair at a time, each after both packets of the one before,
+  // and read STATUS back to back from its last source word until both of
+  // its packets are out.
+  task automatic run_busy_status();
+    real lag_ns = STATUS_LAG_CLK * clk_period + STATUS_LAG_PCLK * PCLK_PERIOD;
+    int passes;
+    int sent = 0;
+    int reads = 0;
+    int checked = 0;
+
+    bring_up(0.0);
+    if (case_src_words[0] != case_pairs[0] * PAIR_WORDS || case_hdr_errors[0] != 0 || case_pairs[0] == 0)
+      fail($sformatf("busy_status needs a case of whole good pairs, %s is not one", case_name[0]));
+    configure(case_ctrl[0]);
+    wait_src_ready(CONFIG_SETTLE_NS, "after the configuration");
+    free_readies();
+    passes = (BUSY_PAIRS + case_pairs[0] - 1) / case_pairs[0];
+
+    // the case again from its start, cut at the run's pair count
+    for (int pass = 0; pass < passes; pass++) begin
+      int count = BUSY_PAIRS - sent < case_pairs[0] ? BUSY_PAIRS - sent : case_pairs[0];
+      expect_pairs(0, count);
+      for (int pair = 0; pair < count; pair++) begin
+        real judged_from;
+        bit draining = 1'b1;
+
+        // a random idle gap moves the hand-off against the status transfer
+        wait_cycles(pick(RNG_SOURCE, 1, BUSY_GAP_CYCLES));
+        start_source(0, GAPS_NONE);
+        src_pos += pair * PAIR_WORDS;
+        src_end = src_pos + PAIR_WORDS;
+        while (source_pending()) clk_step();
+
+        // Judge reads that end a full status lag after the last source word,
+        // because an earlier read may still carry the idle value. A read that
+        // ends after the last word of both packets may already show idle.
+        judged_from = $realtime + lag_ns;
+
+        // back-to-back reads until both packets are out
+        while (draining) begin
+          logic [31:0] status;
+          real access_end;
+          draining = pairs_done <= pair;
+          apb_read(ADDR_STATUS, status, 1'b0, draining);
+
+          // the master returns a drive delay after the edge that ends the access
+          access_end = $realtime - APB_DRIVE;
+          reads++;
+          if (access_end < judged_from || (pairs_done > pair && pair_done_ns[pair] <= access_end)) continue;
+          checked++;
+          if (!status[STATUS_BUSY]) begin
+            fail($sformatf("STATUS %08h with BUSY clear at pair %0d (%s pair %0d), %0d of %0d levels and %0d of %0d %s",
+                           status, sent, case_name[0], pair, lvl_count - pair * LEVELS_WORDS, LEVELS_WORDS,
+                           rec_count - pair * RECON_WORDS, RECON_WORDS, "reconstruction words sent"));
+            return;
+          end
+        end
+        sent++;
+      end
+      wait_outputs();
+      note($sformatf("pass %0d of %0d: %0d pairs sent, %0d STATUS reads, %0d judged with BUSY set",
+                     pass + 1, passes, sent, reads, checked));
+    end
+
+    $display("FIGURE busy_pairs %0d", sent);
+    $display("FIGURE busy_reads %0d", checked);
+    check_status("after single pairs", 1'b1);
   endtask
 
   // receiver state at the last core reset, for the drop check
@@ -1767,6 +1841,7 @@ module imd_engine_tb;
     else if (test_name == "hdr_errors") run_hdr_errors();
     else if (test_name == "backpressure") run_backpressure();
     else if (test_name == "src_stalls") run_src_stalls();
+    else if (test_name == "busy_status") run_busy_status();
     else if (test_name == "core_reset") run_core_reset();
     else if (test_name == "apb_reset") run_apb_reset();
     else if (test_name == "apb_regs") run_apb_regs();
