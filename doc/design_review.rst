@@ -100,9 +100,9 @@ The plan of the engine was checked against concrete failing cases before any des
    * - R15
      - high
      - A reset of one side cuts a configuration or status handshake while the other side may still sample or acknowledge it. A stale acknowledge can end the restarted sender's next request early, and the sender then reloads its payload while the receiver's synchronizer still holds the cut request, so the receiver can copy a value as it changes.
-     - Payload registers without reset, and a wait before every request until the synchronized acknowledge has been low for eight cycles of the sender's clock.
+     - Payload registers without reset, a wait before every request until the synchronized acknowledge has been low for eight cycles of the sender's clock, and a ``pclk`` of at least 25 MHz. The core's wait then outlasts the two ``pclk`` periods in which the APB side can still hold a status request cut by a core reset.
      - RTL assertions ``cfg_payload_receiver_idle`` and ``sts_payload_receiver_idle``. Bench run ``cdc_reset`` with reset pulses around ``CTRL`` writes and status transfers. Run rtl-08 with 1,000 short reset pulses a seed.
-     - covered: the assertions held over 6,000 pulses on the committed RTL and failed on the earlier waits (run rtl-08)
+     - covered at 20 ns ``pclk``: the assertions held over 6,000 pulses on the committed RTL and failed on the earlier waits (run rtl-08). The minimum ``pclk`` is derived from the wait and was not simulated at 40 ns
    * - R16
      - medium
      - After a core reset alone, an open output packet ends without its last word, and the next packet starts with no marker. A receiver that is not reset joins the rest of the old packet to the new one.

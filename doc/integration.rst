@@ -27,10 +27,10 @@ Clocks
 Clock        Pin          Requirement
 ===========  ===========  =====================================================================================
 ``clk``      North edge   81 MHz (12.345 ns), three times the 27 MHz video clock
-``pclk``     West edge    Up to 50 MHz (20 ns), the chip's APB clock
+``pclk``     West edge    25 to 50 MHz (40 to 20 ns), the chip's APB clock
 ===========  ===========  =====================================================================================
 
-The two clocks are asynchronous in functional operation, and the block synchronizes every crossing itself, so the chip needs no relation between them. Each clock has its own tree inside the block. Its insertion delay at every corner is the minimum and maximum clock tree path of the clock pin in the timing models, and your tree must allow for it. The tree stage of run cts-07 gave 3.951 ns for ``clk`` at the slow corner, on placement parasitics, against the block's target of 3.5 ns.
+The two clocks are asynchronous in functional operation, and the block synchronizes every crossing itself. Within these ranges the chip needs no relation between them. Below the minimum ``pclk`` a status transfer cut by a core reset can reach the APB side while its word changes (*imd_engine interface*, Configuration and status transfers). Each clock has its own tree inside the block. Its insertion delay at every corner is the minimum and maximum clock tree path of the clock pin in the timing models, and your tree must allow for it. The tree stage of run cts-07 gave 3.951 ns for ``clk`` at the slow corner, on placement parasitics, against the block's target of 3.5 ns.
 
 The block's constraints drive every input, the clock pins included, with a ``sky130_fd_sc_hd__buf_2``. Drive each clock pin at least as strongly. The timing models leave the clock pins' driver out, so that your own timing counts it once.
 

@@ -11,7 +11,7 @@ Port                   Dir    Clock  Description
 =====================  =====  =====  ==========================================================
 ``clk``                in     --     Core clock, 81 MHz (12.345 ns)
 ``rst_n``              in     --     Core reset, active low, asserted asynchronously
-``pclk``               in     --     APB clock, 50 MHz (20 ns)
+``pclk``               in     --     APB clock, 25 to 50 MHz (40 to 20 ns)
 ``presetn``            in     --     APB reset, active low, asserted asynchronously
 ``src_data[31:0]``     in     clk    Source word
 ``src_first``          in     clk    Marks the header word of a pair
@@ -78,7 +78,7 @@ Words      Plane    Content
 
 Rows are in frame order, so even rows belong to the top field and odd rows to the bottom field. Pairs arrive in raster order within a slice, and a picture starts a new slice. The engine keeps no picture size beyond the 45 pair columns, so a slice start must be sent at the first pair of every picture.
 
-Reserved header bits are ignored. The header is checked as it is accepted. A QP above 51 or a column above 44 is a header error: the engine accepts and discards the 192 sample words and counts the error in ``STATUS.HDR_ERRORS``. A word with ``src_first`` low where a header is expected is accepted and discarded. A word with ``src_first`` high inside the sample words of a pair ends that pair, which is discarded and counted as a header error, and starts a new pair.
+Reserved header bits are ignored. The header is checked as it is accepted. A QP above 51 or a column above 44 is a header error: the engine accepts and discards the 192 sample words and counts the error in ``STATUS.HDR_ERRORS``. A word with ``src_first`` low where a header is expected is accepted and discarded without being counted. A word with ``src_first`` high inside the sample words of a pair ends that pair, which is discarded and counted as a header error, and starts a new pair. This also holds inside the words discarded after a header error, which is not counted again.
 
 ``src_ready`` is low while ``rst_n`` is asserted, until the core has received the configuration after a core reset, while both source buffers hold pairs, and at a header while ``CTRL.ENABLE`` is 0. A pair that has started is always accepted to its end.
 
@@ -136,9 +136,9 @@ Each pair gives one packet of 193 words: the output pair header, then the 192 re
 Order and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The two output packets of a pair may overlap in time in any order, and each stream keeps pair order. The engine holds up to three pairs: one in the source buffers, one being processed, and the winner of the pair before it draining. A pair starts processing only when both packets of the pair two before it have been sent, so a receiver that holds its ready low stops the engine after one more pair, and then ``src_ready`` falls when the source buffers are full. Nothing is dropped.
+The two output packets of a pair may overlap in time in any order, and each stream keeps pair order. The engine holds up to four pairs: two in the source buffers, one being processed or waiting for its drains, and one draining. A pair starts processing only when both packets of the pair two before it have been sent, so a receiver that holds its ready low stops the engine after one more pair, and then ``src_ready`` falls when the source buffers are full. Nothing is dropped.
 
-The engine is busy (``STATUS.BUSY``) from the header of a pair until both packets of the last accepted pair have been sent and its above-row write-back is done.
+The engine is busy (``STATUS.BUSY``) from the header of a pair until both packets of the last accepted pair have been sent and its above-row write-back is done. The words of a pair discarded for a header error do not set BUSY.
 
 Packet boundaries
 ~~~~~~~~~~~~~~~~~
@@ -161,20 +161,20 @@ Address     Name       Access  Reset        Fields
 
 ``CTRL.ENABLE`` lets the engine accept new pairs. ``CTRL.T8X8_EN`` allows Intra 8x8 macroblocks; with it at 0 the engine still evaluates 8x8 blocks but never chooses them, as a Main-profile stream requires. ``CTRL.FRAME_FORCE`` is reserved for forcing the frame structure in a later stepping. In this revision it reads 0 and ignores writes. Other bits of ``CTRL`` read 0 and ignore writes.
 
-``STATUS.PAIRS`` counts pairs whose two packets have been sent since the core reset, modulo 65,536. ``HDR_ERRORS`` counts header errors and stops at 255. ``BUSY`` is as above. ``LAST_FIELD`` is the field bit of the last pair decided. ``CFG_VALID`` is 1 once the core has received a configuration after its reset. Every ``STATUS`` field is cleared by a core reset and reaches the APB side through the status transfer, so a read lags the core by up to about 20 cycles of the slower clock.
+``STATUS.PAIRS`` counts pairs whose two packets have been sent since the core reset, modulo 65,536. ``HDR_ERRORS`` counts header errors and stops at 255. ``BUSY`` is as above. ``LAST_FIELD`` is the field bit of the last pair decided. ``CFG_VALID`` is 1 once the core has received a configuration after its reset. Every ``STATUS`` field is cleared by a core reset and reaches the APB side through the status transfer. A read lags the core by at most 15 ``clk`` cycles plus 11 ``pclk`` cycles, so a change in the core shows in every read that ends at least that long after it. While ``rst_n`` is held, ``STATUS`` keeps the last value sent before the reset, and the cleared value arrives within the lag after the reset ends.
 
 A write to ``ID`` or ``STATUS`` is ignored and completes without error. An access to any other address completes with ``apb_pslverr`` high, reads 0 and has no effect.
 
 Configuration and status transfers
 ----------------------------------
 
-The APB side sends ``CTRL`` to the core over and over, each time by a four-phase handshake: it loads a payload register from ``CTRL`` in the cycle that raises its request, waits for the synchronized acknowledge, drops the request, and waits for the acknowledge to fall. The core copies the payload when it sees the synchronized request rise, and adopts the copy at the start of the next pair. A written ``CTRL`` value therefore reaches the core within one handshake round trip and takes effect at the next pair that starts after that.
+The APB side sends ``CTRL`` to the core over and over, each time by a four-phase handshake: it loads a payload register from ``CTRL`` in the cycle that raises its request, waits for the synchronized acknowledge, drops the request, and waits for the acknowledge to fall. The core copies the payload when it sees the synchronized request rise. A written ``CTRL`` value reaches the core's copy at most 14 ``pclk`` cycles plus 9 ``clk`` cycles after the end of the write's access cycle. ``T8X8_EN`` takes effect at the next pair that starts after that, and ``ENABLE`` at the next header (see Source stream). A pair starts when the engine begins to process it, not when its header is accepted.
 
 Status flows the other way in the same manner, with the core as sender.
 
 A reset of one side cuts a request that the other side may still be sampling or acknowledging. Each sender therefore holds every request, the first after its own reset included, until its synchronized acknowledge has been low for eight consecutive cycles of its own clock, and a cycle with the acknowledge or its own request high restarts the count. Without this wait a stale acknowledge could end the next request early, and the reloaded payload could meet the receiver while its synchronizer still holds the cut request. The payload registers have no reset, so a reset never changes them. After its own reset a receiver copies nothing until it has seen the request low, because a request that was high then may be one that the sender considers done.
 
-The payload must change only while the receiving side's request synchronizer (both stages) and its acknowledge flop are all low. Two assertions in ``imd_engine`` check this, ``cfg_payload_receiver_idle`` for ``CTRL`` and ``sts_payload_receiver_idle`` for ``STATUS``. A wait before the first request alone left one case open: a core reset that cut the core's acknowledge let the APB side reload the payload while the core's synchronizer still held the cut request. The wait before every request closes it.
+The payload must change only while the receiving side's request synchronizer (both stages) and its acknowledge flop are all low. Two assertions in ``imd_engine`` check this, ``cfg_payload_receiver_idle`` for ``CTRL`` and ``sts_payload_receiver_idle`` for ``STATUS``. The wait keeps the rule under resets of either side for a ``pclk`` at its minimum (see Ports) and above. After a core reset that cuts a status request, the APB side's synchronizer or acknowledge can stay high for up to two ``pclk`` periods, while the core's sender reloads its payload after its eight-cycle wait. Two ``pclk`` periods must therefore stay well below eight ``clk`` periods. With a slower ``pclk`` the APB side can copy the payload as it changes, and a ``STATUS`` read after a core reset can return a mixed word.
 
 Resets
 ------
@@ -182,8 +182,8 @@ Resets
 =========================  ==========================================================================
 Event                      Behaviour
 =========================  ==========================================================================
-``rst_n`` alone            The pair in flight is dropped. An open output packet ends at once without its last word, and the next packet on that stream starts with its first flag high. Source words in flight are lost, and the engine discards words until one with ``src_first``. ``src_ready``, ``lvl_valid`` and ``rec_valid`` stay low until the reset synchronizer releases and the core has received the configuration. The first pair after the reset is processed as a slice start, so no neighbor from before the reset is used. ``STATUS`` restarts from 0. The APB registers keep their values.
-``presetn`` alone          ``CTRL`` and ``SCRATCH`` return to their defaults and ``apb_pready`` stays low until the APB reset synchronizer releases. The defaults reach the core by an ordinary transfer and take effect at the next pair start. Pairs in flight are not affected.
+``rst_n`` alone            The pair in flight is dropped. An open output packet ends at once without its last word, and the next packet on that stream starts with its first flag high. Source words in flight are lost, and the engine discards words until one with ``src_first``. ``src_ready``, ``lvl_valid`` and ``rec_valid`` stay low until the reset synchronizer releases and the core has received the configuration. The first pair after the reset is processed as a slice start, so no neighbor from before the reset is used. While ``rst_n`` is held, ``STATUS`` keeps the last value sent before the reset, and the cleared value arrives within the lag given in APB registers after the reset ends. The APB registers keep their values.
+``presetn`` alone          ``CTRL`` and ``SCRATCH`` return to their defaults and ``apb_pready`` stays low until the APB reset synchronizer releases. ``STATUS`` reads 0 until the next status transfer. The defaults reach the core by an ordinary transfer and take effect as a written value does. Pairs in flight are not affected.
 Both                       As both rows above. The core waits for the APB side's first transfer.
 =========================  ==========================================================================
 

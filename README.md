@@ -21,6 +21,7 @@ Changes since the freeze:
 | `imd_iqr` keeps bit lengths without their constant zero bit | sign-off's rtl check could not pair 40 registers of the synthesized netlist with the RTL | rtl-10 |
 | `imd_nbr` takes reconstruction edges from kept search edges and the preparation selector, without a second edge selector | global routing overflows in the neighbor manager in every pass (flow-07 to flow-13) | rtl-09, rtl-11 |
 | `imd_nbr` registers each context's view of the phase's macroblock once for its three edge selectors, which then choose by context alone | global routing still overflows in the neighbor manager (flow-14 to flow-16) | rtl-12 |
+| `imd_seq` holds `busy` through the cycle in which a pair hands over to its drains; RTL assertions `busy_held` and `receiving_handoff` | `STATUS.BUSY` read 0 while a single pair's levels packet was being sent (bench run `busy_status` fails on the earlier RTL) | rtl-14 |
 
 ## Targets and results
 
@@ -29,7 +30,7 @@ Changes since the freeze:
 | Pair throughput | at most 3,800 cycles | 3,490 cycles | bench `workload` in `make function`, f756827 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (16 of 16 bench items); 99.36% lines, 98.52% branches; 28 of 30 and 19 of 20, survivors 20, 33 and 90, each proved equivalent in the bench's documentation | `make function`, f756827 (rtl-12) |
 | 4x4 reconstruction chain | at most 14 cycles | 13 cycles (RTL assertion) | bench, a9dc7d9 |
-| Crossing payloads under resets | a payload changes only while its receiver is idle | no assertion failure in 6,000 reset pulses | rtl-08, 5cd056d |
+| Crossing payloads under resets | a payload changes only while its receiver is idle, at `pclk` 25 to 50 MHz | no assertion failure in 6,000 reset pulses at 20 ns `pclk`; not simulated at the 40 ns end of the range | rtl-08, 5cd056d |
 | Cells | 215,000 logic cells planned at `LANES` 8 (the statement of work estimated about 37,000), at most 430,000 | 218,810 at synthesis, 209,587 without buffers and ties: passes | `signoff --only size` on the synthesis of a98a81b (rtl-13) |
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
 | Outline | rectangle, 1.5:1, 45% at the first floorplan; die area at most 9,480,000 um2 | 3,770.07 x 2,513.38 um (9,475,687 um2), 45.1% at the first floorplan; on the final database the die matches the floorplan, and the core (65.32, 62.56 to 3,709.90, 2,450.72 um, 8,703,840 um2) is 0.14% below the 45% sizing after the west edge's shift for the source SRAMs; 48.3% cell and 59.4% core utilization with the SRAMs. `make check-utilization` failed in flow-28 because it compared the core with the sizing row; it now reads the core as built, which the specification gives, and was run again on flow-28's final database (see runs/flow-28) | rtl-02; `make check-utilization` in `make signoff`, flow-28, dd2557a |
