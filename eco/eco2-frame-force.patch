@@ -374,16 +374,15 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 -``+test=apb_regs +seed=5``       Register map and transfer timing. The core reset is released 2 µs before the APB reset, and ``src_ready`` must stay low until the configuration arrives. The run checks ``ID``, reset values, ``CTRL`` bits (``FRAME_FORCE`` reads 0), ``SCRATCH`` patterns, address bits 1:0 ignored, writes to ``ID`` and ``STATUS`` ignored without error, and unmapped addresses (``apb_pslverr``, reads 0, no effect). It also checks back-to-back transfers, ``src_ready`` low while ``CTRL.ENABLE`` is 0, and two quick ``CTRL`` writes, of which the core must keep the later.
 +``+test=apb_regs +seed=5``       Register map and transfer timing. The core reset is released 2 µs before the APB reset, and ``src_ready`` must stay low until the configuration arrives. The run checks ``ID``, reset values, ``CTRL`` bits (``FRAME_FORCE`` is read-write), ``SCRATCH`` patterns, address bits 1:0 ignored, writes to ``ID`` and ``STATUS`` ignored without error, and unmapped addresses (``apb_pslverr``, reads 0, no effect). It also checks back-to-back transfers, ``src_ready`` low while ``CTRL.ENABLE`` is 0, and two quick ``CTRL`` writes, of which the core must keep the later. The ``frame_force`` case then streams without gaps while ``CTRL.FRAME_FORCE`` is set by a write, cleared by ``presetn`` alone, written and undone by ``presetn``, set by a write just after ``presetn``, and cleared by a write. Each change comes 100 cycles after the pair before it has started, and ``ctrl.hex`` gives the value that each pair must follow. The case's own check requires every pair under ``FRAME_FORCE`` to be a frame pair and the structure to change at every change of the bit. Then ``rst_n`` alone is pulsed just after a write that sets ``FRAME_FORCE``, and every pair of ``frame_force_reset`` must come out as a frame pair. A second ``rst_n`` pulse comes just before a write that clears the bit, and the first two pairs of ``frame_force`` must come out as field pairs again.
  ``+test=cdc_reset +seed=6``      Resets against the configuration and status transfers, each pulse from under one period to four periods wide with both edges at random phases. Three rounds of APB resets with the engine idle write ``CTRL`` to 0x1 or 0x5 just before each reset. The first round leaves the default after the reset, the second writes 0x4, so that an offered header must wait while ``ENABLE`` is 0, and the third has two resets, each followed by a random write or none. A burst of 48 short APB resets follows, each between two writes and with ``CTRL`` read back, then 160 short core resets with the engine idle, each 1 to 40 cycles after ``src_ready`` rises, which must rise again after each. A core reset then cuts the first levels packet of a case near its end, and both resets together follow just after a pair completes, while ``STATUS.PAIRS`` changes. After each round, after the bursts and after each of the last two resets, the first pair of ``no8x8`` (exact under 0x1) or of ``qp_extremes`` (exact under 0x5) shows that the core follows the last ``CTRL`` written after the last APB reset, or 0x5 without such a write, and ``STATUS`` must count from the last core reset. The RTL's payload assertions run throughout.
- ``+test=busy_status +seed=7``    ``STATUS.BUSY`` while single pairs drain. The ``rows`` case is sent one pair at a time, each after both packets of the one before and a random idle gap of 1 to 16 cycles, and then its first 32 pairs again, 80 pairs in all. ``STATUS`` is read back to back from each pair's last source word until both of its packets have been sent. Every read that ends at least the status lag (see *imd_engine interface*, APB registers) after the last source word and before the last word of both packets must show ``BUSY`` set. The first that does not fails the run with its ``STATUS`` value, the pair and the words of each packet sent so far. An earlier read may still carry the idle value, and a later one may show the engine idle. Prints ``FIGURE busy_pairs`` and ``FIGURE busy_reads``, the number of reads judged.
  ===============================  ===========================================================================================
-@@ -76,11 +76,13 @@
- ``rows``                     7.7       ``src_stalls``               2.2
- ``slices``                   1.4       ``core_reset``               2.8
- ``qp_extremes``              0.9       ``apb_reset``                2.9
+ 
+@@ -75,10 +75,12 @@
+ ``rows``                     25        ``src_stalls``               1.7
+ ``slices``                   1.6       ``core_reset``               2.2
+ ``qp_extremes``              0.8       ``apb_reset``                2.2
 -``no8x8``                    0.6       ``apb_regs``                 0.1
 +``no8x8``                    0.6       ``apb_regs``                 1.2
- ``hdr_errors``               0.7       ``cdc_reset``                2.8
- ``busy_status``              16
+ ``hdr_errors``               0.8       ``cdc_reset``                2.5
  ===========================  ========  ===========================  ========
  
 +The ``apb_regs`` time, with its ``FRAME_FORCE`` streams, was measured in run eco-01 on a host on which the twelve runs took 12.9 s together, against 11.6 s for the runs without these streams.

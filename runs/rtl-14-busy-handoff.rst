@@ -25,25 +25,26 @@ A pair cut by a bad header drops ``receiving`` without a hand-off, because its w
 Testbench
 ---------
 
-The bench run ``busy_status`` (``+seed=7``) sends the ``rows`` case one pair at a time and then its first 32 pairs again, 80 pairs, each after both packets of the one before and a random gap of 1 to 16 cycles. It reads ``STATUS`` back to back from each pair's last source word until both packets are out and requires ``BUSY`` in every read that ends at least the interface's status lag after the last source word and before the last word of both packets.
+The bench run ``rows``, after its 48 streamed pairs, sends the ``rows`` case one pair at a time and then its first 32 pairs again, 80 pairs, each after both packets of the one before and a random gap of 1 to 16 cycles. It reads ``STATUS`` back to back from each pair's last source word until both packets are out and requires ``BUSY`` in every read that ends at least the interface's status lag after the last source word and before the last word of both packets. The part was first written as a run of its own (``busy_status``), but the sign-off runs at most twelve bench runs and left a thirteenth out of its bench group (``bench/runs: 12 runs (at most 12)``, make function at a43c095), so it now follows the streamed part of ``rows``.
 
 Results
 -------
 
-Verilator 5.046 with ``--assert``, the kit's SRAM models and behavioral models of ``sdlclkp_1`` and ``conb_1``, at the commit of this record and on the RTL of 0a2572e (before the fix):
+Verilator 5.046 with ``--assert``, the ``rows`` run as committed and the earlier ``busy_status`` run, the kit's SRAM models and behavioral models of ``sdlclkp_1`` and ``conb_1``, at the commit of this record and on the RTL of 0a2572e (before the fix):
 
-========================================  ===========================================  ================================
-Run                                       Before the fix                               With the fix
-========================================  ===========================================  ================================
-``busy_status +seed=7``, ``LANES`` 8      BENCH FAIL at pair 10: ``STATUS`` 0400000a,  BENCH PASS, 95,148 reads judged,
-                                          2 of 391 levels words sent                   16 s
-``busy_status +seed=7``, ``LANES`` 16     BENCH FAIL at pair 3: ``STATUS`` 04000003    BENCH PASS, 78,889 reads judged
-``busy_held`` in the twelve earlier runs  fails in 11 of 12 (all but ``apb_regs``)     holds in all 12
-========================================  ===========================================  ================================
+Run                                       Before the fix                                     With the fix
+========================================  =================================================  ================================
+``rows``, ``LANES`` 8                     BENCH FAIL at single pair 3: ``STATUS`` 04000033,  BENCH PASS, 95,150 reads judged,
+                                          3 of 391 levels words sent                         about 25 s
+``rows``, ``LANES`` 16                    BENCH FAIL at single pair 10: ``STATUS`` 0400003a  BENCH PASS, 78,896 reads judged
+``busy_status +seed=7``, ``LANES`` 8      BENCH FAIL at pair 10: ``STATUS`` 0400000a         BENCH PASS, 95,148 reads judged
+``busy_status +seed=7``, ``LANES`` 16     BENCH FAIL at pair 3: ``STATUS`` 04000003          BENCH PASS, 78,889 reads judged
+``busy_held`` in the twelve earlier runs  fails in 11 of 12 (all but ``apb_regs``)           holds in all 12
+========================================  =================================================  ================================
 
 The ``busy_held`` row ran the assertions with the old ``busy`` expression. Its first version, without the source-only term, also failed in ``hdr_errors`` with the fix in place, at a pair cut by a bad header, which is the allowed case above. Seeds 1 to 6, 8 and 9 of a 96-pair version of ``busy_status`` failed on the old RTL too, the latest at pair 57. The ``LANES`` 16 runs used a copy of the RTL with the package parameter edited.
 
-Both respin patches apply to the new RTL with no fuzz, after the context lines of their documentation and bench hunks were renewed. On that patched copy, with its cases regenerated from the patched model, ``busy_status +seed=7``, ``apb_regs +seed=5`` and ``workload`` pass.
+Both respin patches apply to the new RTL with no fuzz, after the context lines of their documentation and bench hunks were renewed. On that patched copy, with its cases regenerated from the patched model, the twelve bench runs pass.
 
 ``receiving_handoff`` was seen to fail: with ``pair_avail`` registered from the buffer flags one cycle late in a copy of ``imd_src_in``, ``qp_extremes`` stops at 9,697 ns on the assertion.
 

@@ -1056,7 +1056,6 @@ module imd_engine_tb;
       names[0] = test_name;
     else if (test_name == "workload" || test_name == "backpressure") names[0] = "workload";
     else if (test_name == "src_stalls") names[0] = "slices";
-    else if (test_name == "busy_status") names[0] = "rows";
     else if (test_name == "core_reset") names = '{"workload", "after_reset"};
     else if (test_name == "apb_reset") names = '{"no8x8", "workload"};
     else if (test_name == "cdc_reset") names = '{"no8x8", "qp_extremes"};
@@ -1105,12 +1104,15 @@ module imd_engine_tb;
     check_status({"after case ", case_name[0]}, !case_open_end[0]);
   endtask
 
-  // read STATUS while pairs stream through and bound PAIRS by the lag
+  // Read STATUS while pairs stream through and bound PAIRS by the lag,
+  // then send single pairs and check BUSY while each drains.
   task automatic run_rows();
     int targets [4] = '{5, 15, 25, 35};
     longint longest = 0;
 
     bring_up(0.0);
+    if (case_src_words[0] != case_pairs[0] * PAIR_WORDS || case_hdr_errors[0] != 0 || case_pairs[0] == 0)
+      fail($sformatf("rows needs a case of whole good pairs, %s is not one", case_name[0]));
     configure(case_ctrl[0]);
     wait_src_ready(CONFIG_SETTLE_NS, "after the configuration");
     free_readies();
@@ -1145,6 +1147,9 @@ module imd_engine_tb;
         longest = level_start_cycle[p] - level_start_cycle[p - 1];
     note($sformatf("longest pair interval %0d cycles", longest));
     check_status("after the rows case", !case_open_end[0]);
+
+    // same configuration, no second reset
+    send_single_pairs();
   endtask
 
   // Headers back to back, each ending the pair before it, drive
@@ -1234,21 +1239,15 @@ module imd_engine_tb;
 
   // Send one pair at a time, each after both packets of the one before,
   // and read STATUS back to back from its last source word until both of
-  // its packets are out.
-  task automatic run_busy_status();
+  // its packets are out. The engine must be configured and idle, and the
+  // first pair of the case must start a slice, so that each pass can send
+  // the case again from its start.
+  task automatic send_single_pairs();
     real lag_ns = STATUS_LAG_CLK * clk_period + STATUS_LAG_PCLK * PCLK_PERIOD;
-    int passes;
+    int passes = (BUSY_PAIRS + case_pairs[0] - 1) / case_pairs[0];
     int sent = 0;
     int reads = 0;
     int checked = 0;
-
-    bring_up(0.0);
-    if (case_src_words[0] != case_pairs[0] * PAIR_WORDS || case_hdr_errors[0] != 0 || case_pairs[0] == 0)
-      fail($sformatf("busy_status needs a case of whole good pairs, %s is not one", case_name[0]));
-    configure(case_ctrl[0]);
-    wait_src_ready(CONFIG_SETTLE_NS, "after the configuration");
-    free_readies();
-    passes = (BUSY_PAIRS + case_pairs[0] - 1) / case_pairs[0];
 
     // the case again from its start, cut at the run's pair count
     for (int pass = 0; pass < passes; pass++) begin
@@ -1841,7 +1840,6 @@ module imd_engine_tb;
     else if (test_name == "hdr_errors") run_hdr_errors();
     else if (test_name == "backpressure") run_backpressure();
     else if (test_name == "src_stalls") run_src_stalls();
-    else if (test_name == "busy_status") run_busy_status();
     else if (test_name == "core_reset") run_core_reset();
     else if (test_name == "apb_reset") run_apb_reset();
     else if (test_name == "apb_regs") run_apb_regs();
