@@ -23,29 +23,27 @@ proc spare_tie {block name x y} {
     return [list $tie $low $high]
 }
 
-# Place one group of gates with every input tied low, and a scan flop when a register is given
+# Place one group of gates with every input tied low and a scan flop on a register's clock
 # The spares were 2.35% of the cell area at placement and 1.89% after repair, hold buffers and
 # the clock tree (run flow-10), so each group has two gates more than at first.
-proc spare_group {block name x y {register {}}} {
-    lassign [spare_tie $block $name $x $y] tie low high
-    set placed [list $tie]
-    set offset 2.0
+proc spare_group {block name x y register} {
+    lassign [spare_tie $block $name [expr {$x + 6.0}] $y] tie low high
 
-    # Put the scan flop first, on the register's clock net and scan enable
+    # Centre the scan flop on the point, on the register's clock net and scan enable
+    # The lattice then bounds the distance to a flop, with only legalization on top. A flop at the
+    # group's west end left a cell 57.2 um from the nearest one after placement (run flow-32).
     # Its scan input takes its own output until the chains are stitched, as in flow/scan.tcl.
-    if {[llength $register]} {
-        lassign $register - - clock_net enable_net
-        set flop [spare_cell $block "${name}_sdfrtp_1" sky130_fd_sc_hd__sdfrtp_1 [expr {$x + $offset}] $y]
-        set output [odb::dbNet_create $block "${name}_q"]
-        [$flop findITerm Q] connect $output
-        [$flop findITerm SCD] connect $output
-        [$flop findITerm D] connect $low
-        [$flop findITerm RESET_B] connect $high
-        [$flop findITerm SCE] connect $enable_net
-        [$flop findITerm CLK] connect $clock_net
-        lappend placed $flop
-        set offset [expr {$offset + 14.0}]
-    }
+    lassign $register - - clock_net enable_net
+    set flop [spare_cell $block "${name}_sdfrtp_1" sky130_fd_sc_hd__sdfrtp_1 [expr {$x - 5.75}] $y]
+    set output [odb::dbNet_create $block "${name}_q"]
+    [$flop findITerm Q] connect $output
+    [$flop findITerm SCD] connect $output
+    [$flop findITerm D] connect $low
+    [$flop findITerm RESET_B] connect $high
+    [$flop findITerm SCE] connect $enable_net
+    [$flop findITerm CLK] connect $clock_net
+    set placed [list $tie $flop]
+    set offset 8.0
 
     # Add the gates
     foreach {cell inputs} {
@@ -162,74 +160,6 @@ proc outside_macros {x y boxes halo core} {
     return [list $x $y]
 }
 
-# Mark more lattice points for a flop until every free spot of the core has one within reach
-# Spots are taken every 10 um outside the macros, and each point is {x y flop}.
-proc cover_flops {points boxes core reach} {
-    lassign $core left bottom right top
-    set buckets [dict create]
-    set index 0
-    foreach point $points {
-        lassign $point x y flop
-        if {$flop} {
-            dict lappend buckets [list [expr {int($x / $reach)}] [expr {int($y / $reach)}]] $index
-        }
-        incr index
-    }
-    set added 0
-    for {set y $bottom} {$y <= $top} {set y [expr {$y + 10.0}]} {
-        for {set x $left} {$x <= $right} {set x [expr {$x + 10.0}]} {
-            set free 1
-            foreach box $boxes {
-                lassign $box box_left box_bottom box_right box_top
-                if {$x > $box_left && $x < $box_right && $y > $box_bottom && $y < $box_top} {
-                    set free 0
-                    break
-                }
-            }
-            if {!$free} continue
-
-            # Look for a flop in the nine buckets around the spot
-            set column [expr {int($x / $reach)}]
-            set row [expr {int($y / $reach)}]
-            set covered 0
-            foreach dx {-1 0 1} {
-                foreach dy {-1 0 1} {
-                    set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
-                    if {![dict exists $buckets $key]} continue
-                    foreach other [dict get $buckets $key] {
-                        lassign [lindex $points $other] other_x other_y
-                        if {abs($other_x - $x) + abs($other_y - $y) <= $reach} {
-                            set covered 1
-                            break
-                        }
-                    }
-                }
-            }
-            if {$covered} continue
-
-            # Give the nearest group a flop
-            set best -1
-            set best_distance Inf
-            set index 0
-            foreach point $points {
-                lassign $point other_x other_y
-                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-                if {$distance < $best_distance} {
-                    set best $index
-                    set best_distance $distance
-                }
-                incr index
-            }
-            lset points $best 2 1
-            lassign [lindex $points $best] other_x other_y
-            dict lappend buckets [list [expr {int($other_x / $reach)}] [expr {int($other_y / $reach)}]] $best
-            incr added
-        }
-    }
-    puts "flow: $added more spare groups given a flop, for a flop within $reach um of every spot"
-    return $points
-}
-
 proc add_spares {pitch} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -252,43 +182,32 @@ proc add_spares {pitch} {
     # Lay the groups on a diamond lattice
     # Points at (i, j) * pitch with i + j even leave every spot within one pitch, Manhattan, of a group.
     # Points inside a macro move to its nearest edge, and points that land on an earlier one are dropped.
-    # Every fourth group, where i and j are even and i + j is a multiple of 4, carries a scan flop:
-    # these form a diamond lattice of twice the pitch, which leaves every spot within two pitches
-    # of a flop with a quarter of the clock sinks that a flop in every group would add.
+    # The lattice runs one pitch past every core edge and is clipped to it, so each edge has a group
+    # every pitch. Starting at the west and south edges left spots there 59.3 um from a group (run flow-31).
     set taken [dict create]
     set points {}
-    for {set j 0} {$core_bottom + $j * $pitch <= $core_top + $pitch} {incr j} {
-        for {set i [expr {$j % 2}]} {$core_left + $i * $pitch <= $core_right + $pitch} {incr i 2} {
-            set x [expr {min($core_left + $i * $pitch, $core_right)}]
-            set y [expr {min($core_bottom + $j * $pitch, $core_top)}]
+    for {set j -1} {$core_bottom + $j * $pitch <= $core_top + $pitch} {incr j} {
+        for {set i [expr {-($j % 2)}]} {$core_left + $i * $pitch <= $core_right + $pitch} {incr i 2} {
+            set x [expr {max(min($core_left + $i * $pitch, $core_right), $core_left)}]
+            set y [expr {max(min($core_bottom + $j * $pitch, $core_top), $core_bottom)}]
             lassign [outside_macros $x $y $boxes 12.0 $core_box] x y
             set key [list [expr {int($x / 20)}] [expr {int($y / 20)}]]
             if {[dict exists $taken $key]} continue
             dict set taken $key 1
-            lappend points [list $x $y [expr {$i % 2 == 0 && ($i + $j) % 4 == 0}]]
+            lappend points [list $x $y]
         }
     }
 
-    # Give a flop to the nearest group of every spot still farther from one than two pitches
-    # The moves around the macros left cells beside them 169 um from a spare flop (run flow-18).
-    set core_edges [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
-                         [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
-    set points [cover_flops $points $boxes $core_edges [expr {2.0 * $pitch}]]
-
-    # Make the groups
+    # Make the groups, each with a scan flop
     set registers [register_grid $block]
     set groups 0
     set cells 0
     set flops [dict create]
     foreach point $points {
-        lassign $point x y flop
-        if {$flop} {
-            set register [nearest_register $registers $x $y]
-            set placed [spare_group $block "spare_flop_$groups" $x $y $register]
-            dict incr flops [[lindex $register 2] getName]
-        } else {
-            set placed [spare_group $block "spare_$groups" $x $y]
-        }
+        lassign $point x y
+        set register [nearest_register $registers $x $y]
+        set placed [spare_group $block "spare_flop_$groups" $x $y $register]
+        dict incr flops [[lindex $register 2] getName]
         incr cells [llength $placed]
         incr groups
     }

@@ -32,6 +32,7 @@ Results
 
 Verilator 5.046 with ``--assert``, the ``rows`` run as committed and the earlier ``busy_status`` run, the kit's SRAM models and behavioral models of ``sdlclkp_1`` and ``conb_1``, at the commit of this record and on the RTL of 0a2572e (before the fix):
 
+========================================  =================================================  ================================
 Run                                       Before the fix                                     With the fix
 ========================================  =================================================  ================================
 ``rows``, ``LANES`` 8                     BENCH FAIL at single pair 3: ``STATUS`` 04000033,  BENCH PASS, 95,150 reads judged,

@@ -12,7 +12,7 @@ from check_common import CheckError, run_odb_check, write_report
 SPARE_PREFIX = "spare_"
 MIN_AREA_PCT = 2.0
 MAX_DISTANCE_UM = 60.0
-FLOP_DISTANCE_UM = 120.0
+FLOP_DISTANCE_UM = 60.0
 UNIT_FLOP_UM = 60.0
 BUCKET_UM = 40.0
 TRACE_DEPTH = 64
