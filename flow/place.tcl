@@ -38,7 +38,11 @@ place_sram_loads
 source flow/stitch.tcl
 source flow/spares.tcl
 stitch_chains $::env(FLOW_REPORTS)/scan_chains.json
-add_spares 50.0
+
+# Lay the spare groups at a 45 um pitch
+# Legalization moves a spare flop up to about 7 um, and at a 50 um pitch a cell stood 56.3 um
+# from the nearest one against the 60 um target; at 45 um the farthest stood 51.6 um (run flow-34).
+add_spares 45.0
 global_connect
 keep_spares
 

@@ -160,6 +160,60 @@ proc outside_macros {x y boxes halo core} {
     return [list $x $y]
 }
 
+# Add a group at every free spot of the core that is still farther than reach from one
+# Spots are taken every 10 um outside the macros, and the new group stands outside their halos.
+proc fill_holes {points boxes halo core place_box reach} {
+    lassign $core left bottom right top
+    set buckets [dict create]
+    foreach point $points {
+        lassign $point x y
+        dict lappend buckets [list [expr {int($x / $reach)}] [expr {int($y / $reach)}]] $point
+    }
+    set added 0
+    for {set y $bottom} {$y <= $top} {set y [expr {$y + 10.0}]} {
+        for {set x $left} {$x <= $right} {set x [expr {$x + 10.0}]} {
+            set free 1
+            foreach box $boxes {
+                lassign $box box_left box_bottom box_right box_top
+                if {$x > $box_left && $x < $box_right && $y > $box_bottom && $y < $box_top} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} continue
+
+            # Look for a group in the nine buckets around the spot
+            set column [expr {int($x / $reach)}]
+            set row [expr {int($y / $reach)}]
+            set covered 0
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+                    if {![dict exists $buckets $key]} continue
+                    foreach other [dict get $buckets $key] {
+                        lassign $other other_x other_y
+                        if {abs($other_x - $x) + abs($other_y - $y) <= $reach} {
+                            set covered 1
+                            break
+                        }
+                    }
+                }
+            }
+            if {$covered} continue
+
+            # Put a group on the spot
+            set point [outside_macros [expr {max(min($x, [lindex $place_box 2]), [lindex $place_box 0])}] \
+                           [expr {max(min($y, [lindex $place_box 3]), [lindex $place_box 1])}] $boxes $halo $place_box]
+            lappend points $point
+            lassign $point point_x point_y
+            dict lappend buckets [list [expr {int($point_x / $reach)}] [expr {int($point_y / $reach)}]] $point
+            incr added
+        }
+    }
+    puts "flow: $added spare groups added where the lattice left a spot farther than $reach um"
+    return $points
+}
+
 proc add_spares {pitch} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -197,6 +251,13 @@ proc add_spares {pitch} {
             lappend points [list $x $y]
         }
     }
+
+    # Fill the holes that the moves around the macros leave
+    # A channel between two SRAMs whose lattice points moved to the far edges left a cell 59.1 um
+    # from a spare flop after placement (run flow-33).
+    set core_edges [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+                         [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+    set points [fill_holes $points $boxes 12.0 $core_edges $core_box $pitch]
 
     # Make the groups, each with a scan flop
     set registers [register_grid $block]

@@ -63,3 +63,8 @@ flow-28,dd2557a on flow-27's build (repair stage rerun from the routed database)
 flow-29,6f119b1 global routing of flow-27's tree database with GRT_ALLOW_CONGESTION 0 (trial at 4 threads),global route,0.443,0.000,-0.097,0,,2887045,0 overflow; 5_1_grt.odb equal byte for byte to flow-27's at 12 threads and 1; again with the rule procedures moved to flow/route_procs.tcl (669 s)
 flow-30,3361f09 route_eco stage on flow-28's 5_3_route_repair.odb (trials at 12/14 threads beside sign-off),route eco (trials),0.245,0.000,0.107,,,2900040,trial a (cuts without resistance): 29 slew pins; repair_design 38 misses 4 resized none buffered; 3 hold buffers; 16 nets rerouted to 0; antenna 19 to 13; after: +0.441 ns hold +0.109 ns 27 slew pins; 50 min; trial b (kit cut resistance): setup +0.245 ns and 131 slew pins as sign-off; repair_design 109 misses 4 resized none buffered; antenna 19 to 13 after round 1; stopped in round 2; trial c (split_far_loads): 20 buf_8 repeaters; 64 nets rerouted: 8031 to 2172 violations over six iterations; stopped in the seventh after 42 min; no RSZ-0074 in any trial
 eco-07,6f119b1 final base of flow-28,eco route and sign-off,,,,,0,,both ECOs: 21 cells reconnected 11 spares none added or moved; the sequencer copy on spare_flop_1134 (spare_seq flops behind u_xq's clock gate); 0 router violations (21 min at 4 threads); sign-off 1 h 51 min: SIGNOFF FAIL 25 passed; equiv rtl slack gatesim crossings lvs drc pass; frozen li1 47 nets; antenna 21 nets (2 new on ECO 2 Q nets); electrical 150 slew pins and 2 capacitance pins on the long ECO 2 nets; clocks spare_flop_0 as the base; record group error (no --record); layer comparison li1 9 polygons
+rtl-14,a43c095 and d282cb4 (RTL of 0a2572e for the failing runs),bench,,,,,,,busy fell for one cycle at the hand-off to the drains: single-pair BUSY check (80 pairs) fails on 0a2572e at LANES 8 and 16 and passes with lb_decide and rb_drain_start in busy; assertions busy_held and receiving_handoff fail on the old busy and on a late pair_avail; make function at d282cb4: bench coverage (99.37% lines 98.52% branches) mutants (26 of 30 with 4 proved equivalent; 18 of 20) pass; new survivors 15 18 105
+flow-31,fdba726's first version (a flop in every group at its west end) from an empty build folder at 12 threads,placement (stopped in repair),,,,,,,check-spares at 60 um: 1567 groups each with a flop; farthest cell 59.3 um from a gate and from a flop at the west edge; 0a2572e's placement (3 threads): FAIL 108.9 um from a flop (471 flops)
+flow-32,fdba726's second version (lattice one pitch past the west and south edges) at 12 threads,placement (stopped in repair),,,,,,,check-spares: 1618 groups; farthest cell 47.2 um from a gate and 57.2 um from a flop (flop 8 um east of its point and moved 10 um by legalization); 6.48% spare area; clk chains 3819 to 3820 flops
+flow-33,fdba726 (flop centred on its point) from an empty build folder at 12 threads,placement (stopped in repair),,,,,,,check-spares: 1618 groups; farthest cell 44.4 um from a gate and 59.1 um from a flop at 580.3 518.2 um in the channel between u_src_odd and u_above_1 whose lattice points moved to the far SRAM edges
+flow-34,flow-33's placement with the spares removed and laid again with hole filling (trial at 6 threads),placement (spares and legalization only),,,,,,,50 um pitch: 81 groups added; farthest cell 56.3 um from a flop; 45 um pitch: 105 added; 2061 groups; 8.11% spare area; farthest 39.6 um from a gate and 51.6 um from a flop; clk chains 3875 to 3876
