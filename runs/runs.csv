@@ -68,3 +68,4 @@ flow-31,fdba726's first version (a flop in every group at its west end) from an 
 flow-32,fdba726's second version (lattice one pitch past the west and south edges) at 12 threads,placement (stopped in repair),,,,,,,check-spares: 1618 groups; farthest cell 47.2 um from a gate and 57.2 um from a flop (flop 8 um east of its point and moved 10 um by legalization); 6.48% spare area; clk chains 3819 to 3820 flops
 flow-33,fdba726 (flop centred on its point) from an empty build folder at 12 threads,placement (stopped in repair),,,,,,,check-spares: 1618 groups; farthest cell 44.4 um from a gate and 59.1 um from a flop at 580.3 518.2 um in the channel between u_src_odd and u_above_1 whose lattice points moved to the far SRAM edges
 flow-34,flow-33's placement with the spares removed and laid again with hole filling (trial at 6 threads),placement (spares and legalization only),,,,,,,50 um pitch: 81 groups added; farthest cell 56.3 um from a flop; 45 um pitch: 105 added; 2061 groups; 8.11% spare area; farthest 39.6 um from a gate and 51.6 um from a flop; clk chains 3875 to 3876
+flow-35,bb59caf from an empty build folder at 12 threads,placement repair (clock tree running at landing),-0.282,-2.090,0.168,,,2804367,make signoff: synth 463 s place 1668 s (2061 spare groups on a 45 um lattice) repair 5283 s; check-spares at placement: 39.6 um from a gate and 51.6 um from a flop 8.11%; after repair 39.6 and 52.0 um 6.51%; flow-check flow-early kept-constants pass; check-utilization after repair: 46.6% cell 58.3% core; clean-clone .ci/run passed in 50 min at low priority

@@ -4,11 +4,13 @@
 
 ![Routed imd_engine](runs/imd_engine_routed.png)
 
-The picture shows the final GDS of run flow-28 (`flow/layout_image.py`): the north and south SRAM rows with their keep-out rings, the levels column at the east end, and the routed spine between them.
+The picture shows the final GDS of run flow-28 (`flow/layout_image.py`): the north and south SRAM rows with their keep-out rings, the levels column at the east end, and the routed spine between them. It is the base before the changes below.
 
-The design is not signed off. Run flow-28 (`make signoff SIGNOFF_FLAGS=--record` at commit dd2557a) ran the whole sign-off on the floorplan that puts every SRAM pin edge on a 6.9 um global-routing cell (`FLOOR_MACRO_TOP_OFFSET = 0`, a core west edge at 65.32 um, `FLOOR_SRAM_PIN_BAND = 25`), rebuilt from an empty build folder in run flow-27. Timing closes: setup (+0.245 ns) and hold (+0.088 ns) pass in `func` and `shift` at the slow, typical and fast corners, and no pin misses its capacitance limit. Equivalence, the rtl check, gatesim, crossings, routing, DRC, LVS, placement, grid, macros, power, IR drop, parasitics, corners, constraints and exceptions pass too. Still open (each in `signoff/pending`): slew over 0.75 ns on 131 pins at the slow corner, on long nets with far loads and on antenna diodes; 19 nets over the antenna ratio; one port register (`spare_flop_0`) 0.576 ns from the mean clock arrival against 0.5 ns; and the clock tree's insertion delay and skew (`make check-clock-tree`). The verdict was SIGNOFF FAIL only because `signoff/pending` still held a row for slack, which no longer failed (25 groups passed, and antenna, clocks and electrical were open). That row is removed; no sign-off has run since, so the verdict with the row removed has not been read.
+The design is not signed off, and the base at this commit has not been routed. Two changes since run flow-28 change the layout. `STATUS.BUSY` now stays set in the cycle in which a pair hands over to its drains (run rtl-14). Every spare group now holds a scan flop, centred on its point of a 45 um lattice, with groups added where the moves around the SRAMs leave a hole, so that every cell can be within 60 um of a spare flop as of a spare gate (runs flow-31 to flow-34). Run flow-35 (`make signoff SIGNOFF_FLAGS=--record` from an empty build folder at commit bb59caf) reached the clock tree stage when this commit was made: placement in 28 minutes and the placement repair in 88, which ended at setup -0.282 ns (TNS -2.090 ns) on the scaled wire estimate (flow-27: -0.577 ns). Its placement passes `make check-spares` with every cell within 51.6 um of a spare flop and 39.6 um of a spare gate, 2,061 groups and 8.11% of the cell area, and `make flow-check`, `flow-early` and `kept-constants` pass on it. After the placement repair the farthest cell is 52.0 um from a spare flop and 39.6 um from a spare gate, with the spares at 6.51% of the cell area. The other figures in the targets table that name flow-28 are of the earlier base (commit dd2557a), and each open item in `signoff/pending` says so.
 
-Run flow-28 also showed why the repair on the routed database left the slew misses: its own extraction gave the cuts no resistance and read the worst pin at 1.16 ns where sign-off read 1.721 ns. The extraction now takes the kit's cut resistances and reads sign-off's setup slack and 131 slew pins (run flow-30), and a new stage, `route_eco`, repeats the repair in a session of its own after the antenna rounds (no RSZ-0074 there), with two more antenna rounds. In its trials `repair_design` still buffered none of the slew nets, since their misses come from long wires to far loads, and one more antenna round took 19 nets to 13. A procedure that gives such far loads a repeater halfway along (`flow/split_far_loads.tcl`) found 20 nets, but its routing was not seen to converge, so it is off (`ROUTE_ECO_SPLIT_BUFFER`). These changes, and `GRT_ALLOW_CONGESTION = 0` (run flow-29), have not been signed off: `make signoff` at this commit reruns global routing (the same database), the repair stage, `route_eco`, fill and sign-off.
+On that earlier base, run flow-28 ran the whole sign-off. Setup (+0.245 ns) and hold (+0.088 ns) passed in `func` and `shift` at the slow, typical and fast corners, and no pin missed its capacitance limit. Equivalence, the rtl check, gatesim, crossings, routing, DRC, LVS, placement, grid, macros, power, IR drop, parasitics, corners, constraints and exceptions passed too. Slew over 0.75 ns on 131 pins at the slow corner, 19 nets over the antenna ratio, one port register's clock arrival (`spare_flop_0`, 0.576 ns against 0.5 ns) and the clock tree's insertion delay and skew were open. Since then the repair on the routed database extracts with the kit's cut resistances and reads sign-off's setup slack and 131 slew pins (run flow-30), and a stage of its own, `route_eco`, repeats the repair after the antenna rounds, with two more antenna rounds. In its trials `repair_design` still buffered none of the slew nets, since their misses come from long wires to far loads, and one more antenna round took 19 nets to 13. A procedure that gives such far loads a repeater halfway along (`flow/split_far_loads.tcl`) found 20 nets, but its routing was not seen to converge, so it is off (`ROUTE_ECO_SPLIT_BUFFER`). None of these routing stages has run on the present base.
+
+The respin (both ECOs) was built on the flow-28 base (run eco-07) and has not been built again on the present base. Its patches apply to the present sources, and the patched copy passes the twelve bench runs (run rtl-14).
 
 ## RTL freeze
 
@@ -27,20 +29,20 @@ Changes since the freeze:
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Pair throughput | at most 3,800 cycles | 3,490 cycles | bench `workload` in `make function`, f756827 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (16 of 16 bench items); 99.36% lines, 98.52% branches; 28 of 30 and 19 of 20, survivors 20, 33 and 90, each proved equivalent in the bench's documentation | `make function`, f756827 (rtl-12) |
+| Pair throughput | at most 3,800 cycles | 3,490 cycles | bench `workload` in `make function`, d282cb4 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (16 of 16 bench items), `rows` with 95,150 `STATUS` reads over 80 single pairs showing BUSY; 99.37% lines, 98.52% branches; 26 of 30 (4 more proved equivalent by the sign-off's prover) and 18 of 20; survivors 15, 18, 20, 33, 90 and 105, each proved equivalent in the bench's documentation (33 by reading alone) | `make function`, d282cb4 (rtl-14); `tb/formal/run_mutant_proofs.sh`, 8afb5f3 |
 | 4x4 reconstruction chain | at most 14 cycles | 13 cycles (RTL assertion) | bench, a9dc7d9 |
 | Crossing payloads under resets | a payload changes only while its receiver is idle, at `pclk` 25 to 50 MHz | no assertion failure in 6,000 reset pulses at 20 ns `pclk`; not simulated at the 40 ns end of the range | rtl-08, 5cd056d |
 | Cells | 215,000 logic cells planned at `LANES` 8 (the statement of work estimated about 37,000), at most 430,000 | 218,810 at synthesis, 209,587 without buffers and ties: passes | `signoff --only size` on the synthesis of a98a81b (rtl-13) |
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
 | Outline | rectangle, 1.5:1, 45% at the first floorplan; die area at most 9,480,000 um2 | 3,770.07 x 2,513.38 um (9,475,687 um2), 45.1% at the first floorplan; on the final database the die matches the floorplan, and the core (65.32, 62.56 to 3,709.90, 2,450.72 um, 8,703,840 um2) is 0.14% below the 45% sizing after the west edge's shift for the source SRAMs; 48.3% cell and 59.4% core utilization with the SRAMs. `make check-utilization` failed in flow-28 because it compared the core with the sizing row; it now reads the core as built, which the specification gives, and was run again on flow-28's final database (see runs/flow-28) | rtl-02; `make check-utilization` in `make signoff`, flow-28, dd2557a |
-| Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,677 or 3,678 flops in each clk chain with the spare flops, 113 in the pclk chain; chain ends 334 to 438 um from their `scan_out` pins (flow-27); shift simulation passes on the final netlist | `make scan-sim` in `make signoff`, flow-28, dd2557a |
+| Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,875 or 3,876 flops in each clk chain with the spare flops, 119 in the pclk chain; chain ends 492 to 552 um from their `scan_out` pins (flow-35 placement); the shift simulation passed on flow-28's final netlist and has not run on the present base | placement of flow-35, bb59caf; `make scan-sim` in `make signoff`, flow-28, dd2557a |
 | Reset, four-state | no control output unknown after reset | none unknown at 679 samples of the synthesized netlist | `make reset-sim` in `make signoff`, flow-28, dd2557a |
-| Spare cells | inverters, NAND2, NOR2, muxes, buffers and scan flops; at least 2% of cell area; every cell within 60 um | 1,567 groups, each with every kind, 471 of them with a scan flop on a clock leaf and in a chain; on the final database 3.55% of cell area, farthest cell 58.0 um from a spare gate and 110.0 um from a spare flop; the flops by the structure decision may stand behind a unit's clock gate (flow-27's stand behind `u_xq`'s), so the respin's script takes the nearest free spare flop where they do | `make check-spares` in `make signoff`, flow-28, dd2557a |
+| Spare cells | inverters, NAND2, NOR2, muxes, buffers and scan flops; at least 2% of cell area; every cell within 60 um | 2,061 groups, each with every kind and a scan flop on a clock leaf and in a chain, on a 45 um lattice; after placement 8.11% of cell area, farthest cell 39.6 um from a spare gate and 51.6 um from a spare flop; after the placement repair 6.51%, 39.6 um and 52.0 um; not yet measured after the repair that follows routing. flow-28's base had a flop in one group in four and its farthest cell 110.0 um from one; `make check-spares` fails at 108.9 um on that kind of placement (flow-31) | `make check-spares` on the placement and placement repair of flow-35, bb59caf; flow-28, dd2557a |
 | Idle power | at most 15% of full load | 11.9% (31.90 of 268.36 mW of standard cells, typical corner, sign-off's slow-corner parasitics of the final database; 98.4% of registers annotated) | `make check-idle-power` in `make signoff`, flow-28, dd2557a |
 | Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | on the final database with sign-off's slow-corner parasitics: clk 4.228 ns insertion at `u_src_odd/p0_rdata[15]`, 0.876 ns skew without derates, 1.090 ns path skew, all misses (flow-24: 5.293, 1.859 and 2.173 ns, after its antenna rounds routed two trunk nets again); pclk 1.209 ns and 0.017 ns; clock slew at typical passes sign-off's 150 ps; three trees missed the insertion delay with placement parasitics at the tree stage (cts-05 to cts-07, best 3.951 ns) | `make check-clock-tree` in `make signoff`, flow-28, dd2557a; cts-05 to cts-07 on the tree database of flow-19, e10416d |
 | Global routing | no overflow on met1 to met4 | no overflowing gcell edge with the SRAM pin edges on the global-routing cells (flow-27, `GRT_ALLOW_CONGESTION` 1), and the same database byte for byte with `GRT_ALLOW_CONGESTION = 0`, which stops the stage on any overflow (flow-29); earlier: 3 edges after flow-23's larger repair, 12 in flow-26 | flow-27, 4cf00f5; flow-29 |
-| Respin | at most 30 gates by ECO, proved against the patched RTL, no change through li1 | both ECOs on the final base of flow-28 (not signed off): no cell added or moved, 11 spares and 21 reconnected cells, routed to no violation; the sequencer copy takes the nearest spare flop on a free clock, since both flops by the structure decision stand behind `u_xq`'s clock gate; sign-off of the respin: equiv 6 of 6, rtl 7 of 7, gatesim, crossings, placement and slack (45 of 45) pass; li1 changes (47 nets in the frozen check, 9 li1 polygons in the layer comparison), 21 antenna nets (2 new, the Q nets of two ECO 2 flops) and slew and capacitance on the long ECO 2 nets from `spare_link_0` and `spare_flop_1134` (150 slew pins at ss, worst 4.2 ns): misses; earlier bases: eco-06 (flow-22), eco-02, eco-03 | eco-07, 6f119b1; eco-06, dc92586 |
+| Respin | at most 30 gates by ECO, proved against the patched RTL, no change through li1 | not built on the present base; both ECOs on the final base of flow-28 (not signed off): no cell added or moved, 11 spares and 21 reconnected cells, routed to no violation; the sequencer copy takes the nearest spare flop on a free clock, since both flops by the structure decision stand behind `u_xq`'s clock gate; sign-off of the respin: equiv 6 of 6, rtl 7 of 7, gatesim, crossings, placement and slack (45 of 45) pass; li1 changes (47 nets in the frozen check, 9 li1 polygons in the layer comparison), 21 antenna nets (2 new, the Q nets of two ECO 2 flops) and slew and capacitance on the long ECO 2 nets from `spare_link_0` and `spare_flop_1134` (150 slew pins at ss, worst 4.2 ns): misses; earlier bases: eco-06 (flow-22), eco-02, eco-03 | eco-07, 6f119b1; eco-06, dc92586 |
 | Detailed routing | no router marker, no antenna violation | the routing stage converges to no router violation (87 minutes at 14 threads), 1,403 antenna nets to 111 after its round (flow-27); the repair stage routes its 299 changed nets and two antenna rounds to no router violation, and sign-off's routing group finds no broken rule; 19 nets over the antenna ratio (flow-24: 15), 13 of them into SRAM inputs; a third antenna round in the new `route_eco` stage took them to 13 (flow-30, a trial) | `make signoff`, flow-28, dd2557a; flow-27, 4cf00f5; flow-30 |
 | Core clock at ss, 1.60 V, 100 C | 12.345 ns | met at sign-off: setup +0.245 ns in `func` and `shift` at the slow corner, and every setup and hold item at the typical and fast corners (flow-28); at the stages: -0.577 ns after placement repair, -0.037 ns after the tree, +0.443 ns with global-routing parasitics, +0.423 ns on the routed database before its repair (flow-27) | `make signoff`, flow-28, dd2557a; flow-27, 4cf00f5 |
 | Floorplan, pins, layers, scan flops, SRAM keep-outs | the plan's rows and column, pin sides, met1 to met4, scan flops only, a met1 and met2 ring at every SRAM side | all pass | `make flow-check`, flow-19, e10416d |
@@ -96,7 +98,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
     make eco-gds ECO="1 2"      # the respin's GDS
     make eco-signoff ECO="1 2"  # sign-off of the respin from the patched copy
 
-A rebuild from an empty build folder with the present floorplan took, at 12 threads (14 in the detailed router): synthesis 3 minutes, floorplan to grid under 1, placement 14, repair 51, clock tree 22, global routing 9 and detailed routing 87 with its antenna round (run flow-27). The repair stage on the routed database took 90 minutes with its two antenna rounds (the first alone about 50), fill 2 minutes and the GDS under 1, `signoff run` 86 minutes and the project's checks 11; from the routed database the whole `make signoff` took 3 h 10 min with a peak of 28.1 GB in one process, beside two trial runs (run flow-28, `/usr/bin/time -v`). The new `route_eco` stage took 50 minutes with one antenna round in its trial (run flow-30) and has two rounds by default. So `make signoff` from an empty build folder takes about 7 h 30 min: it does not fit the five hours planned, nor one eight-hour session with room to spare. Synthesis through detailed routing (3 h 7 min) and the two repair stages (about 2 h 40 min) can run in one session and sign-off (about 1 h 40 min) in the next, since each stage reruns only when its inputs change.
+A rebuild from an empty build folder with the present floorplan took, at 12 threads (14 in the detailed router): synthesis 3 minutes, floorplan to grid under 1, placement 14 (28 with a spare flop in every group, run flow-35), repair 51 (88 in flow-35), clock tree 22, global routing 9 and detailed routing 87 with its antenna round (run flow-27). The repair stage on the routed database took 90 minutes with its two antenna rounds (the first alone about 50), fill 2 minutes and the GDS under 1, `signoff run` 86 minutes and the project's checks 11; from the routed database the whole `make signoff` took 3 h 10 min with a peak of 28.1 GB in one process, beside two trial runs (run flow-28, `/usr/bin/time -v`). The new `route_eco` stage took 50 minutes with one antenna round in its trial (run flow-30) and has two rounds by default. So `make signoff` from an empty build folder takes about 7 h 30 min: it does not fit the five hours planned, nor one eight-hour session with room to spare. Synthesis through detailed routing (3 h 7 min) and the two repair stages (about 2 h 40 min) can run in one session and sign-off (about 1 h 40 min) in the next, since each stage reruns only when its inputs change.
 
 Each flow stage saves a database in `build/flow/results` and reruns only when the checksum of its inputs changes. The project's own checks are described in `scripts/README.rst` and can be run one by one (`make scan-sim`, `reset-sim`, `check-utilization`, `check-spares`, `check-clock-tree`, `check-idle-power`).
 
