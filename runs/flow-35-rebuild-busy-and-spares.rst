@@ -21,7 +21,11 @@ Placement           1,668 s   spares at 45 um: 2,053 lattice groups, 105 of them
 Repair              5,283 s   setup -0.282 ns (TNS -2.090 ns) on the scaled wire
                               estimate, hold +0.168 ns; 357,273 instances, 2,804,367 um2
                               (flow-27: 3,049 s, -0.577 ns, TNS -56.482 ns)
-Clock tree          started   at 00:19, not finished when the session landed
+Clock tree          started   at 00:19; after three balance rounds the latest register
+                              stood at 3.879 ns (placement parasitics), and the stage's
+                              ``repair_timing`` started at -3.315 ns on 294 endpoints
+                              (worst at a clone of ``u_nbr``'s clock gate); not finished
+                              when the session landed
 ==================  ========  ==========================================================
 
 Placement
