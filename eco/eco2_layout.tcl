@@ -9,9 +9,15 @@ eco_expect u_apb/_441_ C u_apb/_197_
 eco_expect {u_apb/cfg_payload\[0\]$_DFFE_PP_} DE u_apb/cfg_send
 eco_expect u_core_link/_64_ A u_core_link/_28_
 eco_expect u_core_link/_64_ B cfg_enable
-eco_expect u_seq/_5452_ A u_seq/_1872_
-eco_expect u_seq/_5453_ B u_seq/_2658_
-eco_expect u_seq/_5453_ Y [[eco_pin_net {u_seq/t8x8_enable$_DFFE_PN0P_} D] getName]
+# In u_seq, t8x8_enable loads from nand(nand(_2370_, t8x8_enable), nand(_2373_, cfg_t8x8)), where
+# _2373_ is the pair-start load and _2370_ its inverse (synthesis at commit a43c095 and later).
+eco_expect u_seq/_5585_ A u_seq/_2373_
+eco_expect u_seq/_5585_ Y u_seq/_2717_
+eco_expect u_seq/_5584_ A u_seq/_2370_
+eco_expect u_seq/_5584_ B t8x8_enable
+eco_expect u_seq/_5586_ A u_seq/_2716_
+eco_expect u_seq/_5586_ B u_seq/_2717_
+eco_expect u_seq/_5586_ Y [[eco_pin_net {u_seq/t8x8_enable$_DFFE_PN0P_} D] getName]
 
 # Find the read term of PRDATA bit 1
 # Its a21oi gives ~((scratch_n & status_n) | read_off), with active-low hit terms on A1 and A2.
@@ -193,10 +199,102 @@ eco_connect spare_link_0_sdfrtp_1 RESET_B $link_reset
 # Sequencer copy, loaded at the pair start beside t8x8_enable and cleared by rst_n
 eco_connect ${seq_group}_mux2_1 A0 $frame_force
 eco_connect ${seq_group}_mux2_1 A1 $cfg_frame_force
-eco_connect ${seq_group}_mux2_1 S [eco_net u_seq/_1872_]
+eco_connect ${seq_group}_mux2_1 S [eco_net u_seq/_2373_]
 eco_connect ${seq_group}_mux2_1 X $seq_next
 eco_connect $seq_flop D $seq_next
 eco_connect $seq_flop RESET_B $seq_reset
+
+# Give the long connections spare buffers along their way
+# The frame-force copy runs from the crossing to the sequencer, about 1 mm on the base of run
+# flow-28, where an sdfrtp_1 alone drove it to 4.2 ns of slew and 326.5 fF at the slow corner and
+# its long met3 run broke the antenna rule at the next scan flop (run eco-07). The first buffer is
+# the one nearest the driver, and the others stand at equal steps on the straight way to the sink,
+# so that no buffer drives more than eco2_repeat_step (300 um) of it.
+set eco2_repeat_step 300.0
+set eco2_buffers_taken {}
+
+# An unused spare buffer still has its input on its group's tie-low net and its output open
+proc eco2_unused_buffer {inst} {
+    set name [$inst getName]
+    if {![string match spare_*_buf_2 $name]} {
+        return 0
+    }
+    set input [[$inst findITerm A] getNet]
+    return [expr {$input ne "NULL" && [$input getName] eq "[regsub {_buf_2$} $name ""]_low"
+                  && [[$inst findITerm X] getNet] eq "NULL"}]
+}
+
+proc eco2_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Move one sink pin of a net behind a chain of spare buffers, and return the buffers' names
+proc eco2_repeat {net sink_name sink_pin tag} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        error "eco2: [$net getName] has no driver"
+    }
+    set sink [$block findInst $sink_name]
+    if {$sink eq "NULL" || [[$sink findITerm $sink_pin] getNet] ne $net} {
+        error "eco2: $sink_name/$sink_pin is not on [$net getName]"
+    }
+    lassign [eco2_centre $driver] x0 y0
+    lassign [eco2_centre $sink] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set count [expr {int(ceil($distance / $::eco2_repeat_step)) - 1}]
+    if {$count < 1} {
+        puts "eco2: $sink_name/$sink_pin is [format %.1f $distance] um from [$driver getName], no buffer"
+        return {}
+    }
+    set count [expr {$count + 1}]
+    set chain {}
+    for {set step 0} {$step < $count} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / double($count)}]
+        set y [expr {$y0 + ($y1 - $y0) * $step / double($count)}]
+        set best NULL
+        set best_distance Inf
+        foreach inst [$block getInsts] {
+            if {[$inst getName] in $::eco2_buffers_taken || ![eco2_unused_buffer $inst]} continue
+            lassign [eco2_centre $inst] bx by
+            set d [expr {abs($bx - $x) + abs($by - $y)}]
+            if {$d < $best_distance} {
+                set best $inst
+                set best_distance $d
+            }
+        }
+        if {$best eq "NULL"} {
+            error "eco2: no unused spare buffer left"
+        }
+        lappend ::eco2_buffers_taken [$best getName]
+        lappend chain [$best getName]
+        puts "eco2: [$best getName] for step $step of $count on [$net getName],\
+            [format %.1f [expr {$best_distance / double($dbu)}]] um from its point"
+    }
+    set from $net
+    set index 0
+    foreach buffer $chain {
+        set to [eco_net eco2_${tag}_rep$index 1]
+        eco_connect $buffer A $from
+        eco_connect $buffer X $to
+        set from $to
+        incr index
+    }
+    eco_connect $sink_name $sink_pin $from
+    puts "eco2: $sink_name/$sink_pin is [format %.1f $distance] um from [$driver getName],\
+        behind [llength $chain] spare buffers"
+    return $chain
+}
+
+eco2_repeat $cfg_payload spare_link_0_mux2_1 A0 cfg_payload
+eco2_repeat $cfg_frame_force ${seq_group}_mux2_1 A1 cfg_frame_force
 
 # Force the decision to frame
 # The mux's A1 stays on its group's tie-low net. In u_seq, decide_field feeds only the load of
