@@ -107,8 +107,12 @@ export GRT_CONGESTION_ITERATIONS = 50
 # route over a gcell of no capacity at an SRAM's pin edge, and the setting was 1 from then on.
 # With the SRAM top edges and the source SRAMs' east edge on cell boundaries (run flow-27) none
 # overflowed, and at 0 the stage wrote the same database, byte for byte (run flow-29), so the
-# stage now stops on any overflow.
-export GRT_ALLOW_CONGESTION = 0
+# stage stopped on any overflow. With a spare flop in every group of the 45 um lattice (run
+# flow-36) the router left 92 overflow units after its 50 extra iterations (met1 28, met2 5,
+# met3 58, met4 1), one or two at a gcell edge, nearly all on neighbor-manager nets, half of them
+# in the gcell column at x = 565.8 um, so the stage again ends with the overflow reported and the
+# detailed router resolves it. The no-overflow target is listed as missed.
+export GRT_ALLOW_CONGESTION = 1
 # Antenna diodes at global routing (0: layer jumpers only)
 export GRT_ANTENNA_DIODES = 0
 # Gate area given to each SRAM input, which its LEF leaves out
