@@ -245,7 +245,7 @@ Every figure that rests on this model is an estimate. These are the setup and ho
 Clocks, resets and modes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk`` (12.345 ns, three times the 27 MHz video clock) and ``pclk`` (20 ns) are asynchronous. Configuration crosses from ``pclk`` to ``clk``, and status back, by four-phase handshakes through two-flop synchronizers, as the interface document describes. Each payload register has no reset and loads only in the cycle that raises its request. Each sender holds every request until its synchronized acknowledge has stayed low for the count that the interface document gives, so that an acknowledge cut short by a reset on either side can neither end the next request nor meet a reloaded payload. Both resets are asserted asynchronously and released through a reset synchronizer in their own domain.
+``clk`` (12.345 ns, three times the 27 MHz video clock) and ``pclk`` (25 to 50 MHz, constrained at 20 ns) are asynchronous. Configuration crosses from ``pclk`` to ``clk``, and status back, by four-phase handshakes through two-flop synchronizers, as the interface document describes. Each payload register has no reset and loads only in the cycle that raises its request. Each sender holds every request until its synchronized acknowledge has stayed low for the count that the interface document gives, so that an acknowledge cut short by a reset on either side can neither end the next request nor meet a reloaded payload, for a ``pclk`` of at least 25 MHz. Both resets are asserted asynchronously and released through a reset synchronizer in their own domain.
 
 In scan shift mode ``scan_mode`` is held at 1, so the reset synchronizers are bypassed, and both clocks run in phase at 40 ns under their own names. ``scan_en`` is 1 while the chains shift, and the clock gates then pass the clock through their test enable. It falls to 0 for each capture. There are eight scan chains in the ``clk`` domain and one in the ``pclk`` domain. The flow stitches them after global placement, by location, with the spare flops among them. Each chain ends on the flop nearest its own ``scan_out`` pin, Manhattan, that has a reset and is no synchronizer's first stage, so that ``scan_out`` is known after a functional reset and no synchronizer sample reaches a port. The other ``clk`` flops are cut into eight wedges of equal count around the ``scan_out`` pins, and each wedge is ordered in a serpentine of 20 um arcs from its far end in towards the pins. Chain 0 takes the southern wedge, because ``scan_out[0]`` is the lowest pin, so the chains do not cross at the east edge. The eight ``clk`` chains differ by one flop at most. The ``pclk`` chain holds the APB domain's flops alone, about a hundred, because a chain that mixed the two clocks would need lockup latches. Each chain runs from a buffer at its ``scan_in`` port to a buffer at its ``scan_out`` port.
 

@@ -14,7 +14,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  ==========  =========  ======  ===========  ====================================================
  
 -``CTRL.ENABLE`` lets the engine accept new pairs. ``CTRL.T8X8_EN`` allows Intra 8x8 macroblocks; with it at 0 the engine still evaluates 8x8 blocks but never chooses them, as a Main-profile stream requires. ``CTRL.FRAME_FORCE`` is reserved for forcing the frame structure in a later stepping. In this revision it reads 0 and ignores writes. Other bits of ``CTRL`` read 0 and ignore writes.
-+``CTRL.ENABLE`` lets the engine accept new pairs. ``CTRL.T8X8_EN`` allows Intra 8x8 macroblocks; with it at 0 the engine still evaluates 8x8 blocks but never chooses them, as a Main-profile stream requires. ``CTRL.FRAME_FORCE`` makes the pair decision take the frame structure whatever the costs of the two structures, so the output header's field bit is 0 and ``STATUS.LAST_FIELD`` reads 0 once a forced pair has been decided. Both structures are still evaluated. Like the other bits, it takes effect at the next pair that starts after the value reaches the core, and a pair in flight keeps the decision rule it started with. Other bits of ``CTRL`` read 0 and ignore writes.
++``CTRL.ENABLE`` lets the engine accept new pairs. ``CTRL.T8X8_EN`` allows Intra 8x8 macroblocks; with it at 0 the engine still evaluates 8x8 blocks but never chooses them, as a Main-profile stream requires. ``CTRL.FRAME_FORCE`` makes the pair decision take the frame structure whatever the costs of the two structures, so the output header's field bit is 0 and ``STATUS.LAST_FIELD`` reads 0 once a forced pair has been decided. Both structures are still evaluated. Like ``T8X8_EN``, it takes effect at the next pair that starts after the value reaches the core, and a pair in flight keeps the decision rule it started with. Other bits of ``CTRL`` read 0 and ignore writes.
  
  ``STATUS.PAIRS`` counts pairs whose two packets have been sent since the core reset, modulo 65,536. ``HDR_ERRORS`` counts header errors and stops at 255. ``BUSY`` is as above. ``LAST_FIELD`` is the field bit of the last pair decided. ``CFG_VALID`` is 1 once the core has received a configuration after its reset. Every ``STATUS`` field is cleared by a core reset and reaches the APB side through the status transfer. A read lags the core by at most 15 ``clk`` cycles plus 11 ``pclk`` cycles, so a change in the core shows in every read that ends at least that long after it. While ``rst_n`` is held, ``STATUS`` keeps the last value sent before the reset, and the cleared value arrives within the lag after the reset ends.
  
