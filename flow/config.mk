@@ -142,6 +142,12 @@ export ROUTE_CAP_MARGIN = 10
 # 0.15 ns of hold slack at the fast corner there, and 153 less than 0.10 ns.
 export ROUTE_SETUP_MARGIN = 0.05
 export ROUTE_HOLD_MARGIN = 0.12
+# Moves that the setup repair on the routed database leaves out. On the routed base with the
+# spare-flop lattice, repair_timing stopped with RSZ-0074 (the global route of
+# u_nbr/u_edge8/_0059_ as read back from the guides reaches 1 of its 2 loads) whenever buffering
+# or buffer removal was allowed, and set_dont_touch on the net or its cells did not stop it;
+# without those two moves the repair ran through (run flow-37). Empty allows every move.
+export ROUTE_SETUP_SKIP = -skip_buffering -skip_buffer_removal
 # Rounds of antenna repair after the repair's routing, and the margin on the antenna ratio
 # that leaves room for the later rerouting (flow-19: 225 nets still broke the rule after
 # the routing stage's one round).

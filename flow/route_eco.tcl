@@ -25,7 +25,7 @@ repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CA
 if {$::env(ROUTE_ECO_SPLIT_BUFFER) ne ""} {
     split_far_loads $::env(ROUTE_ECO_SPLIT_BUFFER)
 }
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 {*}$::env(ROUTE_SETUP_SKIP)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 finish_round $::env(FLOW_REPORTS)/route_eco_drc.rpt 0
 antenna_rounds route_eco 0 $::env(ROUTE_ECO_ANTENNA_ROUNDS)

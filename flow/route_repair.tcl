@@ -27,7 +27,7 @@ if {!$::env(ROUTE_REPAIR)} {
 note_layout
 start_round
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 {*}$::env(ROUTE_SETUP_SKIP)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 finish_round $::env(FLOW_REPORTS)/route_repair_drc.rpt 1
 
