@@ -155,8 +155,10 @@ export ROUTE_REPAIR_ANTENNA_ROUNDS = 2
 export ROUTE_REPAIR_ANTENNA_MARGIN = 10
 # Cells whose nets each round of the repair routes again. The router stopped with DRT-1231
 # (no access point) on RESET_B of u_seq/ps_tag[3] after the repair had touched its reset net
-# (run flow-27); routed again with the cell's other nets, it found one.
-export ROUTE_REPAIR_REROUTE_CELLS = u_seq/ps_tag[3]$$_DFF_PN0_
+# (run flow-27); routed again with the cell's other nets, it found one. On the base with the
+# spare-flop lattice the same stop came on RESET_B of u_seq/done_4x4[30] and u_seq/si_slot[1]
+# (run flow-37).
+export ROUTE_REPAIR_REROUTE_CELLS = u_seq/ps_tag[3]$$_DFF_PN0_ u_seq/done_4x4[30]$$_DFFE_PN0P_ u_seq/si_slot[1]$$_DFFE_PN0P_
 # Last repair round after the antenna rounds, in a session of its own (flow/route_eco.tcl):
 # 1 repairs slew, capacitance, setup and hold again and routes the changed nets; 0 passes the
 # database on. In the repair stage's own session this round stopped with RSZ-0074 (run flow-27).
