@@ -150,8 +150,10 @@ export ROUTE_HOLD_MARGIN = 0.12
 export ROUTE_SETUP_SKIP = -skip_buffering -skip_buffer_removal
 # Rounds of antenna repair after the repair's routing, and the margin on the antenna ratio
 # that leaves room for the later rerouting (flow-19: 225 nets still broke the rule after
-# the routing stage's one round).
-export ROUTE_REPAIR_ANTENNA_ROUNDS = 2
+# the routing stage's one round). None on the base with the spare-flop lattice: its first round
+# put diodes on 166 nets, and after ten iterations the router spent 17 minutes on one thread
+# for the eleventh and still had 74 violations (run flow-37), so the stage ends with its routing.
+export ROUTE_REPAIR_ANTENNA_ROUNDS = 0
 export ROUTE_REPAIR_ANTENNA_MARGIN = 10
 # Cells whose nets each round of the repair routes again. The router stopped with DRT-1231
 # (no access point) on RESET_B of u_seq/ps_tag[3] after the repair had touched its reset net
@@ -162,7 +164,9 @@ export ROUTE_REPAIR_REROUTE_CELLS = u_seq/ps_tag[3]$$_DFF_PN0_ u_seq/done_4x4[30
 # Last repair round after the antenna rounds, in a session of its own (flow/route_eco.tcl):
 # 1 repairs slew, capacitance, setup and hold again and routes the changed nets; 0 passes the
 # database on. In the repair stage's own session this round stopped with RSZ-0074 (run flow-27).
-export ROUTE_ECO = 1
+# Off for the base with the spare-flop lattice: the stage adds about an hour, and with it the base's
+# repairs and sign-off and the respin's sign-off did not fit one session (run flow-37).
+export ROUTE_ECO = 0
 # Antenna rounds after its routing
 export ROUTE_ECO_ANTENNA_ROUNDS = 2
 # Repeater for the far loads of nets still over the slew limit after repair_design, which

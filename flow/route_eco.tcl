@@ -15,6 +15,13 @@ set_propagated_clock [all_clocks]
 source flow/route_procs.tcl
 source flow/split_far_loads.tcl
 
+# ROUTE_ECO=0 passes the repair stage's database on unchanged
+if {!$::env(ROUTE_ECO)} {
+    puts "flow: last repair round switched off (ROUTE_ECO=0)"
+    save_stage
+    exit
+}
+
 extract_routed route_eco_before
 report_stage route_eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_REPORTS)/route_eco_before_electrical.rpt
