@@ -71,3 +71,4 @@ flow-34,flow-33's placement with the spares removed and laid again with hole fil
 flow-35,bb59caf from an empty build folder at 12 threads,placement repair (clock tree running at landing),-0.282,-2.090,0.168,,,2804367,make signoff: synth 463 s place 1668 s (2061 spare groups on a 45 um lattice) repair 5283 s; check-spares at placement: 39.6 um from a gate and 51.6 um from a flop 8.11%; after repair 39.6 and 52.0 um 6.51%; flow-check flow-early kept-constants pass; check-utilization after repair: 46.6% cell 58.3% core; clean-clone .ci/run passed in 50 min at low priority
 eco-08,d7b96e9 working copy (new u_seq anchors and spare buffers) on flow-35 3_2_repair.odb,eco edits only (ECO_ROUTE=0 trial),,,,,0,,old anchor u_seq/_5452_ missing after the BUSY change; new anchors _2373_ and _2370_ pass; ECO 1 reads 171; sequencer copy on spare_flop_1441 35.1 um from t8x8_enable; frame-force way 1197 um took 4 spare buf_2; count_eco_gates PASS 25 cells 15 spares
 flow-36,d7b96e9 and 60f2eca on flow-35 folder at 12/14 threads,detailed routing (routed repair started at landing),-0.572,-1.514,-0.497,92,0,2979047,tree 2737 s: -0.282 ns hold +0.130 ns (placement parasitics) latest register 3.879 ns; grt stopped GRT-0116 at 92 overflow (met1 28 met2 5 met3 58 met4 1; u_nbr nets; 36 at x 565.8 um) with GRT_ALLOW_CONGESTION 0; again with 1 in 2909 s (WNS/hold at GR parasitics); drt 10871 s: 0 violations; antenna 1445 to 151 after 3825 diodes; tree database: check-spares PASS 6.11% 39.6/52.0 um; idle 13.1% PASS; clock tree FAIL 3.920 ns insertion 0.390 skew 1.620 path skew
+eco-09,ba3a155 working copy (ECO_REROUTE_CELLS; pin access full) on flow-37 6_final.odb,eco route and GDS (sign-off not run),,,,,0,,first try DRT-1231 on RESET_B of u_seq/si_slot[1] with stored access points and again with full; third routes the nets of ROUTE_REPAIR_REROUTE_CELLS again (18): 0 router violations in 38 min at 8 threads 20.7 GB; 170 antenna violations after routing; count_eco_gates PASS 25 cells 15 spares; sequencer copy spare_flop_1441 35.1 um; eco-gds 44 s; eco-signoff not run (about 2 h)
