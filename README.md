@@ -4,13 +4,11 @@
 
 ![Routed imd_engine](runs/imd_engine_routed.png)
 
-The picture shows the final GDS of run flow-28 (`flow/layout_image.py`): the north and south SRAM rows with their keep-out rings, the levels column at the east end, and the routed spine between them. It is the base before the changes below.
+The picture shows the final GDS of run flow-37 (`flow/layout_image.py`): the north and south SRAM rows with their keep-out rings, the levels column at the east end, and the routed spine between them.
 
-The design is not signed off, and the base at this commit has not been laid out to the end. Two changes since run flow-28 change the layout. `STATUS.BUSY` now stays set in the cycle in which a pair hands over to its drains (run rtl-14). Every spare group now holds a scan flop, centred on its point of a 45 um lattice, with groups added where the moves around the SRAMs leave a hole, so that every cell can be within 60 um of a spare flop as of a spare gate (runs flow-31 to flow-34). Runs flow-35 and flow-36 (`make signoff SIGNOFF_FLAGS=--record`, from an empty build folder at commit bb59caf and then on its folder) built the base through detailed routing. The placement repair ended at setup -0.282 ns (TNS -2.090 ns) on the scaled wire estimate, and the tree stage at -0.282 ns (TNS -1.442 ns) and hold +0.130 ns on placement parasitics. Every cell is within 52.0 um of a spare flop and 39.6 um of a spare gate after the placement repair and after the tree, with the spares at 6.51% and 6.11% of the cell area (`make check-spares`). On the tree database, with placement parasitics, idle power is 13.1% of full load (at most 15%) and the clk tree's insertion delay 3.920 ns (at most 3.5 ns). Global routing now leaves 92 overflow units on met1 to met4, nearly all on neighbor-manager nets, where flow-29 left none: a miss, so `GRT_ALLOW_CONGESTION` is 1 again (commit 60f2eca). Detailed routing converged to no router violation, and its antenna round left 151 nets over the antenna ratio (flow-36). The repair stages on the routed database, fill, the GDS and sign-off have not run on this base. The other figures in the targets table that name flow-28 are of the earlier base (commit dd2557a), and each open item in `signoff/pending` says so.
+The design is not signed off. The base at this commit, with `STATUS.BUSY` held through the hand-off to the drains (run rtl-14) and a scan flop in every spare group on a 45 um lattice (runs flow-31 to flow-34), was laid out to the end in runs flow-35 to flow-37 (`make signoff SIGNOFF_FLAGS=--record`). Global routing left 92 overflow units in the neighbor manager (flow-36), and 244 signal nets were routed more than 2.5 times their half-perimeter, 87 of them in `u_nbr` (flow-37). On the routed database the setup repair stopped with RSZ-0074 whenever it could buffer or remove buffers, so it now resizes, swaps pins and clones only (`ROUTE_SETUP_SKIP`); the first antenna round of the repair stage did not converge in reasonable time, so the stage ends with its routing (`ROUTE_REPAIR_ANTENNA_ROUNDS = 0`), and `route_eco` is off (`ROUTE_ECO = 0`). Its sign-off (`signoff run` in run flow-37) passed lock, design, bench, size, coverage, structure, equiv, mutants, gatesim, placement, rtl, parasitics, corners, crossings, grid, exceptions, constrained, sdc, power, lvs, macros and ir. Antenna (166 nets), electrical (570 slew pins at the slow corner), clocks (`spare_flop_46` 1.960 ns from the port registers' mean) and slack (setup -0.671 ns, hold -0.296 ns) fail, and drc and routing had not ended when this was written. On the final database the project's checks pass for scan shift, four-state reset, utilization and outline, spares (every cell within 52.0 um of a spare flop and 39.6 um of a spare gate, 6.08% of the cell area) and idle power (12.6%); the clock tree misses (clk 5.875 ns insertion).
 
-On that earlier base, run flow-28 ran the whole sign-off. Setup (+0.245 ns) and hold (+0.088 ns) passed in `func` and `shift` at the slow, typical and fast corners, and no pin missed its capacitance limit. Equivalence, the rtl check, gatesim, crossings, routing, DRC, LVS, placement, grid, macros, power, IR drop, parasitics, corners, constraints and exceptions passed too. Slew over 0.75 ns on 131 pins at the slow corner, 19 nets over the antenna ratio, one port register's clock arrival (`spare_flop_0`, 0.576 ns against 0.5 ns) and the clock tree's insertion delay and skew were open. Since then the repair on the routed database extracts with the kit's cut resistances and reads sign-off's setup slack and 131 slew pins (run flow-30), and a stage of its own, `route_eco`, repeats the repair after the antenna rounds, with two more antenna rounds. In its trials `repair_design` still buffered none of the slew nets, since their misses come from long wires to far loads, and one more antenna round took 19 nets to 13. A procedure that gives such far loads a repeater halfway along (`flow/split_far_loads.tcl`) found 20 nets, but its routing was not seen to converge, so it is off (`ROUTE_ECO_SPLIT_BUFFER`). None of these repair stages has run on the present base.
-
-The respin (both ECOs) was built on the flow-28 base (run eco-07) and has not been built again on the present base. Its patches apply to the present sources, and the patched copy passes the twelve bench runs (run rtl-14). Its layout scripts name the sequencer's new synthesis nets and give connections over 300 um spare buffers; without routing, on flow-35's repair database, both ECOs use 15 spares and no cell is added or moved (run eco-08).
+The respin (both ECOs) was signed off on the flow-28 base with misses (run eco-07). On the present base its routing also routes again the nets of the cells that the base's repair routes again (run eco-09). Both ECOs apply, route to no router violation and use 15 spares, with no cell added or moved, and the router counts 170 antenna violations against the base's 166. The respin's sign-off on this base has not run (it takes about two hours), so its open items in `signoff/pending` carry eco-07's figures.
 
 ## RTL freeze
 
@@ -35,23 +33,23 @@ Changes since the freeze:
 | Crossing payloads under resets | a payload changes only while its receiver is idle, at `pclk` 25 to 50 MHz | no assertion failure in 6,000 reset pulses at 20 ns `pclk`; not simulated at the 40 ns end of the range | rtl-08, 5cd056d |
 | Cells | 215,000 logic cells planned at `LANES` 8 (the statement of work estimated about 37,000), at most 430,000 | 218,810 at synthesis, 209,587 without buffers and ties: passes | `signoff --only size` on the synthesis of a98a81b (rtl-13) |
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
-| Outline | rectangle, 1.5:1, 45% at the first floorplan; die area at most 9,480,000 um2 | 3,770.07 x 2,513.38 um (9,475,687 um2), 45.1% at the first floorplan; on the final database the die matches the floorplan, and the core (65.32, 62.56 to 3,709.90, 2,450.72 um, 8,703,840 um2) is 0.14% below the 45% sizing after the west edge's shift for the source SRAMs; 48.3% cell and 59.4% core utilization with the SRAMs. `make check-utilization` failed in flow-28 because it compared the core with the sizing row; it now reads the core as built, which the specification gives, and was run again on flow-28's final database (see runs/flow-28) | rtl-02; `make check-utilization` in `make signoff`, flow-28, dd2557a |
-| Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,875 or 3,876 flops in each clk chain with the spare flops, 119 in the pclk chain; chain ends 492 to 552 um from their `scan_out` pins (flow-35 placement); the shift simulation passed on flow-28's final netlist and has not run on the present base | placement of flow-35, bb59caf; `make scan-sim` in `make signoff`, flow-28, dd2557a |
-| Reset, four-state | no control output unknown after reset | none unknown at 679 samples of the synthesized netlist | `make reset-sim` in `make signoff`, flow-28, dd2557a |
-| Spare cells | inverters, NAND2, NOR2, muxes, buffers and scan flops; at least 2% of cell area; every cell within 60 um | 2,061 groups, each with every kind and a scan flop on a clock leaf and in a chain, on a 45 um lattice; after placement 8.11% of cell area, farthest cell 39.6 um from a spare gate and 51.6 um from a spare flop; after the placement repair 6.51%, 39.6 um and 52.0 um; after the tree 6.11%, 39.6 um and 52.0 um (flow-36); not yet measured after the repairs that follow routing. flow-28's base had a flop in one group in four and its farthest cell 110.0 um from one; `make check-spares` fails at 108.9 um on that kind of placement (flow-31) | `make check-spares` on the placement and placement repair of flow-35, bb59caf; `check_spares.py` on the tree database of flow-36, d7b96e9; flow-28, dd2557a |
-| Idle power | at most 15% of full load | present base: 13.1% (36.313 of 277.319 mW of standard cells) on the tree database with placement parasitics, 93.4% of registers annotated (flow-36); not measured on its final database. flow-28's final database: 11.9% (31.90 of 268.36 mW, typical corner, sign-off's slow-corner parasitics; 98.4% of registers annotated) | `check_idle_power.py` on the tree database of flow-36, d7b96e9; `make check-idle-power` in `make signoff`, flow-28, dd2557a |
-| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | present base, on the tree database with placement parasitics: clk 3.920 ns insertion (a miss), 0.390 ns skew without derates, 1.620 ns path skew at a clock gate's enable check, over 31,019 sinks with the spare flops (flow-36); flow-28's base, on the final database with sign-off's slow-corner parasitics: clk 4.228 ns insertion at `u_src_odd/p0_rdata[15]`, 0.876 ns skew without derates, 1.090 ns path skew, all misses (flow-24: 5.293, 1.859 and 2.173 ns, after its antenna rounds routed two trunk nets again); pclk 1.209 ns and 0.017 ns; clock slew at typical passes sign-off's 150 ps; three trees missed the insertion delay with placement parasitics at the tree stage (cts-05 to cts-07, best 3.951 ns) | `check_clock_tree.py` on the tree database of flow-36, d7b96e9; `make check-clock-tree` in `make signoff`, flow-28, dd2557a; cts-05 to cts-07 on the tree database of flow-19, e10416d |
-| Global routing | no overflow on met1 to met4 | present base: 92 overflow units (met1 28, met2 5, met3 58, met4 1), one to four at each of 71 gcells, nearly all on neighbor-manager nets: a miss; with `GRT_ALLOW_CONGESTION = 0` the stage stopped (GRT-0116), and it is 1 again (flow-36, 60f2eca). flow-28's base: no overflowing gcell edge with the SRAM pin edges on the global-routing cells (flow-27, `GRT_ALLOW_CONGESTION` 1), and the same database byte for byte with `GRT_ALLOW_CONGESTION = 0`, which stops the stage on any overflow (flow-29); earlier: 3 edges after flow-23's larger repair, 12 in flow-26 | flow-36, d7b96e9 and 60f2eca; flow-27, 4cf00f5; flow-29 |
-| Respin | at most 30 gates by ECO, proved against the patched RTL, no change through li1 | not built on the present base; both ECOs on the final base of flow-28 (not signed off): no cell added or moved, 11 spares and 21 reconnected cells, routed to no violation; the sequencer copy takes the nearest spare flop on a free clock, since both flops by the structure decision stand behind `u_xq`'s clock gate; sign-off of the respin: equiv 6 of 6, rtl 7 of 7, gatesim, crossings, placement and slack (45 of 45) pass; li1 changes (47 nets in the frozen check, 9 li1 polygons in the layer comparison), 21 antenna nets (2 new, the Q nets of two ECO 2 flops) and slew and capacitance on the long ECO 2 nets from `spare_link_0` and `spare_flop_1134` (150 slew pins at ss, worst 4.2 ns): misses; earlier bases: eco-06 (flow-22), eco-02, eco-03 | eco-07, 6f119b1; eco-06, dc92586 |
-| Detailed routing | no router marker, no antenna violation | present base: the routing stage converges to no router violation in 93 minutes, and its antenna round (3,825 diodes) routes to none again and leaves 151 antenna nets of 1,445 (flow-36); the repair stages have not run on it. flow-28's base: the routing stage converges to no router violation (87 minutes at 14 threads), 1,403 antenna nets to 111 after its round (flow-27); the repair stage routes its 299 changed nets and two antenna rounds to no router violation, and sign-off's routing group finds no broken rule; 19 nets over the antenna ratio (flow-24: 15), 13 of them into SRAM inputs; a third antenna round in the new `route_eco` stage took them to 13 (flow-30, a trial) | flow-36, d7b96e9 and 60f2eca; `make signoff`, flow-28, dd2557a; flow-27, 4cf00f5; flow-30 |
-| Core clock at ss, 1.60 V, 100 C | 12.345 ns | met at sign-off: setup +0.245 ns in `func` and `shift` at the slow corner, and every setup and hold item at the typical and fast corners (flow-28); at the stages: -0.577 ns after placement repair, -0.037 ns after the tree, +0.443 ns with global-routing parasitics, +0.423 ns on the routed database before its repair (flow-27); present base: -0.282 ns after placement repair (flow-35), -0.282 ns after the tree, -0.572 ns and hold -0.497 ns at fast with global-routing parasitics (flow-36) | `make signoff`, flow-28, dd2557a; flow-27, 4cf00f5; flow-35, bb59caf; flow-36, d7b96e9 |
+| Outline | rectangle, 1.5:1, 45% at the first floorplan; die area at most 9,480,000 um2 | 3,770.07 x 2,513.38 um (9,475,687 um2), 45.1% at the first floorplan; on the final database the die and core match the floorplan, the 9 SRAMs are inside the core, and cell and core utilization are 49.9% and 60.4% with the SRAMs | rtl-02; `make check-utilization` on the final database of flow-37 |
+| Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,875 or 3,876 flops in each clk chain with the spare flops, 119 in the pclk chain; the shift simulation passes on the final netlist (4,132 shift cycles at 40 ns) | `make scan-sim` on the final netlist of flow-37 |
+| Reset, four-state | no control output unknown after reset | none unknown at 679 samples of the synthesized netlist | `make reset-sim`, flow-37 |
+| Spare cells | inverters, NAND2, NOR2, muxes, buffers and scan flops; at least 2% of cell area; every cell within 60 um | present base, final database (after the repair on the routed database): 2,061 groups, each with every kind and a scan flop on a clock leaf and in a chain, on a 45 um lattice, 6.08% of the cell area, farthest cell 39.6 um from a spare gate and 52.0 um from a spare flop: passes (flow-37); after placement 8.11%, 39.6 and 51.6 um (flow-35). flow-28's base had a flop in one group in four and its farthest cell 110.0 um from one; `make check-spares` fails at 108.9 um on that kind of placement (flow-31) | `make check-spares` on the final database of flow-37; flow-35, bb59caf; flow-31 |
+| Idle power | at most 15% of full load | present base, final database: 12.6% (35.582 of 282.808 mW of standard cells, typical corner, sign-off's slow-corner parasitics, 93.4% of registers annotated): passes (flow-37). flow-28's base: 11.9% | `make check-idle-power` on the final database of flow-37; flow-28, dd2557a |
+| Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | present base, final database with sign-off's slow-corner parasitics: clk 5.875 ns insertion at `u_nbr/intra16_right_column[21]`, 2.440 ns skew without derates, 2.802 ns path skew, over 31,019 sinks: all misses; on its tree database with placement parasitics it read 3.920, 0.390 and 1.620 ns (flow-36), so the detoured routes of the neighbor manager add about 2 ns; pclk 1.239 ns and 0.021 ns pass. flow-28's base: 4.228, 0.876 and 1.090 ns; three trees missed the insertion delay with placement parasitics at the tree stage (cts-05 to cts-07, best 3.951 ns) | `make check-clock-tree` on the final database of flow-37; flow-36, d7b96e9; flow-28, dd2557a; cts-05 to cts-07 |
+| Global routing | no overflow on met1 to met4 | present base: 92 overflow units (met1 28, met2 5, met3 58, met4 1), one to four at each of 71 gcells, nearly all on neighbor-manager nets: a miss (flow-36, `GRT_ALLOW_CONGESTION = 1` since 60f2eca). After detailed routing, 244 signal nets run more than 2.5 times their half-perimeter (87 in `u_nbr`, worst 5,023 um for 921 um), by a script that was not committed (flow-37). flow-28's base: no overflow (flow-27, flow-29) | flow-36, d7b96e9 and 60f2eca; flow-37; flow-27, 4cf00f5; flow-29 |
+| Respin | at most 30 gates by ECO, proved against the patched RTL, no change through li1 | present base: both ECOs laid out and routed to no router violation, 25 cells changed and 15 spares used, no cell added or moved, the frame-force way through four spare buffers; the router's count reads 170 antenna violations against the base's 166; not signed off (its sign-off takes about two hours and did not fit the session). flow-28's base: equiv 6 of 6, rtl 7 of 7, gatesim, crossings, placement and slack (45 of 45) passed; li1 changes (47 nets in the frozen check, 9 li1 polygons in the layer comparison), 21 antenna nets and slew and capacitance on the long ECO 2 nets were misses | eco-09, 1f1ba81; eco-07, 6f119b1 |
+| Detailed routing | no router marker, no antenna violation | present base: the routing stage converges to no router violation in 93 minutes and its antenna round (3,825 diodes) leaves 151 antenna nets of 1,445 (flow-36); the repair stage routes its 982 changed nets to no violation and now ends there, since its first antenna round (973 diodes) had 74 violations left after 11 iterations, the last 17 minutes on one thread; sign-off reads 166 nets over the antenna ratio (a miss) and sign-off's routing group had not ended when this was written (flow-37). flow-28's base: 19 antenna nets after the repair stage's two rounds | flow-36, d7b96e9 and 60f2eca; `make signoff`, flow-37; flow-28, dd2557a |
+| Core clock at ss, 1.60 V, 100 C | 12.345 ns | present base: missed at sign-off by 0.671 ns on 4 endpoints in `u_nbr` (flow-37); at the stages: -0.282 ns after placement repair (flow-35) and after the tree, -0.572 ns with global-routing parasitics (flow-36), -1.970 ns on the routed database, -1.087 ns after its repair without buffering, -0.671 ns after the repair's routing (flow-37). flow-28's base met it: +0.245 ns | `make signoff`, flow-37; flow-35, bb59caf; flow-36, d7b96e9; flow-28, dd2557a |
 | Floorplan, pins, layers, scan flops, SRAM keep-outs | the plan's rows and column, pin sides, met1 to met4, scan flops only, a met1 and met2 ring at every SRAM side | all pass | `make flow-check`, flow-19, e10416d |
 | Constraints before routing | `signoff --early` | lock, exceptions, constrained, sdc and placement pass | `make flow-early`, flow-19, e10416d |
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, flow-19, e10416d |
 | Equivalence with the RTL | the final netlist matches the RTL | synthesized netlist: every register paired, 208 of 88,245 compare points resting on 20,000 random cycles | `signoff --only rtl` on the synthesis of a98a81b (rtl-13) |
 | Static IR drop | 3% (the grid is sized for 1.5%) | 0.90% on VDD, 0.93% on VSS with the 300 um met4 pitch (OpenROAD's analysis on flow-16's tree database); sign-off read 0.76% on flow-12's GDS with the old grid | flow-17 |
-| Sign-off timing and electrical | no negative slack in either mode at any corner; Liberty's and the constraints' limits | setup +0.245 ns and hold +0.088 ns, every item passing in both modes at all three corners; no capacitance or fanout miss; slew over 0.75 ns on 131 pins at the slow corner (worst 1.721 ns at `u_nbr/_23147_/A2`), 9 at typical and 5 at fast: a miss; `spare_flop_0` 0.576 ns from the mean arrival of the port registers against 0.5 ns: a miss (flow-24: setup -2.554 ns, hold -0.216 ns, 269 slew pins, 15 capacitance pins) | `make signoff`, flow-28, dd2557a |
-| LVS, DRC | no short, open or misplaced pin; the kit's decks clean | lvs: every pin and port on its net (11 items pass); drc: the kit's deck finds nothing (3 items pass) | `make signoff`, flow-28, dd2557a |
+| Sign-off timing and electrical | no negative slack in either mode at any corner; Liberty's and the constraints' limits | present base: setup -0.671 ns (4 of 74,932 endpoints, `u_iqr/rc_valid` to `u_nbr/u_edge8/edge8_samples[20]`) and hold -0.296 ns at slow, -0.307 ns at typical and -0.125 ns at fast (2 endpoints into `u_above_1`'s `din0[14]`), in both modes; slew over 0.75 ns on 570 pins at the slow corner (worst `u_nbr/_17812_/A` at 3.719 ns), 276 at typical and 167 at fast; no capacitance or fanout miss; `spare_flop_46` arrives 1.960 ns after the mean of the port registers in func (at most 0.5 ns), and 85 registers are over 1.2 ns in shift: all misses, most of them on the neighbor manager's detoured nets (flow-37). flow-28's base: +0.245 and +0.088 ns, 131 slew pins, `spare_flop_0` 0.576 ns | `make signoff`, flow-37; flow-28, dd2557a |
+| LVS, DRC | no short, open or misplaced pin; the kit's decks clean | present base: lvs passes (11 items); drc had not ended when this was written (flow-37). flow-28's base: both passed | `make signoff`, flow-37; flow-28, dd2557a |
 
 Open items stand in `signoff/pending`.
 
@@ -98,7 +96,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
     make eco-gds ECO="1 2"      # the respin's GDS
     make eco-signoff ECO="1 2"  # sign-off of the respin from the patched copy
 
-A rebuild from an empty build folder with the present floorplan took, at 12 threads (14 in the detailed router): synthesis 3 minutes, floorplan to grid under 1, placement 14 (28 with a spare flop in every group, run flow-35), repair 51 (88 in flow-35), clock tree 22, global routing 9 and detailed routing 87 with its antenna round (run flow-27). The repair stage on the routed database took 90 minutes with its two antenna rounds (the first alone about 50), fill 2 minutes and the GDS under 1, `signoff run` 86 minutes and the project's checks 11; from the routed database the whole `make signoff` took 3 h 10 min with a peak of 28.1 GB in one process, beside two trial runs (run flow-28, `/usr/bin/time -v`). The new `route_eco` stage took 50 minutes with one antenna round in its trial (run flow-30) and has two rounds by default. With a spare flop in every group, the tree stage took 46 minutes and global routing 48 and detailed routing 181 with its antenna round (run flow-36). So `make signoff` from an empty build folder now takes about 10 h 30 min: it does not fit the five hours planned, nor one eight-hour session. Synthesis through detailed routing (3 h 7 min) and the two repair stages (about 2 h 40 min) can run in one session and sign-off (about 1 h 40 min) in the next, since each stage reruns only when its inputs change.
+A rebuild from an empty build folder of the present base took, at 12 threads (14 in the routing stages): synthesis 8 minutes, floorplan to grid under 1, placement 28, repair 88 (run flow-35), clock tree 46, global routing 48 and detailed routing 181 with its antenna round (run flow-36), the repair on the routed database about 60 without antenna rounds (48 to its routing, whose closing steps then took 11), `route_eco` 1 while it is off, fill 3 and the GDS under 1 (run flow-37). `signoff run` had run for more than 2 h 20 min beside the respin's layout, with drc and routing not ended, and the project's checks took about 7 minutes beside it. So `make signoff` from an empty build folder takes about 10 hours: it does not fit the five hours planned, nor one eight-hour session. Synthesis through detailed routing (about 6 h 40 min) can run in one session and the repair stage and sign-off (about 3 h 20 min) in the next, since each stage reruns only when its inputs change. On flow-28's base, which had no spare flop lattice, the same took 3 h 10 min from the routed database.
 
 Each flow stage saves a database in `build/flow/results` and reruns only when the checksum of its inputs changes. The project's own checks are described in `scripts/README.rst` and can be run one by one (`make scan-sim`, `reset-sim`, `check-utilization`, `check-spares`, `check-clock-tree`, `check-idle-power`).
 
