@@ -114,12 +114,13 @@ grid,
 exceptions,
 constrained,
 sdc, power,
-lvs, macros, ir
+lvs, macros, ir,
+routing
 clocks          open: port_skew in func: ``spare_flop_46`` 1.960 ns after the mean at the
                 slow corner (3 of 615 port registers over 0.5 ns), 1.196 ns at typical,
                 0.721 ns at fast; in shift 85 of 31,001 over 1.2 ns (2.106 ns at slow) and
                 28 at typical
-drc, routing    not ended when this record was written (the kit's DRC deck had reached
+drc             not ended when this record was written (the kit's DRC deck had reached
                 line 511 of 912 after 63 minutes)
 ==============  ===========================================================================
 
