@@ -81,10 +81,13 @@ SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
 
 # Write a stage's input checksum, touching the file only when the sum changes
 # $(1) stage, $(2) files, $(3) settings, $(4) prerequisites to build first
+# A $ in the settings (the $$ in ROUTE_REPAIR_REROUTE_CELLS) is doubled, so that the recipe writes
+# it as it stands; undoubled, make read $_ in it as its environment's _, which is the path of
+# whatever started make, and a stage ran again when make was started through another command.
 define checksum
 $(FLOW_BUILD)/sums/$(1).sha256: FORCE $(4)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) | sed 's/ .*//'; echo '$(3)'; } > $$@.new
+	@{ sha256sum $(2) | sed 's/ .*//'; echo '$(subst $$,$$$$,$(3))'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
