@@ -120,8 +120,11 @@ clocks          open: port_skew in func: ``spare_flop_46`` 1.960 ns after the me
                 slow corner (3 of 615 port registers over 0.5 ns), 1.196 ns at typical,
                 0.721 ns at fast; in shift 85 of 31,001 over 1.2 ns (2.106 ns at slow) and
                 28 at typical
-drc             not ended when this record was written (the kit's DRC deck had reached
-                line 511 of 912 after 63 minutes)
+drc             not ended in this run (the kit's DRC deck had reached line 511 of 912 after
+                63 minutes when the session ended); run alone on the same GDS later,
+                ``signoff run signoff/imd_engine.toml --only drc --out build/signoff/drc37``
+                at commit 5806d5a: PASS, 3 of 3, in 8,669 s beside the respin's sign-off,
+                with a peak of 9.7 GB (SIGNOFF PARTIAL, as ``--only`` gives)
 ==============  ===========================================================================
 
 The slack item was not on the pending list when the run started, so the verdict cannot be better than SIGNOFF FAIL; the pending rows now hold these figures.

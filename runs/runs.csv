@@ -72,4 +72,5 @@ flow-35,bb59caf from an empty build folder at 12 threads,placement repair (clock
 eco-08,d7b96e9 working copy (new u_seq anchors and spare buffers) on flow-35 3_2_repair.odb,eco edits only (ECO_ROUTE=0 trial),,,,,0,,old anchor u_seq/_5452_ missing after the BUSY change; new anchors _2373_ and _2370_ pass; ECO 1 reads 171; sequencer copy on spare_flop_1441 35.1 um from t8x8_enable; frame-force way 1197 um took 4 spare buf_2; count_eco_gates PASS 25 cells 15 spares
 flow-36,d7b96e9 and 60f2eca on flow-35 folder at 12/14 threads,detailed routing (routed repair started at landing),-0.572,-1.514,-0.497,92,0,2979047,tree 2737 s: -0.282 ns hold +0.130 ns (placement parasitics) latest register 3.879 ns; grt stopped GRT-0116 at 92 overflow (met1 28 met2 5 met3 58 met4 1; u_nbr nets; 36 at x 565.8 um) with GRT_ALLOW_CONGESTION 0; again with 1 in 2909 s (WNS/hold at GR parasitics); drt 10871 s: 0 violations; antenna 1445 to 151 after 3825 diodes; tree database: check-spares PASS 6.11% 39.6/52.0 um; idle 13.1% PASS; clock tree FAIL 3.920 ns insertion 0.390 skew 1.620 path skew
 eco-09,ba3a155 working copy (ECO_REROUTE_CELLS; pin access full) on flow-37 6_final.odb,eco route and GDS (sign-off not run),,,,,0,,first try DRT-1231 on RESET_B of u_seq/si_slot[1] with stored access points and again with full; third routes the nets of ROUTE_REPAIR_REROUTE_CELLS again (18): 0 router violations in 38 min at 8 threads 20.7 GB; 170 antenna violations after routing; count_eco_gates PASS 25 cells 15 spares; sequencer copy spare_flop_1441 35.1 um; eco-gds 44 s; eco-signoff not run (about 2 h)
-flow-37,7b0043d b8ab418 a388e98 ba3a155 on flow-36 folder at 12/14 threads,sign-off (drc and routing not ended at landing),-0.671,-0.893,-0.296,92,,2992466,route_repair stopped RSZ-0074 (715 s); without buffering moves DRT-1231 on RESET_B of u_seq/done_4x4[30] and si_slot[1] (2073 s); with their nets rerouted: setup -1.970 to -1.087 ns hold +0.120 ns; 982 nets routed to 0; antenna round 1 (973 diodes) 74 violations after 11 iterations: stopped; closing steps on the saved routing: -0.671 ns hold -0.125 ns; route_eco off; sign-off: antenna 166 nets; slew 570/276/167 pins (worst 3.719 ns); setup -0.671 ns hold -0.296 ns; clocks spare_flop_46 1.960 ns; lvs pass; checks: spares PASS 6.08% 39.6/52.0 um; idle 12.6% PASS; clock tree FAIL 5.875/2.440/2.802 ns; scan-sim reset-sim utilization PASS
+flow-37,7b0043d b8ab418 a388e98 ba3a155 on flow-36 folder at 12/14 threads,sign-off (drc not ended in the run; run alone later),-0.671,-0.893,-0.296,92,0,2992466,route_repair stopped RSZ-0074 (715 s); without buffering moves DRT-1231 on RESET_B of u_seq/done_4x4[30] and si_slot[1] (2073 s); with their nets rerouted: setup -1.970 to -1.087 ns hold +0.120 ns; 982 nets routed to 0; antenna round 1 (973 diodes) 74 violations after 11 iterations: stopped; closing steps on the saved routing: -0.671 ns hold -0.125 ns; route_eco off; sign-off: antenna 166 nets; slew 570/276/167 pins (worst 3.719 ns); setup -0.671 ns hold -0.296 ns; clocks spare_flop_46 1.960 ns; lvs pass; checks: spares PASS 6.08% 39.6/52.0 um; idle 12.6% PASS; clock tree FAIL 5.875/2.440/2.802 ns; scan-sim reset-sim utilization PASS; drc run alone on the same GDS (signoff run --only drc at 5806d5a): PASS 3 of 3 in 8669 s 9.7 GB
+eco-10,5806d5a eco-09 layout and patched copy on flow-37 6_final.odb,sign-off,-0.671,-0.899,-0.307,,0,2887521,make eco-signoff --record 2 h 55 min beside other runs: SIGNOFF FAIL 24 groups pass; slack fail (the base's misses); open frozen li1 59 nets; antenna 170 nets (base 166 + 4 ECO 2 nets); electrical 585/282/171 slew pins (base + 15 ECO) and spare_flop_1441_sdfrtp_1/Q 274.7 fF; clocks as base; equiv rtl gatesim crossings goals lvs drc pass; compare_layers li1 5 polygons (37 min 9.5 GB)
