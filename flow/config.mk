@@ -162,13 +162,25 @@ export ROUTE_REPAIR_ANTENNA_MARGIN = 10
 # (run flow-37).
 export ROUTE_REPAIR_REROUTE_CELLS = u_seq/ps_tag[3]$$_DFF_PN0_ u_seq/done_4x4[30]$$_DFFE_PN0P_ u_seq/si_slot[1]$$_DFFE_PN0P_
 # Last repair round after the antenna rounds, in a session of its own (flow/route_eco.tcl):
-# 1 repairs slew, capacitance, setup and hold again and routes the changed nets; 0 passes the
-# database on. In the repair stage's own session this round stopped with RSZ-0074 (run flow-27).
-# Off for the base with the spare-flop lattice: the stage adds about an hour, and with it the base's
-# repairs and sign-off and the respin's sign-off did not fit one session (run flow-37).
-export ROUTE_ECO = 0
-# Antenna rounds after its routing
-export ROUTE_ECO_ANTENNA_ROUNDS = 2
+# 1 repairs setup and hold again (and slew and capacitance with ROUTE_ECO_DESIGN) and routes the
+# changed nets; 0 passes the database on. In the repair stage's own session this round stopped
+# with RSZ-0074 (run flow-27). On the base with the spare-flop lattice it took setup from -0.671
+# to -0.437 ns and hold at the fast corner from -0.125 to +0.111 ns in 52 minutes (run flow-38).
+export ROUTE_ECO = 1
+# Antenna rounds after its routing. None: the repair stage's first round on the same base put
+# 973 diodes in and had 74 router violations left after 11 iterations (run flow-37); the round's
+# routing leaves 166 antenna nets in its own count, as sign-off read on the repair stage's
+# database (runs flow-37 and flow-38).
+export ROUTE_ECO_ANTENNA_ROUNDS = 0
+# 1 runs repair_design first. Off: on the base with the spare-flop lattice it put a
+# clkbuf_1 on a net that it saw without parasitics, which then drove 0.304 pF of routed wire
+# with a 5.5 ns slew and took setup from -0.671 to -4.414 ns at the stage's end (run flow-38,
+# first trial).
+export ROUTE_ECO_DESIGN = 0
+# Moves that its setup repair leaves out (as ROUTE_SETUP_SKIP): every move that makes a net,
+# since the new net has no parasitics until it is routed and the repair would judge it as
+# free (run flow-38); the repair then resizes and swaps pins.
+export ROUTE_ECO_SETUP_SKIP = -skip_buffering -skip_buffer_removal -skip_gate_cloning
 # Repeater for the far loads of nets still over the slew limit after repair_design, which
 # buffered none of them in run flow-30 (empty: none). Off until a run shows the router
 # converging after it: in trial c of run flow-30, 20 buf_8 repeaters went in, and the routing

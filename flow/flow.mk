@@ -192,7 +192,7 @@ $(FLOW_RESULTS)/5_3_route_repair.odb: $(FLOW_BUILD)/sums/route_repair.sha256
 	$(call run_stage,route_repair,flow/route_repair.tcl,$(FLOW_RESULTS)/5_2_route.odb,$@)
 
 # Last repair round on the routed database, after the antenna rounds, in a session of its own
-$(eval $(call checksum,route_eco,$(FLOW_RESULTS)/5_3_route_repair.odb flow/load.tcl flow/checks.tcl flow/route_procs.tcl flow/split_far_loads.tcl flow/route_eco.tcl flow/route_extract.tcl flow/cut_resistance.tcl $(ROUTE_RCX_SLOW) $(ROUTE_RCX_FAST) $(ROUTE_CUT_LEF) $(SDC_FILES),$(ROUTE_ECO) $(ROUTE_THREADS) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SETUP_SKIP) $(ROUTE_HOLD_MARGIN) $(ROUTE_ECO_ANTENNA_ROUNDS) $(ROUTE_ECO_SPLIT_BUFFER) $(ROUTE_REPAIR_ANTENNA_MARGIN) $(ROUTE_REPAIR_REROUTE_CELLS) $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION),| $(FLOW_RESULTS)/5_3_route_repair.odb))
+$(eval $(call checksum,route_eco,$(FLOW_RESULTS)/5_3_route_repair.odb flow/load.tcl flow/checks.tcl flow/route_procs.tcl flow/split_far_loads.tcl flow/route_eco.tcl flow/route_extract.tcl flow/cut_resistance.tcl $(ROUTE_RCX_SLOW) $(ROUTE_RCX_FAST) $(ROUTE_CUT_LEF) $(SDC_FILES),$(ROUTE_ECO) $(ROUTE_ECO_DESIGN) $(ROUTE_THREADS) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_ECO_SETUP_SKIP) $(ROUTE_HOLD_MARGIN) $(ROUTE_ECO_ANTENNA_ROUNDS) $(ROUTE_ECO_SPLIT_BUFFER) $(ROUTE_REPAIR_ANTENNA_MARGIN) $(ROUTE_REPAIR_REROUTE_CELLS) $(GRT_LAYER_ADJUSTMENTS) $(GRT_MACRO_EXTENSION),| $(FLOW_RESULTS)/5_3_route_repair.odb))
 $(FLOW_RESULTS)/5_4_route_eco.odb: $(FLOW_BUILD)/sums/route_eco.sha256
 	$(call run_stage,route_eco,flow/route_eco.tcl,$(FLOW_RESULTS)/5_3_route_repair.odb,$@)
 

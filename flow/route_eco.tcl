@@ -1,10 +1,13 @@
 # imd_engine last repair round on the routed database, in a session of its own
 # The repair stage's antenna rounds add diodes and route nets again, which moves loads and clock
 # arrivals after its repair. This stage reads the database that they leave, extracts it again,
-# repairs slew and capacitance, gives the far loads of the nets still over the slew limit a
-# repeater (flow/split_far_loads.tcl), repairs setup and hold with the repair
-# stage's margins, routes the changed nets and gives their antennas rounds of diodes. In the repair stage's own session the same
-# round stopped with RSZ-0074 (run flow-27), on a net buffered earlier in that session.
+# repairs slew and capacitance (ROUTE_ECO_DESIGN), gives the far loads of the nets still over
+# the slew limit a repeater (flow/split_far_loads.tcl), repairs setup and hold with the repair
+# stage's margins, routes the changed nets and gives their antennas rounds of diodes. In the
+# repair stage's own session the same round stopped with RSZ-0074 (run flow-27), on a net
+# buffered earlier in that session. The repairs see the routed nets through the extraction; a
+# net that they make has no parasitics until it is routed (EST-0027), so the moves that make
+# nets are judged as if the net were free (ROUTE_ECO_SETUP_SKIP).
 
 source flow/load.tcl
 source flow/checks.tcl
@@ -28,11 +31,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FL
 
 note_layout
 start_round
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+if {$::env(ROUTE_ECO_DESIGN)} {
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+}
 if {$::env(ROUTE_ECO_SPLIT_BUFFER) ne ""} {
     split_far_loads $::env(ROUTE_ECO_SPLIT_BUFFER)
 }
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 {*}$::env(ROUTE_SETUP_SKIP)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 {*}$::env(ROUTE_ECO_SETUP_SKIP)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 finish_round $::env(FLOW_REPORTS)/route_eco_drc.rpt 0
 antenna_rounds route_eco 0 $::env(ROUTE_ECO_ANTENNA_ROUNDS)
