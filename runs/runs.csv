@@ -74,3 +74,5 @@ flow-36,d7b96e9 and 60f2eca on flow-35 folder at 12/14 threads,detailed routing 
 eco-09,ba3a155 working copy (ECO_REROUTE_CELLS; pin access full) on flow-37 6_final.odb,eco route and GDS (sign-off not run),,,,,0,,first try DRT-1231 on RESET_B of u_seq/si_slot[1] with stored access points and again with full; third routes the nets of ROUTE_REPAIR_REROUTE_CELLS again (18): 0 router violations in 38 min at 8 threads 20.7 GB; 170 antenna violations after routing; count_eco_gates PASS 25 cells 15 spares; sequencer copy spare_flop_1441 35.1 um; eco-gds 44 s; eco-signoff not run (about 2 h)
 flow-37,7b0043d b8ab418 a388e98 ba3a155 on flow-36 folder at 12/14 threads,sign-off (drc not ended in the run; run alone later),-0.671,-0.893,-0.296,92,0,2992466,route_repair stopped RSZ-0074 (715 s); without buffering moves DRT-1231 on RESET_B of u_seq/done_4x4[30] and si_slot[1] (2073 s); with their nets rerouted: setup -1.970 to -1.087 ns hold +0.120 ns; 982 nets routed to 0; antenna round 1 (973 diodes) 74 violations after 11 iterations: stopped; closing steps on the saved routing: -0.671 ns hold -0.125 ns; route_eco off; sign-off: antenna 166 nets; slew 570/276/167 pins (worst 3.719 ns); setup -0.671 ns hold -0.296 ns; clocks spare_flop_46 1.960 ns; lvs pass; checks: spares PASS 6.08% 39.6/52.0 um; idle 12.6% PASS; clock tree FAIL 5.875/2.440/2.802 ns; scan-sim reset-sim utilization PASS; drc run alone on the same GDS (signoff run --only drc at 5806d5a): PASS 3 of 3 in 8669 s 9.7 GB
 eco-10,5806d5a eco-09 layout and patched copy on flow-37 6_final.odb,sign-off,-0.671,-0.899,-0.307,,0,2887521,make eco-signoff --record 2 h 55 min beside other runs: SIGNOFF FAIL 24 groups pass; slack fail (the base's misses); open frozen li1 59 nets; antenna 170 nets (base 166 + 4 ECO 2 nets); electrical 585/282/171 slew pins (base + 15 ECO) and spare_flop_1441_sdfrtp_1/Q 274.7 fF; clocks as base; equiv rtl gatesim crossings goals lvs drc pass; compare_layers li1 5 polygons (37 min 9.5 GB)
+flow-38,e4cdfe1 and 15570e7 route_eco on flow-37 5_3_route_repair.odb (own folder; trial 2 copied into build/flow),final and GDS; signoff --only slack electrical antenna clocks,-0.437,-0.437,0.111,,0,2992616,trial 1 (repair_design; every setup move; 8 threads): clkbuf_1 load_slew38673 drove 0.304 pF; setup -4.414 ns; 62 min 19.5 GB. trial 2 (no repair_design; resize and pin swap only; 12/14 threads): setup estimate +0.033 then -0.437 ns on u_nbr/u_edge8/edge8_samples[20] after routing; hold +0.111 ns fast; 10 dlygate4sd3_1 and 8 resized; 566 to 0 router violations in 11.5 min; 166 antenna nets; 52 min 22.8 GB; final 225 s gds 61 s; check-spares PASS 6.08% 39.6/52.0 um; utilization PASS; scan-sim reset-sim PASS; idle 12.6% PASS; clock tree FAIL 5.875/2.440/2.802 ns
+eco-11,15570e7 eco-09 patched copy on flow-38 6_final.odb,eco route and GDS (sign-off not run),,,,,0,,53 nets touched; 18 reroute-cell nets; 0 router violations; 170 antenna violations; count_eco_gates PASS 25 cells 15 spares; 46 min at 8 threads 20.7 GB; eco-gds 67 s
