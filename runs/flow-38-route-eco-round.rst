@@ -53,7 +53,7 @@ Checks on the final database
 
 On the final database of trial 2 (the base at commit 15570e7):
 
-- ``signoff run signoff/imd_engine.toml --only slack,electrical,antenna,clocks --out build/signoff/flow38`` (SIGNOFF PARTIAL, as ``--only`` gives; its six timing runs went one at a time beside the respin's layout):
+- ``signoff run signoff/imd_engine.toml --only slack,electrical,antenna,clocks --out build/signoff/flow38`` (SIGNOFF PARTIAL, as ``--only`` gives, with the four groups open; 1 h 32 min and 6.6 GB, its timing runs one at a time, beside the respin's layout):
 
   ==========  ================================================================================
   Group       Result
@@ -65,8 +65,9 @@ On the final database of trial 2 (the base at commit 15570e7):
               typical (276) and 163 at fast (167), in both modes, worst ``u_nbr/_17812_/A`` at
               3.718 ns; no capacitance or fanout miss
   antenna     166 nets, as on flow-37
-  clocks      not ended when this record was written (its audits run one mode and corner
-              at a time)
+  clocks      11 of 16 items pass: ``spare_flop_46`` 1.960 ns after the port registers'
+              mean at slow in func (1.196 ns at typical, 0.721 ns at fast), and 85 of 31,001
+              over 1.2 ns in shift at slow (28 at typical), as on flow-37
   ==========  ================================================================================
 
 - ``make check-spares``: PASS, 6.08%, farthest cell 39.6 um from a spare gate and 52.0 um from a spare flop, as on flow-37.

@@ -8,7 +8,7 @@ The picture shows the final GDS of run flow-37 (`flow/layout_image.py`): the nor
 
 The design is not signed off. The base at this commit, with `STATUS.BUSY` held through the hand-off to the drains (run rtl-14) and a scan flop in every spare group on a 45 um lattice (runs flow-31 to flow-34), was laid out in runs flow-35 to flow-38. Global routing left 92 overflow units in the neighbor manager (flow-36), and 244 signal nets were routed more than 2.5 times their half-perimeter, 87 of them in `u_nbr` (flow-37). On the routed database the repair stage's setup repair stopped with RSZ-0074 whenever it could buffer or remove buffers, so it resizes, swaps pins and clones only (`ROUTE_SETUP_SKIP`); its first antenna round still had 74 router violations after 11 iterations, so the stage ends with its routing (`ROUTE_REPAIR_ANTENNA_ROUNDS = 0`). The last repair round (`route_eco`, run flow-38) then resizes, swaps pins and adds hold delay cells, and routes the changed nets: setup went from -0.671 to -0.437 ns and hold at the fast corner from -0.125 to +0.111 ns in the flow's extraction.
 
-What ran on the base at this commit (flow-38): `signoff run --only slack,electrical,antenna,clocks` (SIGNOFF PARTIAL, not a sign-off) and the project's checks on the final database. It gives setup -0.437 ns on one endpoint (`u_nbr/u_edge8/edge8_samples[20]`, behind a detoured net), hold met at every corner in both modes (least +0.008 ns), slew over 0.75 ns on 566 pins at the slow corner and 166 antenna nets, all open items in `signoff/pending`; its clocks group had not ended when this was written, and the clock arrival of the port registers stays open as on flow-37. Scan shift, four-state reset, utilization and outline, spares (every cell within 52.0 um of a spare flop and 39.6 um of a spare gate, 6.08% of the cell area) and idle power (12.6%) pass; the clock tree misses (clk 5.875 ns insertion). The whole sign-off of this base has not run. The base before `route_eco` (flow-37) had the whole sign-off: lock, design, bench, size, coverage, structure, equiv, mutants, gatesim, placement, rtl, parasitics, corners, crossings, grid, exceptions, constrained, sdc, power, lvs, macros, ir and routing passed, drc passed when run alone on its GDS, and antenna (166 nets), electrical (570 slew pins at the slow corner), clocks (`spare_flop_46` 1.960 ns from the port registers' mean) and slack (setup -0.671 ns, hold -0.307 ns) failed.
+What ran on the base at this commit (flow-38): `signoff run --only slack,electrical,antenna,clocks` (SIGNOFF PARTIAL, not a sign-off) and the project's checks on the final database. It gives setup -0.437 ns on one endpoint (`u_nbr/u_edge8/edge8_samples[20]`, behind a detoured net), hold met at every corner in both modes (least +0.008 ns), slew over 0.75 ns on 566 pins at the slow corner and 166 antenna nets, and `spare_flop_46` 1.960 ns from the port registers' mean, as on flow-37: all open items in `signoff/pending` (SIGNOFF PARTIAL, with the four groups open). Scan shift, four-state reset, utilization and outline, spares (every cell within 52.0 um of a spare flop and 39.6 um of a spare gate, 6.08% of the cell area) and idle power (12.6%) pass; the clock tree misses (clk 5.875 ns insertion). The whole sign-off of this base has not run. The base before `route_eco` (flow-37) had the whole sign-off: lock, design, bench, size, coverage, structure, equiv, mutants, gatesim, placement, rtl, parasitics, corners, crossings, grid, exceptions, constrained, sdc, power, lvs, macros, ir and routing passed, drc passed when run alone on its GDS, and antenna (166 nets), electrical (570 slew pins at the slow corner), clocks (`spare_flop_46` 1.960 ns from the port registers' mean) and slack (setup -0.671 ns, hold -0.307 ns) failed.
 
 The respin (both ECOs) was signed off on flow-37's base with misses (run eco-10): SIGNOFF FAIL, 24 groups pass, among them equiv, rtl, gatesim, crossings, goals (no cell added, removed, moved or resized), LVS and DRC. Its slack and clock misses are that base's, unchanged. The ECOs add four antenna nets (170), 15 slew pins (585 at the slow corner) and one capacitance miss, all on the long ECO 2 nets, and li1 changes on 59 nets in the frozen check (5 polygons in the layer comparison). On the base at this commit the respin is laid out (run eco-11: both ECOs, 25 cells changed, 15 spares, routed to no router violation, 170 antenna violations in the router's count) but not signed off.
 
@@ -50,7 +50,7 @@ Changes since the freeze:
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, flow-19, e10416d |
 | Equivalence with the RTL | the final netlist matches the RTL | synthesized netlist: every register paired, 208 of 88,245 compare points resting on 20,000 random cycles | `signoff --only rtl` on the synthesis of a98a81b (rtl-13) |
 | Static IR drop | 3% (the grid is sized for 1.5%) | 0.90% on VDD, 0.93% on VSS with the 300 um met4 pitch (OpenROAD's analysis on flow-16's tree database); sign-off read 0.76% on flow-12's GDS with the old grid | flow-17 |
-| Sign-off timing and electrical | no negative slack in either mode at any corner; Liberty's and the constraints' limits | present base (`signoff run --only slack,electrical,antenna,clocks`, flow-38): setup -0.437 ns on 1 of 74,932 endpoints (`u_iqr/rc_valid` to `u_nbr/u_edge8/edge8_samples[20]`) at slow in func, a miss; hold passes at every corner in both modes (least +0.008 ns at typical); slew over 0.75 ns on 566 pins at the slow corner (worst `u_nbr/_17812_/A` at 3.718 ns), 272 at typical and 163 at fast, a miss; no capacitance or fanout miss; the clocks group had not ended when this was written. flow-37's base (whole sign-off): setup -0.671 ns on 4 endpoints, hold -0.296 ns at slow, -0.307 ns at typical and -0.125 ns at fast (2 endpoints into `u_above_1`'s `din0[14]`), 570, 276 and 167 slew pins, `spare_flop_46` 1.960 ns after the mean of the port registers in func (at most 0.5 ns) and 85 registers over 1.2 ns in shift; most of the misses lie on the neighbor manager's detoured nets. flow-28's base: +0.245 and +0.088 ns, 131 slew pins, `spare_flop_0` 0.576 ns | `signoff run --only`, flow-38; `make signoff`, flow-37; flow-28, dd2557a |
+| Sign-off timing and electrical | no negative slack in either mode at any corner; Liberty's and the constraints' limits | present base (`signoff run --only slack,electrical,antenna,clocks`, flow-38): setup -0.437 ns on 1 of 74,932 endpoints (`u_iqr/rc_valid` to `u_nbr/u_edge8/edge8_samples[20]`) at slow in func, a miss; hold passes at every corner in both modes (least +0.008 ns at typical); slew over 0.75 ns on 566 pins at the slow corner (worst `u_nbr/_17812_/A` at 3.718 ns), 272 at typical and 163 at fast, a miss; no capacitance or fanout miss; `spare_flop_46` arrives 1.960 ns after the mean of the port registers in func (at most 0.5 ns), and 85 registers are over 1.2 ns in shift, as on flow-37, a miss. flow-37's base (whole sign-off): setup -0.671 ns on 4 endpoints, hold -0.296 ns at slow, -0.307 ns at typical and -0.125 ns at fast (2 endpoints into `u_above_1`'s `din0[14]`), 570, 276 and 167 slew pins, `spare_flop_46` 1.960 ns after the mean of the port registers in func (at most 0.5 ns) and 85 registers over 1.2 ns in shift; most of the misses lie on the neighbor manager's detoured nets. flow-28's base: +0.245 and +0.088 ns, 131 slew pins, `spare_flop_0` 0.576 ns | `signoff run --only`, flow-38; `make signoff`, flow-37; flow-28, dd2557a |
 | LVS, DRC | no short, open or misplaced pin; the kit's decks clean | present base: not run (flow-38 added 10 cells and resized 8 after flow-37). flow-37's base: lvs passes (11 items) and drc passes (3 items, 2 h 25 min, run alone on the same GDS with `--only drc`); the respin on it: both pass (eco-10). flow-28's base: both passed | `make signoff` and `signoff run --only drc`, flow-37; eco-10; flow-28, dd2557a |
 
 Open items stand in `signoff/pending`.
