@@ -1,22 +1,24 @@
 name,figure,value
+imd_engine,bench_busy_pairs,80
+imd_engine,bench_busy_reads,95150
 imd_engine,bench_idle_end_ns,493265
 imd_engine,bench_idle_start_ns,453761
 imd_engine,bench_load_end_ns,436599
 imd_engine,bench_load_start_ns,91927
 imd_engine,bench_pair_cycles,3490
-imd_engine,cell_area_um2,2.79509e+06
+imd_engine,cell_area_um2,2.88767e+06
 imd_engine,core_area_um2,8.70384e+06
 imd_engine,die_area_um2,9.47562e+06
-imd_engine,excepted_endpoints,5010
+imd_engine,excepted_endpoints,5006
 imd_engine,exceptions,9
-imd_engine,hold_slack_ns,0.088267
+imd_engine,hold_slack_ns,0.008014
 imd_engine,max_delays_ns,12.345
 imd_engine,period_ns,12.345
-imd_engine,power_mw,306.89
-imd_engine,setup_slack_ns,0.244517
-imd_engine,synth_cells,218806
-imd_engine,timed_endpoints,182510
-imd_engine,wire_length_um,1.54858e+07
+imd_engine,power_mw,317.542
+imd_engine,setup_slack_ns,-0.436787
+imd_engine,synth_cells,219362
+imd_engine,timed_endpoints,187398
+imd_engine,wire_length_um,1.61697e+07
 imd_engine_eco,bench_busy_pairs,80
 imd_engine_eco,bench_busy_reads,95150
 imd_engine_eco,bench_idle_end_ns,493265
@@ -24,16 +26,16 @@ imd_engine_eco,bench_idle_start_ns,453761
 imd_engine_eco,bench_load_end_ns,436599
 imd_engine_eco,bench_load_start_ns,91927
 imd_engine_eco,bench_pair_cycles,3490
-imd_engine_eco,cell_area_um2,2.88752e+06
+imd_engine_eco,cell_area_um2,2.88767e+06
 imd_engine_eco,core_area_um2,8.70384e+06
 imd_engine_eco,die_area_um2,9.47562e+06
 imd_engine_eco,excepted_endpoints,5016
 imd_engine_eco,exceptions,9
-imd_engine_eco,hold_slack_ns,-0.306605
+imd_engine_eco,hold_slack_ns,0.008021
 imd_engine_eco,max_delays_ns,12.345
 imd_engine_eco,period_ns,12.345
-imd_engine_eco,power_mw,317.496
-imd_engine_eco,setup_slack_ns,-0.671028
+imd_engine_eco,power_mw,317.495
+imd_engine_eco,setup_slack_ns,-0.436794
 imd_engine_eco,synth_cells,218130
 imd_engine_eco,timed_endpoints,187412
-imd_engine_eco,wire_length_um,1.61761e+07
+imd_engine_eco,wire_length_um,1.61737e+07

@@ -8,9 +8,9 @@ The picture shows the final GDS of run flow-37 (`flow/layout_image.py`): the nor
 
 The design is not signed off. The base at this commit, with `STATUS.BUSY` held through the hand-off to the drains (run rtl-14) and a scan flop in every spare group on a 45 um lattice (runs flow-31 to flow-34), was laid out in runs flow-35 to flow-38. Global routing left 92 overflow units in the neighbor manager (flow-36), and 244 signal nets were routed more than 2.5 times their half-perimeter, 87 of them in `u_nbr` (flow-37). On the routed database the repair stage's setup repair stopped with RSZ-0074 whenever it could buffer or remove buffers, so it resizes, swaps pins and clones only (`ROUTE_SETUP_SKIP`); its first antenna round still had 74 router violations after 11 iterations, so the stage ends with its routing (`ROUTE_REPAIR_ANTENNA_ROUNDS = 0`). The last repair round (`route_eco`, run flow-38) then resizes, swaps pins and adds hold delay cells, and routes the changed nets: setup went from -0.671 to -0.437 ns and hold at the fast corner from -0.125 to +0.111 ns in the flow's extraction.
 
-What ran on the base at this commit (flow-38): `signoff run --only slack,electrical,antenna,clocks` (SIGNOFF PARTIAL, not a sign-off) and the project's checks on the final database. It gives setup -0.437 ns on one endpoint (`u_nbr/u_edge8/edge8_samples[20]`, behind a detoured net), hold met at every corner in both modes (least +0.008 ns), slew over 0.75 ns on 566 pins at the slow corner and 166 antenna nets, and `spare_flop_46` 1.960 ns from the port registers' mean, as on flow-37: all open items in `signoff/pending` (SIGNOFF PARTIAL, with the four groups open). Scan shift, four-state reset, utilization and outline, spares (every cell within 52.0 um of a spare flop and 39.6 um of a spare gate, 6.08% of the cell area) and idle power (12.6%) pass; the clock tree misses (clk 5.875 ns insertion). The whole sign-off of this base has not run. The base before `route_eco` (flow-37) had the whole sign-off: lock, design, bench, size, coverage, structure, equiv, mutants, gatesim, placement, rtl, parasitics, corners, crossings, grid, exceptions, constrained, sdc, power, lvs, macros, ir and routing passed, drc passed when run alone on its GDS, and antenna (166 nets), electrical (570 slew pins at the slow corner), clocks (`spare_flop_46` 1.960 ns from the port registers' mean) and slack (setup -0.671 ns, hold -0.307 ns) failed.
+The base at this commit has had its whole sign-off (run flow-39, `make signoff SIGNOFF_FLAGS=--record`): SIGNOFF OPEN, not signed off. 25 groups pass, among them lock, bench, equiv, rtl, gatesim, crossings, lvs, drc, ir and routing. Four are open in `signoff/pending`: slack (setup -0.437 ns on one endpoint, `u_nbr/u_edge8/edge8_samples[20]`, behind a detoured net; hold met at every corner in both modes, least +0.008 ns), electrical (slew over 0.75 ns on 566 pins at the slow corner), antenna (166 nets) and clocks (`spare_flop_46` 1.960 ns from the port registers' mean). Scan shift, four-state reset, utilization and outline, spares (every cell within 52.0 um of a spare flop and 39.6 um of a spare gate, 6.08% of the cell area) and idle power pass; the clock tree misses (clk 5.875 ns insertion). The overflow behind these misses is not the power grid alone: global routing of the tree database without the middle of the channel strap at 570.32 um gives 60 overflow units against 92, with 25 still in that strap's column (flow-39, `flow/probes/`).
 
-The respin (both ECOs) was signed off on flow-37's base with misses (run eco-10): SIGNOFF FAIL, 24 groups pass, among them equiv, rtl, gatesim, crossings, goals (no cell added, removed, moved or resized), LVS and DRC. Its slack and clock misses are that base's, unchanged. The ECOs add four antenna nets (170), 15 slew pins (585 at the slow corner) and one capacitance miss, all on the long ECO 2 nets, and li1 changes on 59 nets in the frozen check (5 polygons in the layer comparison). On the base at this commit the respin is laid out (run eco-11: both ECOs, 25 cells changed, 15 spares, routed to no router violation, 170 antenna violations in the router's count) but not signed off.
+The respin (both ECOs) on the base at this commit has had its whole sign-off too (run eco-12, on the layout of run eco-11): SIGNOFF OPEN, not signed off, 24 groups pass, among them equiv, rtl, gatesim, crossings, goals (no cell added, removed, moved or resized), LVS and DRC. Its slack and clock misses are the base's, unchanged. The ECOs add four antenna nets (170), 15 slew pins (581 at the slow corner) and one capacitance miss, all on the long ECO 2 nets, and li1 changes on 58 nets in the frozen check (3 polygons in the layer comparison).
 
 ## RTL freeze
 
@@ -35,23 +35,23 @@ Changes since the freeze:
 | Crossing payloads under resets | a payload changes only while its receiver is idle, at `pclk` 25 to 50 MHz | no assertion failure in 6,000 reset pulses at 20 ns `pclk`; not simulated at the 40 ns end of the range | rtl-08, 5cd056d |
 | Cells | 215,000 logic cells planned at `LANES` 8 (the statement of work estimated about 37,000), at most 430,000 | 218,810 at synthesis, 209,587 without buffers and ties: passes | `signoff --only size` on the synthesis of a98a81b (rtl-13) |
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
-| Outline | rectangle, 1.5:1, 45% at the first floorplan; die area at most 9,480,000 um2 | 3,770.07 x 2,513.38 um (9,475,687 um2), 45.1% at the first floorplan; on the final database the die and core match the floorplan, the 9 SRAMs are inside the core, and cell and core utilization are 49.9% and 60.4% with the SRAMs | rtl-02; `make check-utilization` on the final databases of flow-37 and flow-38 |
-| Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,875 or 3,876 flops in each clk chain with the spare flops, 119 in the pclk chain; the shift simulation passes on the final netlist (4,132 shift cycles at 40 ns) | `make scan-sim` on the final netlists of flow-37 and flow-38 |
-| Reset, four-state | no control output unknown after reset | none unknown at 679 samples of the synthesized netlist | `make reset-sim`, flow-37 and flow-38 |
-| Spare cells | inverters, NAND2, NOR2, muxes, buffers and scan flops; at least 2% of cell area; every cell within 60 um | present base, final database (after the repair on the routed database): 2,061 groups, each with every kind and a scan flop on a clock leaf and in a chain, on a 45 um lattice, 6.08% of the cell area, farthest cell 39.6 um from a spare gate and 52.0 um from a spare flop: passes (flow-38, and the same before `route_eco` on flow-37); after placement 8.11%, 39.6 and 51.6 um (flow-35). flow-28's base had a flop in one group in four and its farthest cell 110.0 um from one; `make check-spares` fails at 108.9 um on that kind of placement (flow-31) | `make check-spares` on the final databases of flow-38 and flow-37; flow-35, bb59caf; flow-31 |
+| Outline | rectangle, 1.5:1, 45% at the first floorplan; die area at most 9,480,000 um2 | 3,770.07 x 2,513.38 um (9,475,687 um2), 45.1% at the first floorplan; on the final database the die and core match the floorplan, the 9 SRAMs are inside the core, and cell and core utilization are 49.9% and 60.4% with the SRAMs | rtl-02; `make check-utilization` on the final databases of flow-37, flow-38 and flow-39 (in `make signoff`) |
+| Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,875 or 3,876 flops in each clk chain with the spare flops, 119 in the pclk chain; the shift simulation passes on the final netlist (4,132 shift cycles at 40 ns) | `make scan-sim` on the final netlists of flow-37, flow-38 and flow-39 |
+| Reset, four-state | no control output unknown after reset | none unknown at 679 samples of the synthesized netlist | `make reset-sim`, flow-37, flow-38 and flow-39 |
+| Spare cells | inverters, NAND2, NOR2, muxes, buffers and scan flops; at least 2% of cell area; every cell within 60 um | present base, final database (after the repair on the routed database): 2,061 groups, each with every kind and a scan flop on a clock leaf and in a chain, on a 45 um lattice, 6.08% of the cell area, farthest cell 39.6 um from a spare gate and 52.0 um from a spare flop: passes (flow-39 and flow-38, and the same before `route_eco` on flow-37); after placement 8.11%, 39.6 and 51.6 um (flow-35). flow-28's base had a flop in one group in four and its farthest cell 110.0 um from one; `make check-spares` fails at 108.9 um on that kind of placement (flow-31) | `make check-spares` in `make signoff`, flow-39; on the final databases of flow-38 and flow-37; flow-35, bb59caf; flow-31 |
 | Idle power | at most 15% of full load | present base, final database: 12.6% (35.581 of 282.806 mW of standard cells, typical corner, sign-off's slow-corner parasitics, 93.4% of registers annotated): passes (flow-38; flow-37 read the same to 0.002 mW). flow-28's base: 11.9% | `make check-idle-power` on the final databases of flow-38 and flow-37; flow-28, dd2557a |
 | Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | present base, final database with sign-off's slow-corner parasitics (flow-38, as on flow-37): clk 5.875 ns insertion at `u_nbr/intra16_right_column[21]`, 2.440 ns skew without derates, 2.802 ns path skew, over 31,019 sinks: all misses; on its tree database with placement parasitics it read 3.920, 0.390 and 1.620 ns (flow-36), so the detoured routes of the neighbor manager add about 2 ns; pclk 1.239 ns and 0.021 ns pass. flow-28's base: 4.228, 0.876 and 1.090 ns; three trees missed the insertion delay with placement parasitics at the tree stage (cts-05 to cts-07, best 3.951 ns) | `make check-clock-tree` on the final databases of flow-38 and flow-37; flow-36, d7b96e9; flow-28, dd2557a; cts-05 to cts-07 |
-| Global routing | no overflow on met1 to met4 | present base: 92 overflow units (met1 28, met2 5, met3 58, met4 1), one to four at each of 71 gcells, nearly all on neighbor-manager nets: a miss (flow-36, `GRT_ALLOW_CONGESTION = 1` since 60f2eca). After detailed routing, 244 signal nets run more than 2.5 times their half-perimeter (87 in `u_nbr`, worst 5,023 um for 921 um), by a script that was not committed (flow-37). flow-28's base: no overflow (flow-27, flow-29) | flow-36, d7b96e9 and 60f2eca; flow-37; flow-27, 4cf00f5; flow-29 |
-| Respin | at most 30 gates by ECO, proved against the patched RTL, no change through li1 | present base: laid out and routed to no router violation, 25 cells changed and 15 spares used, no cell added, 170 antenna violations in the router's count; not signed off (eco-11). flow-37's base: 25 cells changed and 15 spares used, no cell added, removed, moved or resized; equiv 6 of 6, rtl 7 of 7, gatesim, crossings, LVS and DRC pass; slack and clock misses as the base's; li1 changes on 59 nets in the frozen check and 5 li1 polygons in the layer comparison, 170 antenna nets (the base's 166 and four ECO 2 nets), 585 slew pins at the slow corner (the base's 570 and 15 ECO 2 pins) and 274.7 fF on `spare_flop_1441_sdfrtp_1/Q` are misses. flow-28's base: 47 nets and 9 polygons in li1, 21 antenna nets | eco-11, 15570e7; `make eco-signoff`, eco-10, 5806d5a; eco-09, 1f1ba81; eco-07, 6f119b1 |
-| Detailed routing | no router marker, no antenna violation | present base: the routing stage converges to no router violation in 93 minutes and its antenna round (3,825 diodes) leaves 151 antenna nets of 1,445 (flow-36); the repair stage routes its 982 changed nets to no violation and now ends there, since its first antenna round (973 diodes) had 74 violations left after 11 iterations, the last 17 minutes on one thread; sign-off reads 166 nets over the antenna ratio (a miss), and its routing group finds no broken rule (6 items pass) (flow-37). flow-28's base: 19 antenna nets after the repair stage's two rounds; the last repair round (`route_eco`) routes its changed nets to no violation, and sign-off reads 166 antenna nets on the present base (flow-38) | flow-36, d7b96e9 and 60f2eca; `make signoff`, flow-37; flow-28, dd2557a; flow-38 |
-| Core clock at ss, 1.60 V, 100 C | 12.345 ns | present base: missed by 0.437 ns on 1 endpoint in `u_nbr` at sign-off's slow corner (`signoff run --only`, flow-38); at the stages: -0.282 ns after placement repair (flow-35) and after the tree, -0.572 ns with global-routing parasitics (flow-36), -1.970 ns on the routed database, -1.087 ns after its repair without buffering, -0.671 ns after the repair's routing (flow-37, as sign-off read it there), -0.437 ns after `route_eco` (flow-38). flow-28's base met it: +0.245 ns | `signoff run --only`, flow-38; `make signoff`, flow-37; flow-35, bb59caf; flow-36, d7b96e9; flow-28, dd2557a |
+| Global routing | no overflow on met1 to met4 | present base: 92 overflow units (met1 28, met2 5, met3 58, met4 1), one to four at each of 71 gcells, nearly all on neighbor-manager nets: a miss (flow-36, `GRT_ALLOW_CONGESTION = 1` since 60f2eca). 74 of them lie in the four gcell columns that hold a met4 strap in that area; global routing of the same tree database without the middle of the channel strap at 570.32 um gives 60 units, 25 of them still in that strap's column (flow-39, `flow/probes/strap_grt.tcl`). After detailed routing, 244 signal nets run more than 2.5 times their half-perimeter (87 in `u_nbr`, worst 5,023 um for 921 um), by a script that was not committed (flow-37). flow-28's base: no overflow (flow-27, flow-29) | flow-36, d7b96e9 and 60f2eca; flow-37; flow-39, a3bf76c; flow-27, 4cf00f5; flow-29 |
+| Respin | at most 30 gates by ECO, proved against the patched RTL, no change through li1 | present base (whole sign-off, eco-12, on eco-11's layout): 25 cells changed and 15 spares used, no cell added, removed, moved or resized; equiv 6 of 6, rtl 7 of 7, gatesim, crossings, LVS and DRC pass; slack and clock misses as the base's (setup -0.437 ns on one endpoint, hold met); li1 changes on 58 nets in the frozen check and 3 li1 polygons in the layer comparison, 170 antenna nets (the base's 166 and four ECO 2 nets), 581 slew pins at the slow corner (the base's 566 and 15 ECO 2 pins) and 273.3 fF on `spare_flop_1441_sdfrtp_1/Q` are misses. flow-37's base: the same misses with that base's figures (eco-10). flow-28's base: 47 nets and 9 polygons in li1, 21 antenna nets | `make eco-signoff`, eco-12, a3bf76c; eco-11, 15570e7; eco-10, 5806d5a; eco-07, 6f119b1 |
+| Detailed routing | no router marker, no antenna violation | present base: the routing stage converges to no router violation in 93 minutes and its antenna round (3,825 diodes) leaves 151 antenna nets of 1,445 (flow-36); the repair stage routes its 982 changed nets to no violation and now ends there, since its first antenna round (973 diodes) had 74 violations left after 11 iterations, the last 17 minutes on one thread; the last repair round (`route_eco`) routes its changed nets to no violation (flow-38); sign-off reads 166 nets over the antenna ratio (a miss), and its routing group finds no broken rule (6 items pass) (flow-39, as on flow-37). flow-28's base: 19 antenna nets after the repair stage's two rounds | flow-36, d7b96e9 and 60f2eca; `make signoff`, flow-39 and flow-37; flow-38; flow-28, dd2557a |
+| Core clock at ss, 1.60 V, 100 C | 12.345 ns | present base: missed by 0.437 ns on 1 endpoint in `u_nbr` at sign-off's slow corner (`make signoff`, flow-39, as `signoff run --only` read it in flow-38); at the stages: -0.282 ns after placement repair (flow-35) and after the tree, -0.572 ns with global-routing parasitics (flow-36), -1.970 ns on the routed database, -1.087 ns after its repair without buffering, -0.671 ns after the repair's routing (flow-37, as sign-off read it there), -0.437 ns after `route_eco` (flow-38). flow-28's base met it: +0.245 ns | `make signoff`, flow-39 and flow-37; `signoff run --only`, flow-38; flow-35, bb59caf; flow-36, d7b96e9; flow-28, dd2557a |
 | Floorplan, pins, layers, scan flops, SRAM keep-outs | the plan's rows and column, pin sides, met1 to met4, scan flops only, a met1 and met2 ring at every SRAM side | all pass | `make flow-check`, flow-19, e10416d |
 | Constraints before routing | `signoff --early` | lock, exceptions, constrained, sdc and placement pass | `make flow-early`, flow-19, e10416d |
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, flow-19, e10416d |
 | Equivalence with the RTL | the final netlist matches the RTL | synthesized netlist: every register paired, 208 of 88,245 compare points resting on 20,000 random cycles | `signoff --only rtl` on the synthesis of a98a81b (rtl-13) |
 | Static IR drop | 3% (the grid is sized for 1.5%) | 0.90% on VDD, 0.93% on VSS with the 300 um met4 pitch (OpenROAD's analysis on flow-16's tree database); sign-off read 0.76% on flow-12's GDS with the old grid | flow-17 |
-| Sign-off timing and electrical | no negative slack in either mode at any corner; Liberty's and the constraints' limits | present base (`signoff run --only slack,electrical,antenna,clocks`, flow-38): setup -0.437 ns on 1 of 74,932 endpoints (`u_iqr/rc_valid` to `u_nbr/u_edge8/edge8_samples[20]`) at slow in func, a miss; hold passes at every corner in both modes (least +0.008 ns at typical); slew over 0.75 ns on 566 pins at the slow corner (worst `u_nbr/_17812_/A` at 3.718 ns), 272 at typical and 163 at fast, a miss; no capacitance or fanout miss; `spare_flop_46` arrives 1.960 ns after the mean of the port registers in func (at most 0.5 ns), and 85 registers are over 1.2 ns in shift, as on flow-37, a miss. flow-37's base (whole sign-off): setup -0.671 ns on 4 endpoints, hold -0.296 ns at slow, -0.307 ns at typical and -0.125 ns at fast (2 endpoints into `u_above_1`'s `din0[14]`), 570, 276 and 167 slew pins, `spare_flop_46` 1.960 ns after the mean of the port registers in func (at most 0.5 ns) and 85 registers over 1.2 ns in shift; most of the misses lie on the neighbor manager's detoured nets. flow-28's base: +0.245 and +0.088 ns, 131 slew pins, `spare_flop_0` 0.576 ns | `signoff run --only`, flow-38; `make signoff`, flow-37; flow-28, dd2557a |
-| LVS, DRC | no short, open or misplaced pin; the kit's decks clean | present base: not run (flow-38 added 10 cells and resized 8 after flow-37). flow-37's base: lvs passes (11 items) and drc passes (3 items, 2 h 25 min, run alone on the same GDS with `--only drc`); the respin on it: both pass (eco-10). flow-28's base: both passed | `make signoff` and `signoff run --only drc`, flow-37; eco-10; flow-28, dd2557a |
+| Sign-off timing and electrical | no negative slack in either mode at any corner; Liberty's and the constraints' limits | present base (`make signoff`, flow-39; the same figures from `signoff run --only` in flow-38): setup -0.437 ns on 1 of 74,932 endpoints (`u_iqr/rc_valid` to `u_nbr/u_edge8/edge8_samples[20]`) at slow in func, a miss; hold passes at every corner in both modes (least +0.008 ns at typical); slew over 0.75 ns on 566 pins at the slow corner (worst `u_nbr/_17812_/A` at 3.718 ns), 272 at typical and 163 at fast, a miss; no capacitance or fanout miss; `spare_flop_46` arrives 1.960 ns after the mean of the port registers in func (at most 0.5 ns), and 85 registers are over 1.2 ns in shift, a miss. flow-37's base: setup -0.671 ns on 4 endpoints, hold -0.296 ns at slow, -0.307 ns at typical and -0.125 ns at fast (2 endpoints into `u_above_1`'s `din0[14]`), 570, 276 and 167 slew pins; most of the misses lie on the neighbor manager's detoured nets. flow-28's base: +0.245 and +0.088 ns, 131 slew pins, `spare_flop_0` 0.576 ns | `make signoff`, flow-39 and flow-37; `signoff run --only`, flow-38; flow-28, dd2557a |
+| LVS, DRC | no short, open or misplaced pin; the kit's decks clean | present base: lvs passes (11 items) and drc passes (3 items, 14,033 s) (flow-39); the respin on it: both pass (eco-12). flow-37's base and the respin on it: both pass (flow-37 with drc run alone, eco-10). flow-28's base: both passed | `make signoff`, flow-39; `make eco-signoff`, eco-12; flow-37; eco-10; flow-28, dd2557a |
 
 Open items stand in `signoff/pending`.
 
@@ -73,7 +73,7 @@ Open items stand in `signoff/pending`.
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | test inputs and expected outputs written by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and the project's own Tcl stages |
+| `flow/` | ORFS synthesis settings and the project's own Tcl stages; `flow/probes/` holds probes on the flow's databases that no stage or CI runs (`make -f flow/probes/probe.mk FLOW_INNER=1 strap-grt PROBE_CUT=1 PROBE_OUT=folder`, run flow-39) |
 | `scripts/` | the project's own checks: floorplan, kept constants, scan shift and four-state reset simulation, utilization and outline, spares, clock tree and idle power, SRAM derates and the base-layer comparison |
 | `eco/` | the respin's changes as patches to the sources, and the make targets that apply them to a copy |
 | `signoff/` | the sign-off configuration, its locked limits and the open items |
@@ -98,7 +98,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
     make eco-gds ECO="1 2"      # the respin's GDS
     make eco-signoff ECO="1 2"  # sign-off of the respin from the patched copy
 
-A rebuild from an empty build folder of the present base took, at 12 threads (14 in the routing stages): synthesis 8 minutes, floorplan to grid under 1, placement 28, repair 88 (run flow-35), clock tree 46, global routing 48 and detailed routing 181 with its antenna round (run flow-36), the repair on the routed database about 60 without antenna rounds (48 to its routing, whose closing steps then took 11), `route_eco` 52 (run flow-38), fill 4 and the GDS 1 (runs flow-37 and flow-38). `signoff run` had run for more than 2 h 20 min beside the respin's layout, with drc not ended, and its drc alone then took 2 h 25 min; the project's checks took about 7 minutes beside it. So `make signoff` from an empty build folder takes about 11 hours: it does not fit the five hours planned, nor one eight-hour session. Synthesis through detailed routing (about 6 h 40 min) can run in one session and the repair stages and sign-off (about 4 h 30 min) in the next, since each stage reruns only when its inputs change. On flow-28's base, which had no spare flop lattice, the same took 3 h 10 min from the routed database.
+A rebuild from an empty build folder of the present base took, at 12 threads (14 in the routing stages): synthesis 8 minutes, floorplan to grid under 1, placement 28, repair 88 (run flow-35), clock tree 46, global routing 48 and detailed routing 181 with its antenna round (run flow-36), the repair on the routed database about 60 without antenna rounds (48 to its routing, whose closing steps then took 11), `route_eco` 52 (run flow-38), fill 4 and the GDS 1 (runs flow-37 and flow-38). `signoff run` with `--record` took 3 h 54 min beside the respin's sign-off, 14,033 s of it in drc (run flow-39; drc alone took 2 h 25 min on flow-37's GDS), and the project's checks followed it in about 20 minutes; the respin's `make eco-signoff` took 3 h 19 min beside it (run eco-12). So `make signoff` from an empty build folder takes about 11 hours: it does not fit the five hours planned, nor one eight-hour session. Synthesis through detailed routing (about 6 h 40 min) can run in one session and the repair stages and sign-off (about 4 h 30 min) in the next, since each stage reruns only when its inputs change. On flow-28's base, which had no spare flop lattice, the same took 3 h 10 min from the routed database.
 
 Each flow stage saves a database in `build/flow/results` and reruns only when the checksum of its inputs changes. The project's own checks are described in `scripts/README.rst` and can be run one by one (`make scan-sim`, `reset-sim`, `check-utilization`, `check-spares`, `check-clock-tree`, `check-idle-power`).
 
