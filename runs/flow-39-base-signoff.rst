@@ -87,7 +87,7 @@ Routing resources met1 to met3      1,174,393;          the same
 Routing resources met4              947,118             947,544
 ==================================  ==================  ==================
 
-With the grid as built, the probe's congestion report is byte for byte the one of the grt stage in flow-36, so the probe repeats the stage. Without the middle of the channel strap, overflow falls by a third, but 25 units stay in the strap's own column with the same capacities, and the router's resources on met1 to met3 do not change at all: it does not count the strap's via stacks against those layers. So the strap and its vias are part of the cause, not all of it; the rest is the neighbor manager's demand across those columns, which the probes do not divide further. A grid with the channel strap only where the rows end at the SRAMs is one change that a new layout from placement can take; by itself it would not remove the overflow.
+With the grid as built, the probe's congestion report is byte for byte the one of the grt stage in flow-36, so the probe repeats the stage. Without the middle of the channel strap, overflow falls by a third, but 25 units stay in the strap's own column with the same capacities, and the router's resources on met1 to met3 do not change at all: it does not count the strap's via stacks against those layers. So the strap and its vias are part of the cause, not all of it; the rest is the neighbor manager's demand across those columns, which the probes do not divide further. On the same tree database, the cells, signal pins and cell area in each 6.9 um gcell column from x = 400 to 800 um, over y = 550 to 900 um, show no peak at the overflow columns (565.8 um: 95 cells, 293 pins, 1,210 um2 of cells, against 85 to 182 cells, 227 to 392 pins and 830 to 1,608 um2 in the others; counted by an OpenROAD script that was not committed), as flow-36 found for cells and spare area. The demand that overflows is wiring that crosses those columns, not pins inside them. A grid with the channel strap only where the rows end at the SRAMs is one change that a new layout from placement can take; by itself it would not remove the overflow.
 
 Conclusions
 -----------
