@@ -30,7 +30,7 @@ Changes since the freeze:
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Pair throughput | at most 3,800 cycles | 3,490 cycles | bench `workload` in `make function`, d282cb4 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (16 of 16 bench items), `rows` with 95,150 `STATUS` reads over 80 single pairs showing BUSY; 99.37% lines, 98.52% branches; 26 of 30 (4 more proved equivalent by the sign-off's prover) and 18 of 20; survivors 15, 18, 20, 33, 90 and 105, each proved equivalent in the bench's documentation (33 by reading alone) | `make function`, d282cb4 (rtl-14); `tb/formal/run_mutant_proofs.sh`, 8afb5f3 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (16 of 16 bench items), `rows` with 95,150 `STATUS` reads over 80 single pairs showing BUSY; 99.37% lines, 98.52% branches; 26 of 30 (4 more proved equivalent by the sign-off's prover) and 18 of 20; survivors 15, 18, 20, 33, 90 and 105, each proved equivalent in the bench's documentation (33 by reading alone). At `LANES` 16 the 12 runs pass too (2,832 cycles), and fail on the one-line fault in `tb/faults` (11 of 12 runs); coverage and the mutant draw are at `LANES` 8 only | `make function`, d282cb4 (rtl-14); `tb/formal/run_mutant_proofs.sh`, 8afb5f3; `make lanes16-bench` and `make lanes16-fault` (rtl-15) |
 | 4x4 reconstruction chain | at most 14 cycles | 13 cycles (RTL assertion) | bench, a9dc7d9 |
 | Crossing payloads under resets | a payload changes only while its receiver is idle, at `pclk` 25 to 50 MHz | no assertion failure in 6,000 reset pulses at 20 ns `pclk`; not simulated at the 40 ns end of the range | rtl-08, 5cd056d |
 | Cells | 215,000 logic cells planned at `LANES` 8 (the statement of work estimated about 37,000), at most 430,000 | 218,810 at synthesis, 209,587 without buffers and ties: passes | `signoff --only size` on the synthesis of a98a81b (rtl-13) |
@@ -69,7 +69,7 @@ Open items stand in `signoff/pending`.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `imd_pkg.sv` holds `LANES` |
-| `tb/` | the self-checking top-level bench |
+| `tb/` | the self-checking top-level bench, its formal checks, and one-line faults in code that only `LANES` 16 elaborates, with the check that the bench fails on each |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | test inputs and expected outputs written by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
@@ -86,6 +86,8 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
     make cases          # regenerate tests/cases from the model
     make function       # signoff lock, design, bench, coverage and mutants
+    make lanes16-bench  # signoff design and bench on a copy with LANES 16, in build/lanes16
+    make lanes16-fault  # the same on each fault in tb/faults, where some run must fail
     make place          # synthesis through stitched, legalized global placement, in build/flow
     make repair         # timing repair at placement
     make gds            # clock tree, routing, the two repair stages on the routed database, fill and GDS
@@ -108,4 +110,4 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the model's self-tests, `signoff run signoff/imd_engine.toml --only lock,design,bench,coverage,mutants`, the flow through stitched, legalized global placement with its checks (no illegal SRAM, no unconnected supply, no unconstrained endpoint, no constraint that matches nothing), the comparison of the sign-off's supply feed points with the power grid, the kept-constant check, the floorplan check and `signoff run --early` on the placed database. Coverage is part of the function checks, so it runs in CI from the RTL freeze on. The function checks run beside the flow, which uses 12 threads. A run from a clean checkout of commit 7705d79 with an empty HOME took 28 minutes, beside a routing run of the flow; one of commit bb59caf, whose placement takes twice as long with the spare flops, took 50 minutes at low priority beside the flow (run flow-35).
+It runs the model's self-tests, `signoff run signoff/imd_engine.toml --only lock,design,bench,coverage,mutants`, the design and bench groups at `LANES` 16 (`make lanes16-bench`) and on each fault in `tb/faults` (`make lanes16-fault`), the flow through stitched, legalized global placement with its checks (no illegal SRAM, no unconnected supply, no unconstrained endpoint, no constraint that matches nothing), the comparison of the sign-off's supply feed points with the power grid, the kept-constant check, the floorplan check and `signoff run --early` on the placed database. Coverage is part of the function checks, so it runs in CI from the RTL freeze on. The function checks and the `LANES` 16 runs run beside the flow, which uses 12 threads. A run from a clean checkout of commit 7705d79 with an empty HOME took 28 minutes, beside a routing run of the flow; one of commit bb59caf, whose placement takes twice as long with the spare flops, took 50 minutes at low priority beside the flow (run flow-35).
