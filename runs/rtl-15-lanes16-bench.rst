@@ -38,6 +38,8 @@ adds a comment to the same line                  check's bad input)
 
 The build without assertions was made by hand from the sign-off's own Verilator command for the fault's copy (``build.log.cmd`` of its bench group) with ``--no-assert`` added and another object folder, and its binary was run with the plusargs of the sign-off's run commands. That command is not committed. It shows that the fault reaches the ports as a stall of both output streams, and not only as an RTL assertion.
 
+``.ci/run`` on a clean clone of f2ad640 with an empty HOME passed in 1,540 s, with both targets in it: the ``LANES`` 16 bench group took 34 s, and ``make lanes16-fault`` passed with 11 of 12 runs failing.
+
 Where the beat with the wrong fields first makes a difference inside ``imd_xq`` was not traced. With ``wait_beat`` never assigned, every beat leaves the column pass with the same fields (kind, slot, context and QP), whatever beat it carries.
 
 Not covered

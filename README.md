@@ -110,4 +110,4 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the model's self-tests, `signoff run signoff/imd_engine.toml --only lock,design,bench,coverage,mutants`, the design and bench groups at `LANES` 16 (`make lanes16-bench`) and on each fault in `tb/faults` (`make lanes16-fault`), the flow through stitched, legalized global placement with its checks (no illegal SRAM, no unconnected supply, no unconstrained endpoint, no constraint that matches nothing), the comparison of the sign-off's supply feed points with the power grid, the kept-constant check, the floorplan check and `signoff run --early` on the placed database. Coverage is part of the function checks, so it runs in CI from the RTL freeze on. The function checks and the `LANES` 16 runs run beside the flow, which uses 12 threads. A run from a clean checkout of commit 7705d79 with an empty HOME took 28 minutes, beside a routing run of the flow; one of commit bb59caf, whose placement takes twice as long with the spare flops, took 50 minutes at low priority beside the flow (run flow-35).
+It runs the model's self-tests, `signoff run signoff/imd_engine.toml --only lock,design,bench,coverage,mutants`, the design and bench groups at `LANES` 16 (`make lanes16-bench`) and on each fault in `tb/faults` (`make lanes16-fault`), the flow through stitched, legalized global placement with its checks (no illegal SRAM, no unconnected supply, no unconstrained endpoint, no constraint that matches nothing), the comparison of the sign-off's supply feed points with the power grid, the kept-constant check, the floorplan check and `signoff run --early` on the placed database. Coverage is part of the function checks, so it runs in CI from the RTL freeze on. The function checks and the `LANES` 16 runs run beside the flow, which uses 12 threads. A run from a clean checkout of commit 7705d79 with an empty HOME took 28 minutes, beside a routing run of the flow; one of commit bb59caf, whose placement takes twice as long with the spare flops, took 50 minutes at low priority beside the flow (run flow-35); one of commit f2ad640, with the `LANES` 16 runs, took 26 minutes with an empty HOME and nothing beside it (run rtl-15).
