@@ -168,11 +168,11 @@ A write to ``ID`` or ``STATUS`` is ignored and completes without error. An acces
 Configuration and status transfers
 ----------------------------------
 
-The APB side sends ``CTRL`` to the core over and over, each time by a four-phase handshake: it loads a payload register from ``CTRL`` in the cycle that raises its request, waits for the synchronized acknowledge, drops the request, and waits for the acknowledge to fall. The core copies the payload when it sees the synchronized request rise. A written ``CTRL`` value reaches the core's copy at most 14 ``pclk`` cycles plus 9 ``clk`` cycles after the end of the write's access cycle. ``T8X8_EN`` takes effect at the next pair that starts after that, and ``ENABLE`` at the next header (see Source stream). A pair starts when the engine begins to process it, not when its header is accepted.
+The APB side sends ``CTRL`` to the core over and over, each time by a four-phase handshake: it loads a payload register from ``CTRL`` in the cycle that raises its request, waits for the synchronized acknowledge, drops the request, and waits for the acknowledge to fall. The core copies the payload when it sees the synchronized request rise. A written ``CTRL`` value reaches the core's copy at most 14 ``pclk`` cycles plus 9 ``clk`` cycles after the end of the write's access cycle. If a core reset falls inside that time, the same bound counts from the later of the end of the access cycle and the release of the core's reset synchronizer. ``T8X8_EN`` takes effect at the next pair that starts after that, and ``ENABLE`` at the next header (see Source stream). A pair starts when the engine begins to process it, not when its header is accepted.
 
 Status flows the other way in the same manner, with the core as sender.
 
-A reset of one side cuts a request that the other side may still be sampling or acknowledging. Each sender therefore holds every request, the first after its own reset included, until its synchronized acknowledge has been low for eight consecutive cycles of its own clock, and a cycle with the acknowledge or its own request high restarts the count. Without this wait a stale acknowledge could end the next request early, and the reloaded payload could meet the receiver while its synchronizer still holds the cut request. The payload registers have no reset, so a reset never changes them. After its own reset a receiver copies nothing until it has seen the request low, because a request that was high then may be one that the sender considers done.
+A reset of one side cuts a request that the other side may still be sampling or acknowledging. Each sender therefore holds every request, the first after its own reset included, until its synchronized acknowledge has been low for eight consecutive cycles of its own clock, and a cycle with the acknowledge or its own request high restarts the count. Without this wait a stale acknowledge could end the next request early, and the reloaded payload could meet the receiver while its synchronizer still holds the cut request. The payload registers have no reset, so a reset never changes them. After its own reset a receiver copies nothing until it has seen the request low, because a request that was high then may be one that the sender considers done. The two stages of its request synchronizer leave the reset at 0, and that value does not count as a low request. The receiver acknowledges a request that was high across its reset without copying it, so the sender raises the next request with the register's present value.
 
 The payload must change only while the receiving side's request synchronizer (both stages) and its acknowledge flop are all low. Two assertions in ``imd_engine`` check this, ``cfg_payload_receiver_idle`` for ``CTRL`` and ``sts_payload_receiver_idle`` for ``STATUS``. The wait keeps the rule under resets of either side for a ``pclk`` at its minimum (see Ports) and above. After a core reset that cuts a status request, the APB side's synchronizer or acknowledge can stay high for up to two ``pclk`` periods, while the core's sender reloads its payload after its eight-cycle wait. Two ``pclk`` periods must therefore stay well below eight ``clk`` periods. With a slower ``pclk`` the APB side can copy the payload as it changes, and a ``STATUS`` read after a core reset can return a mixed word.
 

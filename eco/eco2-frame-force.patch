@@ -182,7 +182,7 @@ diff -ruN a/rtl/imd_apb.sv b/rtl/imd_apb.sv
    logic                   ctrl_t8x8;
    logic [31:0]            scratch;
    logic [STATUS_BITS-1:0] status;
-@@ -65,7 +66,7 @@
+@@ -66,7 +67,7 @@
    always_comb begin
      case (word)
        WORD_ID:      read_value = BLOCK_ID;
@@ -191,7 +191,7 @@ diff -ruN a/rtl/imd_apb.sv b/rtl/imd_apb.sv
        WORD_STATUS:  read_value = {{(32 - STATUS_BITS){1'b0}}, status};
        WORD_SCRATCH: read_value = scratch;
        default:      read_value = '0;
-@@ -89,11 +90,13 @@
+@@ -90,11 +91,13 @@
    always_ff @(posedge pclk or negedge presetn) begin
      if (!presetn) begin
        ctrl_enable <= 1'b1;
@@ -205,7 +205,7 @@ diff -ruN a/rtl/imd_apb.sv b/rtl/imd_apb.sv
          ctrl_t8x8 <= apb_pwdata[2];
        end
        if (word == WORD_SCRATCH) begin
-@@ -133,13 +136,10 @@
+@@ -134,13 +137,10 @@
    // Load the payload only in the cycle that raises the request
    always_ff @(posedge pclk) begin
      if (cfg_send) begin
@@ -238,7 +238,7 @@ diff -ruN a/rtl/imd_core_link.sv b/rtl/imd_core_link.sv
    output logic        cfg_t8x8,
  
    input  logic [31:0] status,
-@@ -45,6 +43,7 @@
+@@ -47,6 +45,7 @@
        request_armed <= 1'b0;
        cfg_valid <= 1'b0;
        cfg_enable <= 1'b0;
@@ -246,7 +246,7 @@ diff -ruN a/rtl/imd_core_link.sv b/rtl/imd_core_link.sv
        cfg_t8x8 <= 1'b0;
      end else begin
        cfg_ack <= cfg_req_sync;
-@@ -52,6 +51,7 @@
+@@ -58,6 +57,7 @@
        if (cfg_req_sync & ~cfg_ack & request_armed) begin
          cfg_valid <= 1'b1;
          cfg_enable <= cfg_payload[0];
@@ -373,10 +373,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``+test=apb_reset +seed=4``      The ``no8x8`` case under ``CTRL`` 0x1. ``presetn`` is asserted after the first levels word of the next-to-last pair, so every pair keeps its configuration. A read of ``CTRL`` starts in the cycle in which ``presetn`` rises and must complete with 0x5. ``SCRATCH`` must read 0. The ``workload`` case then runs under the defaults.
 -``+test=apb_regs +seed=5``       Register map and transfer timing. The core reset is released 2 µs before the APB reset, and ``src_ready`` must stay low until the configuration arrives. The run checks ``ID``, reset values, ``CTRL`` bits (``FRAME_FORCE`` reads 0), ``SCRATCH`` patterns, address bits 1:0 ignored, writes to ``ID`` and ``STATUS`` ignored without error, and unmapped addresses (``apb_pslverr``, reads 0, no effect). It also checks back-to-back transfers, ``src_ready`` low while ``CTRL.ENABLE`` is 0, and two quick ``CTRL`` writes, of which the core must keep the later.
 +``+test=apb_regs +seed=5``       Register map and transfer timing. The core reset is released 2 µs before the APB reset, and ``src_ready`` must stay low until the configuration arrives. The run checks ``ID``, reset values, ``CTRL`` bits (``FRAME_FORCE`` is read-write), ``SCRATCH`` patterns, address bits 1:0 ignored, writes to ``ID`` and ``STATUS`` ignored without error, and unmapped addresses (``apb_pslverr``, reads 0, no effect). It also checks back-to-back transfers, ``src_ready`` low while ``CTRL.ENABLE`` is 0, and two quick ``CTRL`` writes, of which the core must keep the later. The ``frame_force`` case then streams without gaps while ``CTRL.FRAME_FORCE`` is set by a write, cleared by ``presetn`` alone, written and undone by ``presetn``, set by a write just after ``presetn``, and cleared by a write. Each change comes 100 cycles after the pair before it has started, and ``ctrl.hex`` gives the value that each pair must follow. The case's own check requires every pair under ``FRAME_FORCE`` to be a frame pair and the structure to change at every change of the bit. Then ``rst_n`` alone is pulsed just after a write that sets ``FRAME_FORCE``, and every pair of ``frame_force_reset`` must come out as a frame pair. A second ``rst_n`` pulse comes just before a write that clears the bit, and the first two pairs of ``frame_force`` must come out as field pairs again.
- ``+test=cdc_reset +seed=6``      Resets against the configuration and status transfers, each pulse from under one period to four periods wide with both edges at random phases. Three rounds of APB resets with the engine idle write ``CTRL`` to 0x1 or 0x5 just before each reset. The first round leaves the default after the reset, the second writes 0x4, so that an offered header must wait while ``ENABLE`` is 0, and the third has two resets, each followed by a random write or none. A burst of 48 short APB resets follows, each between two writes and with ``CTRL`` read back, then 160 short core resets with the engine idle, each 1 to 40 cycles after ``src_ready`` rises, which must rise again after each. A core reset then cuts the first levels packet of a case near its end, and both resets together follow just after a pair completes, while ``STATUS.PAIRS`` changes. After each round, after the bursts and after each of the last two resets, the first pair of ``no8x8`` (exact under 0x1) or of ``qp_extremes`` (exact under 0x5) shows that the core follows the last ``CTRL`` written after the last APB reset, or 0x5 without such a write, and ``STATUS`` must count from the last core reset. The RTL's payload assertions run throughout.
+ ``+test=cdc_reset +seed=6``      Resets against the configuration and status transfers, each pulse from under one period to four periods wide with both edges at random phases. Three rounds of APB resets with the engine idle write ``CTRL`` to 0x1 or 0x5 just before each reset. The first round leaves the default after the reset, the second writes 0x4, so that an offered header must wait while ``ENABLE`` is 0, and the third has two resets, each followed by a random write or none. A burst of 48 short APB resets follows, each between two writes and with ``CTRL`` read back, then 160 short core resets with the engine idle, each 1 to 40 cycles after ``src_ready`` rises, which must rise again after each. A core reset then cuts the first levels packet of a case near its end, and both resets together follow just after a pair completes, while ``STATUS.PAIRS`` changes. After each round, after the bursts and after each of the last two resets, the first pair of ``no8x8`` (exact under 0x1) or of ``qp_extremes`` (exact under 0x5) shows that the core follows the last ``CTRL`` written after the last APB reset, or 0x5 without such a write, and ``STATUS`` must count from the last core reset. Last come 192 rounds that each write ``CTRL`` with ``ENABLE`` 0 (0x0 or 0x4, after 0x1 or 0x5) a random 0 to 24 ``pclk`` cycles into the configuration transfer, and assert ``rst_n`` 0 to 6 ``pclk`` periods after the write's access cycle ends, mostly within two. Pulses are up to four ``clk`` periods or up to 2.5 µs wide. The first pair of ``no8x8`` or ``qp_extremes`` is offered in the instant ``rst_n`` rises, no source word may be taken in the next 2 µs, and ``CTRL`` must keep the value written. A write of 0x1 or 0x5 must then let the header in within 3 µs. Every 24th round lets the pair through, exact under that value, with ``presetn`` asserted up to about 1.5 µs before its last output word and released 1 to 2.5 µs after the pair completes. Sixteen back-to-back ``STATUS`` reads from the synchronizer's release on must each show 0 or count the pair. The RTL's payload assertions run throughout.
  ===============================  ===========================================================================================
  
-@@ -75,10 +75,12 @@
+@@ -93,10 +93,12 @@
  ``rows``                     25        ``src_stalls``               1.7
  ``slices``                   1.6       ``core_reset``               2.2
  ``qp_extremes``              0.8       ``apb_reset``                2.2
@@ -403,7 +403,7 @@ diff -ruN a/tb/imd_engine_tb.sv b/tb/imd_engine_tb.sv
    localparam int STATUS_BUSY = 24;
    localparam int STATUS_LAST_FIELD = 25;
    localparam int STATUS_CFG_VALID = 26;
-@@ -43,6 +44,7 @@
+@@ -45,6 +46,7 @@
    localparam int QUIET_CYCLES = 1000;
    localparam int REPORT_LIMIT = 20;
    localparam int MISMATCH_LIMIT = 10;
@@ -411,7 +411,7 @@ diff -ruN a/tb/imd_engine_tb.sv b/tb/imd_engine_tb.sv
    localparam int BUSY_PAIRS = 80;
    localparam int BUSY_GAP_CYCLES = 16;
  
-@@ -61,6 +63,13 @@
+@@ -65,6 +67,13 @@
    localparam int GAPS_NONE = 0;
    localparam int GAPS_RANDOM = 1;
  
@@ -425,7 +425,7 @@ diff -ruN a/tb/imd_engine_tb.sv b/tb/imd_engine_tb.sv
    // CTRL writes after an APB reset
    localparam int AFTER_NONE = 0;
    localparam int AFTER_DISABLE = 1;
-@@ -170,6 +179,7 @@
+@@ -180,6 +189,7 @@
    int case_hdr_errors [SLOTS];
    int case_field_pairs [SLOTS];
    logic [31:0] case_ctrl [SLOTS];
@@ -433,7 +433,7 @@ diff -ruN a/tb/imd_engine_tb.sv b/tb/imd_engine_tb.sv
    bit case_open_end [SLOTS];
  
    // scoreboard
-@@ -412,6 +422,20 @@
+@@ -422,6 +432,20 @@
        if (src_mem[src_next + i][32]) last_header = i;
      case_open_end[slot] = (last_header >= 0) && (src_words - 1 - last_header < PAIR_WORDS - 1);
  
@@ -454,7 +454,7 @@ diff -ruN a/tb/imd_engine_tb.sv b/tb/imd_engine_tb.sv
      src_next += src_words + 1;
      lvl_next += pairs * LEVELS_WORDS + 1;
      rec_next += pairs * RECON_WORDS + 1;
-@@ -1055,6 +1079,7 @@
+@@ -1065,6 +1089,7 @@
      else if (test_name == "core_reset") names = '{"workload", "after_reset"};
      else if (test_name == "apb_reset") names = '{"no8x8", "workload"};
      else if (test_name == "cdc_reset") names = '{"no8x8", "qp_extremes"};
@@ -462,7 +462,7 @@ diff -ruN a/tb/imd_engine_tb.sv b/tb/imd_engine_tb.sv
      if (names[0] != "" && case_choice != "") names[0] = case_choice;
    endfunction
  
-@@ -1418,14 +1443,16 @@
+@@ -1497,14 +1522,16 @@
      script_read(ADDR_STATUS, configured);
      play_script("read-only registers");
  
@@ -482,7 +482,7 @@ diff -ruN a/tb/imd_engine_tb.sv b/tb/imd_engine_tb.sv
      script_read(ADDR_CTRL, 32'h0);
      script_write(ADDR_CTRL, 32'h1);
      script_read(ADDR_CTRL, 32'h1);
-@@ -1494,6 +1521,118 @@
+@@ -1573,6 +1600,118 @@
      wait_src_ready(CONFIG_SETTLE_NS, "after the last CTRL write");
      script_read(ADDR_STATUS, configured);
      play_script("STATUS at the end");

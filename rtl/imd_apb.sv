@@ -54,6 +54,7 @@ module imd_apb
   logic                   sender_settled;
   logic                   cfg_send;
   logic                   sts_req_sync;
+  logic [1:0]             sync_filled;
   logic                   request_armed;
 
   // Decode the transfer
@@ -152,11 +153,16 @@ module imd_apb
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       sts_ack <= 1'b0;
+      sync_filled <= '0;
       request_armed <= 1'b0;
       status <= '0;
     end else begin
       sts_ack <= sts_req_sync;
-      request_armed <= request_armed | ~sts_req_sync;
+
+      // Arm only once both synchronizer stages hold a sampled request, since their reset
+      // value 0 is not a low request
+      sync_filled <= {sync_filled[0], 1'b1};
+      request_armed <= request_armed | (sync_filled[1] & ~sts_req_sync);
       if (sts_req_sync & ~sts_ack & request_armed) begin
         status <= sts_payload[STATUS_BITS-1:0];
       end

@@ -24,6 +24,7 @@ module imd_core_link
   localparam int SETTLE_CYCLES = 8;
 
   logic       cfg_req_sync;
+  logic [1:0] sync_filled;
   logic       request_armed;
   logic       sts_ack_sync;
   logic [3:0] settle_count;
@@ -42,13 +43,18 @@ module imd_core_link
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
+      sync_filled <= '0;
       request_armed <= 1'b0;
       cfg_valid <= 1'b0;
       cfg_enable <= 1'b0;
       cfg_t8x8 <= 1'b0;
     end else begin
       cfg_ack <= cfg_req_sync;
-      request_armed <= request_armed | ~cfg_req_sync;
+
+      // Arm only once both synchronizer stages hold a sampled request, since their reset
+      // value 0 is not a low request
+      sync_filled <= {sync_filled[0], 1'b1};
+      request_armed <= request_armed | (sync_filled[1] & ~cfg_req_sync);
       if (cfg_req_sync & ~cfg_ack & request_armed) begin
         cfg_valid <= 1'b1;
         cfg_enable <= cfg_payload[0];

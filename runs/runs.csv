@@ -79,3 +79,4 @@ eco-11,15570e7 eco-09 patched copy on flow-38 6_final.odb,eco route and GDS (sig
 flow-39,a3bf76c flow-38 final database (no stage ran again); probes on flow-36 4_cts.odb,sign-off,-0.437,-0.437,0.008,92,0,2887670,make signoff --record: SIGNOFF OPEN 25 groups pass (lvs; drc 3 of 3 in 14033 s); open slack (setup -0.437 ns 1 endpoint; hold +0.008 ns) electrical (566/272/163 slew pins) antenna (166 nets) clocks (spare_flop_46 1.960 ns; 85 of 31001 in shift); signoff run 3 h 54 min beside eco-12; checks: scan-sim reset-sim utilization PASS; spares PASS 6.08% 39.6/52.0 um; clock tree FAIL 5.875/2.440/2.802 ns; idle 12.6% PASS; make signoff 4 h 18 min 24.1 GB; probes strap-grt at 4 threads: grid as built 92 overflow (report equal to flow-36's); channel strap at 570.32 um cut between y 520 and 1990 um: 60 (met1 18 met2 1 met3 40 met4 1) with 25 still at x 565.8 um; 44 and 43 min 4.9 and 5.2 GB
 eco-12,a3bf76c eco-11 layout and new patched copy (make eco-synth) on flow-38 6_final.odb,sign-off,-0.437,-0.437,0.008,,0,2887670,make eco-signoff --record 3 h 19 min 31.5 GB beside flow-39: SIGNOFF OPEN 24 groups pass (equiv rtl gatesim crossings goals lvs drc 11672 s); open frozen li1 58 nets (52 touched 9 not by an uncommitted reading of 61); antenna 170 nets (base 166 + 4 ECO 2 nets); electrical 581/278/167 slew pins (base + 15) and spare_flop_1441_sdfrtp_1/Q 273.3 fF; slack and clocks as base; compare_layers li1 3 polygons (35 min 10.8 GB)
 rtl-15,d282cb4 RTL at LANES 16 (make lanes16-bench),bench,,,,,,,bench at LANES 16: design 14/14 and bench 16/16 with 2832 pair cycles and 78896 BUSY reads; one-line fault xq_wait_beat (g_single in imd_xq leaves wait_beat unassigned) fails 11 of 12 runs on chain_latency_4x4 and without assertions stalls both streams (watchdog) in workload and rows; make lanes16-fault FAILs on a comment-only patch
+rtl-16,working copy after a652c25 (receivers armed by sync_filled; cdc_reset ends with 192 CTRL-write core resets),bench,,,,,,,make function: lock design bench (16/16) coverage (99.37% lines 98.52% branches) mutants (28 of 30 with 6 proved equivalent; 19 of 20 with 1; survivors 20 33 90) pass; pair cycles 3490; cdc_reset: 0 of 192 headers taken early 0 stale STATUS reads; a652c25 RTL with this bench: BENCH FAIL 8 of 192 early headers 48 stale reads (seed 6) and 5 to 19 early on seeds 1 to 10 by hand; lanes16-bench 16/16 2832 cycles; lanes16-fault PASS 11 of 12; eco-rtl both patches no fuzz (eco2 README context renewed); eco-function 16/16; eco-base-bench PASS 11 of 12 fail

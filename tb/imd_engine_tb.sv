@@ -71,6 +71,12 @@ module imd_engine_tb;
   localparam int AFTER_ENABLE = 2;
   localparam int AFTER_RANDOM = 3;
 
+  // core resets just after a CTRL write
+  localparam int CTRL_RESET_ROUNDS = 192;
+  localparam int CTRL_RESET_PAIR_EVERY = 24;
+  localparam real CTRL_RESET_LONGEST_NS = 2500.0;
+  localparam int STATUS_READS_AFTER_RESET = 16;
+
   // design under test
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -1790,6 +1796,153 @@ module imd_engine_tb;
     rewrite_ctrl(ctrl, AFTER_RANDOM);
     probe_ctrl(ctrl, where);
     check_drops(where);
+
+    // core resets just after CTRL is written with ENABLE low
+    ctrl_reset_rounds(ctrl);
+  endtask
+
+  // Assert presetn shortly before the pair completes and release it a status
+  // lag after the completion, so that the core holds a status request from
+  // before the completion across the reset. Every STATUS read from the
+  // release on must show 0 or a value that counts the pair.
+  task automatic status_across_presetn(string where, inout int stale_reads);
+    int left = pick(RNG_MAIN, 1, 120);
+    int zero_reads = 0;
+    int round_stale = 0;
+    int first_counted = -1;
+    logic [31:0] first_stale;
+    real fell;
+    real release_ns;
+
+    // assert presetn up to about 1.5 us before the last output word
+    while (lvl_total - lvl_count > left || rec_total - rec_count > left) clk_step();
+    @(posedge pclk);
+    #(PCLK_PERIOD * pick_phase(RNG_MAIN));
+    presetn = 1'b0;
+    fell = $realtime;
+    while (pairs_done < pairs_expected) clk_step();
+    #(STATUS_LAG_NS + real'(pick(RNG_MAIN, 0, 1500)));
+    @(posedge pclk);
+    #(PCLK_PERIOD * pick_phase(RNG_MAIN));
+    presetn = 1'b1;
+    release_ns = $realtime;
+    repeat (3) @(posedge pclk);
+
+    // read STATUS back to back from the synchronizer's release on
+    for (int i = 0; i < STATUS_READS_AFTER_RESET; i++) begin
+      logic [31:0] status;
+      real read_start = $realtime;
+      int low = 0;
+      for (int p = 0; p < pairs_done; p++)
+        if (pair_done_ns[p] < read_start - STATUS_LAG_NS) low = p + 1;
+      apb_read(ADDR_STATUS, status, 1'b0, i < STATUS_READS_AFTER_RESET - 1);
+      if (status == 0) begin
+        zero_reads++;
+      end else if (int'(status[15:0]) < low) begin
+        if (round_stale == 0) first_stale = status;
+        round_stale++;
+      end else if (first_counted < 0) begin
+        first_counted = i;
+      end
+    end
+    if (round_stale != 0)
+      report($sformatf("%s: %0d STATUS reads after presetn older than the pair completed %0.1f ns before the release, first %08h",
+                       where, round_stale, release_ns - pair_done_ns[0], first_stale));
+    stale_reads += round_stale;
+    note($sformatf("%s: presetn held %0.1f ns across the completion, STATUS read 0 %0d times, counted the pair from read %0d",
+                   where, $realtime - fell, zero_reads, first_counted));
+    apb_expect(ADDR_CTRL, CTRL_DEFAULT, {"CTRL after presetn ", where});
+  endtask
+
+  // Each round writes CTRL with ENABLE low and cuts the configuration
+  // transfer with rst_n 0 to 6 pclk periods after the write, while the
+  // earlier value may still be on its way to the core. A header offered at
+  // the release must wait until ENABLE is written high again. Every 24th
+  // round lets its pair through and checks it, and the others leave it to
+  // the next round's reset once its header has been taken.
+  task automatic ctrl_reset_rounds(inout logic [31:0] ctrl);
+    int long_periods = int'(CTRL_RESET_LONGEST_NS / clk_period);
+    int taken_rounds = 0;
+    int stale_reads = 0;
+    real slowest_ready = 0.0;
+
+    for (int round = 0; round < CTRL_RESET_ROUNDS && !finished; round++) begin
+      bit full_round = round % CTRL_RESET_PAIR_EVERY == CTRL_RESET_PAIR_EVERY - 1;
+      logic [31:0] disabled = pick(RNG_MAIN, 0, 1) == 1 ? 32'h4 : 32'h0;
+      int longest = pick(RNG_MAIN, 0, 1) == 1 ? long_periods : 4;
+      int edges;
+      string where = $sformatf("round %0d", round);
+      logic [31:0] earlier = ctrl;
+      real disable_end;
+      real enable_end;
+      real fell;
+      real width;
+      real released;
+      real taken_after = -1.0;
+      real ready_delay;
+
+      // Wait a random number of pclk cycles before the write. The round
+      // before ends on src_ready, which follows a configuration request, so
+      // without the wait every write would meet the transfer at one phase.
+      repeat (pick(RNG_MAIN, 0, 24)) @(posedge pclk);
+
+      // write ENABLE low
+      apb_write(ADDR_CTRL, disabled);
+      disable_end = $realtime - APB_DRIVE;
+
+      // Cut the transfer with rst_n, mostly within two pclk periods of the
+      // write, where the request that carries the earlier value can still be
+      // unacknowledged.
+      edges = pick(RNG_MAIN, 0, 3) == 0 ? pick(RNG_MAIN, 3, 9) : pick(RNG_MAIN, 1, 2);
+      ctrl = pick_ctrl();
+      fork
+        rst_n_pulse(ctrl, 1'b1, edges, longest, "");
+        begin
+          @(negedge rst_n);
+          fell = $realtime;
+        end
+      join
+      width = $realtime - fell;
+
+      // hold the offered header while ENABLE is 0
+      released = $realtime;
+      while ($realtime - released < ENABLE_HOLD_NS) begin
+        clk_step();
+        if (src_words_accepted != 0 && taken_after < 0.0) taken_after = $realtime - released;
+      end
+      if (src_words_accepted != 0) begin
+        taken_rounds++;
+        report($sformatf("%s: header taken %0.1f ns after the release with CTRL %0h, rst_n %0.1f ns after the write for %0.1f ns",
+                         where, taken_after, disabled, fell - disable_end, width));
+      end
+      apb_expect(ADDR_CTRL, disabled, {"CTRL across the core reset in ", where});
+
+      // set ENABLE with the value the pair follows
+      apb_write(ADDR_CTRL, ctrl);
+      enable_end = $realtime - APB_DRIVE;
+      wait_src_ready(CONFIG_SETTLE_NS, {"after ENABLE was written in ", where});
+      ready_delay = $realtime - enable_end;
+      if (ready_delay > slowest_ready) slowest_ready = ready_delay;
+      note($sformatf("%s: CTRL %0h to %0h, rst_n %0.1f ns after the write for %0.1f ns, CTRL %0h opened the source in %0.1f ns",
+                     where, earlier, disabled, fell - disable_end, width, ctrl, ready_delay));
+
+      // leave the pair to the next reset once its header is in
+      if (!full_round) begin
+        while (src_headers_accepted == 0) clk_step();
+        continue;
+      end
+
+      // check the pair, and STATUS across presetn
+      status_across_presetn(where, stale_reads);
+      ctrl = CTRL_DEFAULT;
+      wait_outputs();
+      check_status(where, 1'b1);
+    end
+
+    note($sformatf("%0d core resets after a write of ENABLE 0, header taken early in %0d", CTRL_RESET_ROUNDS, taken_rounds));
+    note($sformatf("%0d APB resets across a pair completion, %0d stale STATUS reads", CTRL_RESET_ROUNDS / CTRL_RESET_PAIR_EVERY,
+                   stale_reads));
+    note($sformatf("src_ready rose at most %0.1f ns after the end of an ENABLE write", slowest_ready));
   endtask
 
   // main

@@ -6,11 +6,11 @@
 
 The picture shows the final GDS of run flow-37 (`flow/layout_image.py`): the north and south SRAM rows with their keep-out rings, the levels column at the east end, and the routed spine between them.
 
-The design is not signed off. The base at this commit, with `STATUS.BUSY` held through the hand-off to the drains (run rtl-14) and a scan flop in every spare group on a 45 um lattice (runs flow-31 to flow-34), was laid out in runs flow-35 to flow-38. Global routing left 92 overflow units in the neighbor manager (flow-36), and 244 signal nets were routed more than 2.5 times their half-perimeter, 87 of them in `u_nbr` (flow-37). On the routed database the repair stage's setup repair stopped with RSZ-0074 whenever it could buffer or remove buffers, so it resizes, swaps pins and clones only (`ROUTE_SETUP_SKIP`); its first antenna round still had 74 router violations after 11 iterations, so the stage ends with its routing (`ROUTE_REPAIR_ANTENNA_ROUNDS = 0`). The last repair round (`route_eco`, run flow-38) then resizes, swaps pins and adds hold delay cells, and routes the changed nets: setup went from -0.671 to -0.437 ns and hold at the fast corner from -0.125 to +0.111 ns in the flow's extraction.
+The design is not signed off. The RTL at this commit arms each transfer receiver only once its request synchronizer holds a sampled request (run rtl-16), and that RTL has not been laid out: every layout and sign-off figure below is of the base at commit a3bf76c, whose receivers took the synchronizer's reset value for a low request. That base, with `STATUS.BUSY` held through the hand-off to the drains (run rtl-14) and a scan flop in every spare group on a 45 um lattice (runs flow-31 to flow-34), was laid out in runs flow-35 to flow-38. Global routing left 92 overflow units in the neighbor manager (flow-36), and 244 signal nets were routed more than 2.5 times their half-perimeter, 87 of them in `u_nbr` (flow-37). On the routed database the repair stage's setup repair stopped with RSZ-0074 whenever it could buffer or remove buffers, so it resizes, swaps pins and clones only (`ROUTE_SETUP_SKIP`); its first antenna round still had 74 router violations after 11 iterations, so the stage ends with its routing (`ROUTE_REPAIR_ANTENNA_ROUNDS = 0`). The last repair round (`route_eco`, run flow-38) then resizes, swaps pins and adds hold delay cells, and routes the changed nets: setup went from -0.671 to -0.437 ns and hold at the fast corner from -0.125 to +0.111 ns in the flow's extraction.
 
-The base at this commit has had its whole sign-off (run flow-39, `make signoff SIGNOFF_FLAGS=--record`): SIGNOFF OPEN, not signed off. 25 groups pass, among them lock, bench, equiv, rtl, gatesim, crossings, lvs, drc, ir and routing. Four are open in `signoff/pending`: slack (setup -0.437 ns on one endpoint, `u_nbr/u_edge8/edge8_samples[20]`, behind a detoured net; hold met at every corner in both modes, least +0.008 ns), electrical (slew over 0.75 ns on 566 pins at the slow corner), antenna (166 nets) and clocks (`spare_flop_46` 1.960 ns from the port registers' mean). Scan shift, four-state reset, utilization and outline, spares (every cell within 52.0 um of a spare flop and 39.6 um of a spare gate, 6.08% of the cell area) and idle power pass; the clock tree misses (clk 5.875 ns insertion). The overflow behind these misses is not the power grid alone: global routing of the tree database without the middle of the channel strap at 570.32 um gives 60 overflow units against 92, with 25 still in that strap's column (flow-39, `flow/probes/`).
+The base at a3bf76c has had its whole sign-off (run flow-39, `make signoff SIGNOFF_FLAGS=--record`): SIGNOFF OPEN, not signed off. 25 groups pass, among them lock, bench, equiv, rtl, gatesim, crossings, lvs, drc, ir and routing. Four are open in `signoff/pending`: slack (setup -0.437 ns on one endpoint, `u_nbr/u_edge8/edge8_samples[20]`, behind a detoured net; hold met at every corner in both modes, least +0.008 ns), electrical (slew over 0.75 ns on 566 pins at the slow corner), antenna (166 nets) and clocks (`spare_flop_46` 1.960 ns from the port registers' mean). Scan shift, four-state reset, utilization and outline, spares (every cell within 52.0 um of a spare flop and 39.6 um of a spare gate, 6.08% of the cell area) and idle power pass; the clock tree misses (clk 5.875 ns insertion). The overflow behind these misses is not the power grid alone: global routing of the tree database without the middle of the channel strap at 570.32 um gives 60 overflow units against 92, with 25 still in that strap's column (flow-39, `flow/probes/`).
 
-The respin (both ECOs) on the base at this commit has had its whole sign-off too (run eco-12, on the layout of run eco-11): SIGNOFF OPEN, not signed off, 24 groups pass, among them equiv, rtl, gatesim, crossings, goals (no cell added, removed, moved or resized), LVS and DRC. Its slack and clock misses are the base's, unchanged. The ECOs add four antenna nets (170), 15 slew pins (581 at the slow corner) and one capacitance miss, all on the long ECO 2 nets, and li1 changes on 58 nets in the frozen check (3 polygons in the layer comparison).
+The respin (both ECOs) on the base at a3bf76c has had its whole sign-off too (run eco-12, on the layout of run eco-11): SIGNOFF OPEN, not signed off, 24 groups pass, among them equiv, rtl, gatesim, crossings, goals (no cell added, removed, moved or resized), LVS and DRC. Its slack and clock misses are the base's, unchanged. The ECOs add four antenna nets (170), 15 slew pins (581 at the slow corner) and one capacitance miss, all on the long ECO 2 nets, and li1 changes on 58 nets in the frozen check (3 polygons in the layer comparison).
 
 ## RTL freeze
 
@@ -24,15 +24,16 @@ Changes since the freeze:
 | `imd_nbr` takes reconstruction edges from kept search edges and the preparation selector, without a second edge selector | global routing overflows in the neighbor manager in every pass (flow-07 to flow-13) | rtl-09, rtl-11 |
 | `imd_nbr` registers each context's view of the phase's macroblock once for its three edge selectors, which then choose by context alone | global routing still overflows in the neighbor manager (flow-14 to flow-16) | rtl-12 |
 | `imd_seq` holds `busy` through the cycle in which a pair hands over to its drains; RTL assertions `busy_held` and `receiving_handoff` | `STATUS.BUSY` read 0 while a single pair's levels packet was being sent (the single-pair part of bench run `rows` fails on the earlier RTL) | rtl-14 |
+| `imd_core_link` and `imd_apb` arm their transfer receivers only once both request synchronizer stages hold a sampled request (`sync_filled`) | after a core reset that cut a `CTRL` transfer the core copied the value from before the write, and took a header with `ENABLE` written 0; after `presetn` the APB side copied a stale `STATUS` (the last rounds of bench run `cdc_reset` fail on the earlier RTL) | rtl-16 |
 
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Pair throughput | at most 3,800 cycles | 3,490 cycles | bench `workload` in `make function`, d282cb4 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (16 of 16 bench items), `rows` with 95,150 `STATUS` reads over 80 single pairs showing BUSY; 99.37% lines, 98.52% branches; 26 of 30 (4 more proved equivalent by the sign-off's prover) and 18 of 20; survivors 15, 18, 20, 33, 90 and 105, each proved equivalent in the bench's documentation (33 by reading alone). At `LANES` 16 the 12 runs pass too (2,832 cycles), and fail on the one-line fault in `tb/faults` (11 of 12 runs); coverage and the mutant draw are at `LANES` 8 only | `make function`, d282cb4 (rtl-14); `tb/formal/run_mutant_proofs.sh`, 8afb5f3; `make lanes16-bench` and `make lanes16-fault` (rtl-15) |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (16 of 16 bench items), `rows` with 95,150 `STATUS` reads over 80 single pairs showing BUSY; 99.37% lines, 98.52% branches; 28 of 30 (6 more proved equivalent by the sign-off's prover) and 19 of 20 (1 more); survivors 20, 33 and 90, each proved equivalent in the bench's documentation (33 by reading alone). At `LANES` 16 the 12 runs pass too (2,832 cycles), and fail on the one-line fault in `tb/faults` (11 of 12 runs); coverage and the mutant draw are at `LANES` 8 only | `make function`, `make lanes16-bench` and `make lanes16-fault` (rtl-16); `tb/formal/run_mutant_proofs.sh`, 8afb5f3 |
 | 4x4 reconstruction chain | at most 14 cycles | 13 cycles (RTL assertion) | bench, a9dc7d9 |
-| Crossing payloads under resets | a payload changes only while its receiver is idle, at `pclk` 25 to 50 MHz | no assertion failure in 6,000 reset pulses at 20 ns `pclk`; not simulated at the 40 ns end of the range | rtl-08, 5cd056d |
+| Crossing payloads under resets | a payload changes only while its receiver is idle, at `pclk` 25 to 50 MHz; after its reset a receiver copies nothing until it has seen the request low | no assertion failure in 6,000 reset pulses at 20 ns `pclk`; not simulated at the 40 ns end of the range. No header taken with `ENABLE` written 0 in 192 core resets cut into the `CTRL` transfer, and no stale `STATUS` read after 8 APB resets across a pair's completion (`cdc_reset`); the earlier RTL fails both | rtl-08, 5cd056d; rtl-16 |
 | Cells | 215,000 logic cells planned at `LANES` 8 (the statement of work estimated about 37,000), at most 430,000 | 218,810 at synthesis, 209,587 without buffers and ties: passes | `signoff --only size` on the synthesis of a98a81b (rtl-13) |
 | `LANES` | 8 or 16, nearer the planned cells | 8 (16 lanes: 303,142 cells) | rtl-05 |
 | Outline | rectangle, 1.5:1, 45% at the first floorplan; die area at most 9,480,000 um2 | 3,770.07 x 2,513.38 um (9,475,687 um2), 45.1% at the first floorplan; on the final database the die and core match the floorplan, the 9 SRAMs are inside the core, and cell and core utilization are 49.9% and 60.4% with the SRAMs | rtl-02; `make check-utilization` on the final databases of flow-37, flow-38 and flow-39 (in `make signoff`) |
@@ -73,7 +74,7 @@ Open items stand in `signoff/pending`.
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | test inputs and expected outputs written by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and the project's own Tcl stages; `flow/probes/` holds probes on the flow's databases that no stage or CI runs (`make -f flow/probes/probe.mk FLOW_INNER=1 strap-grt PROBE_CUT=1 PROBE_OUT=folder`, run flow-39) |
+| `flow/` | ORFS synthesis settings and the project's own Tcl stages; `flow/probes/` holds probes on the flow's databases that no stage or CI runs (`make -f flow/probes/probe.mk strap-grt PROBE_CUT=1 PROBE_OUT=folder`; run flow-39 ran `strap_grt.tcl` through a make file that was not committed, and `probe.mk` was written after it and has not been run on a tree database) |
 | `scripts/` | the project's own checks: floorplan, kept constants, scan shift and four-state reset simulation, utilization and outline, spares, clock tree and idle power, SRAM derates and the base-layer comparison |
 | `eco/` | the respin's changes as patches to the sources, and the make targets that apply them to a copy |
 | `signoff/` | the sign-off configuration, its locked limits and the open items |
