@@ -12,7 +12,7 @@ What ran
 At commit a3bf76c, in the build folder of runs flow-35 to flow-38:
 
 - ``make signoff SIGNOFF_FLAGS=--record``, from 23:10 to 03:28 (4 h 18 min). Make found every stage sum equal and ran no stage; ``signoff run`` took 3 h 54 min (its drc alone 14,033 s, beside the respin's sign-off, run eco-12), and the project's checks followed. Peak resident memory 24.1 GB. The make target ends with status 2, as it must while a sign-off group is open or a project check fails.
-- Two global-routing probes on the tree database (``build/flow/results/4_cts.odb`` of run flow-36), by ``make -f flow/probes/probe.mk FLOW_INNER=1 strap-grt PROBE_CUT=1`` and ``PROBE_CUT=0`` (``flow/probes/strap_grt.tcl``, committed with this record), at 4 threads, beside the two sign-offs: each reads the database and the constraints as the grt stage does and runs ``global_route`` at the stage's settings (layer adjustments, 50 congestion iterations, congestion allowed); with ``PROBE_CUT = 1`` it first removes the VDD channel strap at 570.32 um, with its 864 vias down to met1, between y = 520 and 1,990 um. The rows there run through the channel from the core's west edge, and the straps at 440.32 and 740.32 um feed them; the strap stays where the rows end at the SRAMs. The probes wrote no database (44 and 43 min, 4.9 and 5.2 GB).
+- Two global-routing probes on the tree database (``build/flow/results/4_cts.odb`` of run flow-36), by ``make -f flow/probes/probe.mk FLOW_INNER=1 strap-grt PROBE_CUT=1`` and ``PROBE_CUT=0`` (``flow/probes/strap_grt.tcl``, committed with this record), at 4 threads, beside the two sign-offs: each reads the database and the constraints as the grt stage does and runs ``global_route`` at the stage's settings (layer adjustments, 50 congestion iterations, congestion allowed); with ``PROBE_CUT = 1`` it first removes the VDD channel strap at 570.32 um, with its 864 vias down to met1, between y = 520 and 1,990 um. The rows there run through the channel from the core's west edge, and the straps at 440.32 and 740.32 um feed them; the strap stays where the rows end at the SRAMs. The probes wrote no database (44 and 43 min, 4.9 and 5.2 GB). The make file ``flow/probes/probe.mk`` that ran them was not committed with this record. The one in the tree now was written later, to the same command line, and was not run on this database.
 
 Sign-off
 --------
