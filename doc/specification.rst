@@ -391,9 +391,9 @@ The insertion delay misses its limit. Its latest paths run through about 5 mm of
 Spare cells
 ~~~~~~~~~~~
 
-Spare cells let a later metal-only change add logic and registers. They are placed after global placement in groups of a tie cell, ``inv_2``, ``nand2_2``, ``nor2_2``, ``mux2_1``, ``buf_2``, ``a21oi_2`` and ``o21ai_2``, with every input tied low and the outputs open. The groups stand on a diamond lattice of 45 um (points at multiples of 45 um whose indices add up to an even number), which leaves every point of the core within 45 um, Manhattan, of a group before legalization. The lattice runs one pitch past each core edge and is clipped to it. A group that would fall inside an SRAM moves to the SRAM's nearest edge, and where such moves leave a spot of the core farther than 45 um from every group, a group is added on the spot.
+Spare cells let a later metal-only change add logic and registers. They come in groups of a tie cell, ``inv_2``, ``nand2_2``, ``nor2_2``, ``mux2_1``, ``buf_2``, ``a21oi_2`` and ``o21ai_2``, with every input tied low and the outputs open. The groups stand on a diamond lattice of 50 um (points at multiples of 50 um whose indices add up to an even number), which leaves every point of the core within 50 um, Manhattan, of a group. The lattice runs one pitch past each core edge and is clipped to it. A group that would fall inside an SRAM moves to the SRAM's nearest edge, and where such moves leave a spot of the core farther than 50 um from every group, a group is added on the spot. The groups are placed on free sites at their points and fixed before global placement, so the placer spreads the logic around them, and they are released to legalization from the timing repair on. A tie cell keeps a free site on each side.
 
-Every group also holds a scan flop (``sdfrtp_1``), centred on its point, so a change that needs a register finds one as near as a gate. Two further groups with a flop stand by each of these units:
+Every group also holds a scan flop (``sdfrtp_1``), centred on its point, so a change that needs a register finds one as near as a gate. Two further groups with a flop stand by each of these units, placed with the logic after global placement:
 
 ==================  ===========  ==================================================
 Unit                Clock        Use
@@ -406,6 +406,6 @@ Unit                Clock        Use
 
 A frame-force bit in CTRL, set over APB and acting in the structure decision, can be added in this way.
 
-Every spare flop has its data input tied low and its reset tied inactive. Before the clock tree is built, its clock pin joins the clock net of the nearest register on ``clk``, ``pclk`` or a unit clock gate, so the tree's gate copies and leaf buffers take it in, and a spare behind a unit gate stays off in idle as its neighbours do. The groups by ``u_apb`` and ``u_core_link`` take the ungated ``pclk`` and ``clk``, because a synchronizer must run in every cycle. Each spare flop takes its scan enable from the nearest register and is stitched into the chain of its clock and place, so the ``pclk`` spares are on the ``pclk`` chain.
+Every spare flop has its data input tied low and its reset tied inactive. After global placement, its clock pin joins the clock net of the nearest register on ``clk``, ``pclk`` or a unit clock gate, so the tree's gate copies and leaf buffers take it in, and a spare behind a unit gate stays off in idle as its neighbours do. The groups by ``u_apb`` and ``u_core_link`` take the ungated ``pclk`` and ``clk``, because a synchronizer must run in every cycle. Each spare flop takes its scan enable from the nearest register and is stitched into the chain of its clock and place, so the ``pclk`` spares are on the ``pclk`` chain.
 
-The spares must make up at least 2% of the standard-cell area. After legalization and after the repair that follows routing, every standard cell must lie within 60 um, Manhattan, of a spare gate and of a spare flop, which leaves 15 um for legalization. Every group must hold an inverter, a NAND2, a NOR2, a mux, a buffer and a flop on a clock net and in a chain. Each unit group's flop must lie within 60 um of its unit.
+The spares must make up at least 2% of the standard-cell area. After legalization and after the repair that follows routing, every standard cell must lie within 60 um, Manhattan, of a spare gate and of a spare flop, which leaves 10 um for the sites around the SRAMs and for the moves after repair. Every group must hold an inverter, a NAND2, a NOR2, a mux, a buffer and a flop on a clock net and in a chain. Each unit group's flop must lie within 60 um of its unit.

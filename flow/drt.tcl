@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 source flow/checks.tcl
+source flow/route_procs.tcl
 load_stage 0
 # Check that the database carries the global router's guides
 set guided 0
@@ -55,7 +56,13 @@ write_db [file rootname $::env(FLOW_OUTPUT)]_first.odb
 set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_route_0.rpt]
 puts "flow: $violations antenna violations after routing"
 for {set round 1} {$round <= $::env(DRT_ANTENNA_ROUNDS) && $violations > 0} {incr round} {
+    # Take the spacing rules off while the diodes go in, as in the repair stages' rounds: with the
+    # spare groups of the 50 um lattice laid after placement, global routing inside the diode
+    # insertion stopped with GRT-0183 (heap underflow) once it had taken the rule off a trunk net
+    # (run flow-41).
+    set ruled [rules_off]
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+    rules_on $ruled
     detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc_$round.rpt {*}$route_args
     set violations [check_antennas -report_file $::env(FLOW_REPORTS)/antenna_route_$round.rpt]
     puts "flow: $violations antenna violations after antenna round $round"

@@ -15,6 +15,14 @@ check_constraints
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -pre_placement
 
+# Lay the spare groups at a 50 um pitch
+# Fixed before placement, a flop stays on its lattice point, where legalization moved one up to
+# about 7 um (run flow-34), so the pitch is 50 um and not 45 um.
+source flow/stitch.tcl
+source flow/spares.tcl
+lay_spares 50.0
+global_connect
+
 # Place the cells
 # With timing weights, they are taken once at 30% overflow from a virtual repair. A kept
 # repair at 63% overflow took ten minutes on nets that the placer had not yet shortened.
@@ -34,15 +42,8 @@ global_placement {*}$placer_args
 source flow/capture.tcl
 place_sram_loads
 
-# Stitch the scan chains and add the spare cells by location
-source flow/stitch.tcl
-source flow/spares.tcl
-stitch_chains $::env(FLOW_REPORTS)/scan_chains.json
-
-# Lay the spare groups at a 45 um pitch
-# Legalization moves a spare flop up to about 7 um, and at a 50 um pitch a cell stood 56.3 um
-# from the nearest one against the 60 um target; at 45 um the farthest stood 51.6 um (run flow-34).
-add_spares 45.0
+# Give the spare flops their clocks and stitch the scan chains by location
+join_spares $::env(FLOW_REPORTS)/scan_chains.json
 global_connect
 keep_spares
 

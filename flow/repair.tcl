@@ -8,6 +8,19 @@ scale_signal_wire_rc
 estimate_parasitics -placement
 report_stage place_before_repair
 
+# Release the spare groups to legalization
+# They stand fixed through global placement. Repair resizes a spare flop on a long scan hop in
+# place, and the legalizer must then be free to move it, and a spare tie cell beside which it puts
+# a new cell (run flow-40).
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "spare_flop_*" [$inst getName]] && [$inst isFixed]} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+puts "flow: $released spare cells released to legalization"
+
 # Keep the rounding-constant and spare tie cells, and give every other tie output its own cell
 # Synthesis leaves one tie cell for each constant of a unit. Kept from repair with the others,
 # one of them drove 438 inputs across u_nbr with 2.4 pF and 4.7 ns of slew, and the sign-off of

@@ -25,24 +25,23 @@ proc spare_tie {block name x y} {
 
 # Place one group of gates with every input tied low and a scan flop on a register's clock
 # The spares were 2.35% of the cell area at placement and 1.89% after repair, hold buffers and
-# the clock tree (run flow-10), so each group has two gates more than at first.
-proc spare_group {block name x y register} {
+# the clock tree (run flow-10), so each group has two gates more than at first. A group laid
+# before placement has no register yet, and join_spares gives its flop a clock later.
+proc spare_group {block name x y {register {}}} {
     lassign [spare_tie $block $name [expr {$x + 6.0}] $y] tie low high
 
-    # Centre the scan flop on the point, on the register's clock net and scan enable
-    # The lattice then bounds the distance to a flop, with only legalization on top. A flop at the
-    # group's west end left a cell 57.2 um from the nearest one after placement (run flow-32).
+    # Centre the scan flop on the point
     # Its scan input takes its own output until the chains are stitched, as in flow/scan.tcl.
-    lassign $register - - clock_net enable_net
     set flop [spare_cell $block "${name}_sdfrtp_1" sky130_fd_sc_hd__sdfrtp_1 [expr {$x - 5.75}] $y]
     set output [odb::dbNet_create $block "${name}_q"]
     [$flop findITerm Q] connect $output
     [$flop findITerm SCD] connect $output
     [$flop findITerm D] connect $low
     [$flop findITerm RESET_B] connect $high
-    [$flop findITerm SCE] connect $enable_net
-    [$flop findITerm CLK] connect $clock_net
-    set placed [list $tie $flop]
+    if {[llength $register]} {
+        spare_clock $flop $register
+    }
+    set placed [list $flop $tie]
     set offset 8.0
 
     # Add the gates
@@ -64,6 +63,13 @@ proc spare_group {block name x y register} {
         set offset [expr {$offset + 4.0}]
     }
     return $placed
+}
+
+# Put a spare flop on a register's clock net and scan enable
+proc spare_clock {flop register} {
+    lassign $register - - clock_net enable_net
+    [$flop findITerm SCE] connect $enable_net
+    [$flop findITerm CLK] connect $clock_net
 }
 
 # Index the registers of the clock ports and the unit clock gates in 100 um buckets
@@ -214,16 +220,83 @@ proc fill_holes {points boxes halo core place_box reach} {
     return $points
 }
 
-proc add_spares {pitch} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set core_left [expr {[$core xMin] / double($dbu) + 5.0}]
-    set core_bottom [expr {[$core yMin] / double($dbu) + 5.0}]
-    set core_right [expr {[$core xMax] / double($dbu) - 25.0}]
-    set core_top [expr {[$core yMax] / double($dbu) - 5.0}]
-    set core_box [list $core_left $core_bottom $core_right $core_top]
+# Index the rows and the cells already placed in them, in database units
+# Each row entry holds the segments at that height, {left right orient site}, and each
+# occupancy entry the spans {left right} taken in that row.
+proc row_index {block} {
+    set rows [dict create]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        set site [[$row getSite] getWidth]
+        set right [expr {$x + [$row getSiteCount] * $site}]
+        dict lappend rows $y [list $x $right [$row getOrient] $site]
+    }
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    return [list $rows $taken]
+}
 
+# Fix a cell on the free sites nearest its wanted lower-left corner, in database units
+# Before global placement only the tap cells and earlier spares hold sites, so the cell keeps
+# its place through every later legalization.
+# A tie cell keeps one free site on each side, as its placement padding asks.
+proc spare_fix {inst x y} {
+    upvar #0 spare_rows rows spare_taken taken spare_row_height height spare_row_base base
+    set master [$inst getMaster]
+    set pad [expr {[$master getName] eq "sky130_fd_sc_hd__conb_1" ? [[$master getSite] getWidth] : 0}]
+    set width [expr {[$master getWidth] + 2 * $pad}]
+    set best {}
+    set best_cost Inf
+    set row [expr {round(($y - $base) / double($height))}]
+    for {set step 0} {$step < 40} {incr step} {
+        set offset [expr {($step + 1) / 2 * ($step % 2 ? 1 : -1)}]
+        set row_y [expr {$base + ($row + $offset) * $height}]
+        set rise [expr {abs($row_y - $y)}]
+        if {$rise > $best_cost && $step % 2 == 0} break
+        if {![dict exists $rows $row_y]} continue
+        set spans [expr {[dict exists $taken $row_y] ? [lsort -integer -index 0 [dict get $taken $row_y]] : {}}]
+        foreach segment [dict get $rows $row_y] {
+            lassign $segment left right orient site
+            set start $left
+            foreach span [concat $spans [list [list $right $right]]] {
+                lassign $span span_left span_right
+                if {$span_right <= $start} continue
+                set stop [expr {min($span_left, $right)}]
+                if {$stop - $start >= $width} {
+                    set spot [expr {max($start, min($x, $stop - $width))}]
+                    set spot [expr {$left + int(ceil(($spot - $left) / double($site))) * $site}]
+                    if {$spot + $width > $stop} {
+                        set spot [expr {$spot - $site}]
+                    }
+                    set cost [expr {abs($spot - $x) + $rise}]
+                    if {$spot >= $start && $cost < $best_cost} {
+                        set best [list $spot $row_y $orient]
+                        set best_cost $cost
+                    }
+                }
+                set start [expr {max($start, $span_right)}]
+                if {$start >= $right} break
+            }
+        }
+    }
+    if {![llength $best]} {
+        error "no free sites for [$inst getName] near $x, $y in database units"
+    }
+    lassign $best spot row_y orient
+    $inst setOrient $orient
+    $inst setLocation [expr {$spot + $pad}] $row_y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $row_y [list $spot [expr {$spot + $width}]]
+    return [list [expr {$spot + $width}] $row_y]
+}
+
+# Find the macros' boxes, in microns
+proc macro_boxes {block} {
+    set dbu [$block getDbUnitsPerMicron]
     set boxes {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -232,8 +305,29 @@ proc add_spares {pitch} {
                                 [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
         }
     }
+    return $boxes
+}
 
-    # Lay the groups on a diamond lattice
+# Find the part of the core that a group's points may take, in microns
+# A group runs about 25 um east of its point.
+proc spare_core_box {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    return [list [expr {[$core xMin] / double($dbu) + 5.0}] [expr {[$core yMin] / double($dbu) + 5.0}] \
+                 [expr {[$core xMax] / double($dbu) - 25.0}] [expr {[$core yMax] / double($dbu) - 5.0}]]
+}
+
+# Lay the spare groups on a diamond lattice before global placement
+proc lay_spares {pitch} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_box [spare_core_box $block]
+    lassign $core_box core_left core_bottom core_right core_top
+
+    set boxes [macro_boxes $block]
+
+    # Lay the points
     # Points at (i, j) * pitch with i + j even leave every spot within one pitch, Manhattan, of a group.
     # Points inside a macro move to its nearest edge, and points that land on an earlier one are dropped.
     # The lattice runs one pitch past every core edge and is clipped to it, so each edge has a group
@@ -259,24 +353,50 @@ proc add_spares {pitch} {
                          [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
     set points [fill_holes $points $boxes 12.0 $core_edges $core_box $pitch]
 
-    # Make the groups, each with a scan flop
-    set registers [register_grid $block]
+    # Make the groups and fix each on free sites, the flop centred on its point
+    # Fixed before global placement, they are blockages that the placer spreads the logic around.
+    # Dropped on the placed logic, they moved its cells in legalization, and global routing then
+    # overflowed in the neighbor manager (run flow-36).
+    lassign [row_index $block] ::spare_rows ::spare_taken
+    set ::spare_row_base [lindex [lsort -integer [dict keys $::spare_rows]] 0]
+    set ::spare_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set groups 0
     set cells 0
-    set flops [dict create]
     foreach point $points {
         lassign $point x y
-        set register [nearest_register $registers $x $y]
-        set placed [spare_group $block "spare_flop_$groups" $x $y $register]
-        dict incr flops [[lindex $register 2] getName]
+        set placed [spare_group $block "spare_flop_$groups" $x $y]
+        set flop [lindex $placed 0]
+        set wanted_x [expr {round($x * $dbu) - [[$flop getMaster] getWidth] / 2}]
+        set wanted_y [expr {round($y * $dbu) - $::spare_row_height / 2}]
+        foreach inst $placed {
+            lassign [spare_fix $inst $wanted_x $wanted_y] wanted_x wanted_y
+        }
         incr cells [llength $placed]
         incr groups
     }
-    puts "flow: $groups spare groups, $cells cells, at a $pitch um pitch"
+    puts "flow: $groups spare groups, $cells cells, fixed at a $pitch um pitch"
+}
+
+# Give the spare flops their clocks once the registers are placed, add the unit groups and stitch
+proc join_spares {chain_file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set registers [register_grid $block]
+    set flops [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match "spare_flop_*_sdfrtp_1" [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set register [nearest_register $registers [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        spare_clock $inst $register
+        dict incr flops [[lindex $register 2] getName]
+    }
 
     # Put two groups by the APB registers, the crossing and the structure decision
     # The APB and crossing flops take the ungated clock, since a synchronizer must run in every
-    # cycle. The others join the clock of the nearest register.
+    # cycle. The others join the clock of the nearest register. These groups are placed with the
+    # logic, by the legalization that follows.
+    set core_box [spare_core_box $block]
+    set boxes [macro_boxes $block]
     set apb_clock [[$block findBTerm pclk] getNet]
     set core_clock [[$block findBTerm clk] getNet]
     foreach {unit tag clock} [list u_apb apb $apb_clock u_core_link link $core_clock u_seq seq "" u_cost cost ""] {
@@ -299,10 +419,10 @@ proc add_spares {pitch} {
     }
     puts "flow: $total spare flops in all"
 
-    # Stitch the chains again with the spare flops
-    # The placement stage stitches before it adds the spares. Stitching again puts each spare
-    # flop in the wedge that it stands in, and the chains stay within one flop of each other.
-    stitch_chains $::scan_chain_file
+    # Stitch the chains with the spare flops
+    # Each spare flop joins the wedge that it stands in, and the chains stay within one flop of
+    # each other.
+    stitch_chains $chain_file
 }
 
 # Keep repair off the spare gates

@@ -6,7 +6,7 @@
 
 The picture shows the final GDS of run flow-37 (`flow/layout_image.py`): the north and south SRAM rows with their keep-out rings, the levels column at the east end, and the routed spine between them.
 
-The design is not signed off. The RTL at this commit arms each transfer receiver only once its request synchronizer holds a sampled request (run rtl-16), and that RTL has not been laid out: every layout and sign-off figure below is of the base at commit a3bf76c, whose receivers took the synchronizer's reset value for a low request. That base, with `STATUS.BUSY` held through the hand-off to the drains (run rtl-14) and a scan flop in every spare group on a 45 um lattice (runs flow-31 to flow-34), was laid out in runs flow-35 to flow-38. Global routing left 92 overflow units in the neighbor manager (flow-36), and 244 signal nets were routed more than 2.5 times their half-perimeter, 87 of them in `u_nbr` (flow-37). On the routed database the repair stage's setup repair stopped with RSZ-0074 whenever it could buffer or remove buffers, so it resizes, swaps pins and clones only (`ROUTE_SETUP_SKIP`); its first antenna round still had 74 router violations after 11 iterations, so the stage ends with its routing (`ROUTE_REPAIR_ANTENNA_ROUNDS = 0`). The last repair round (`route_eco`, run flow-38) then resizes, swaps pins and adds hold delay cells, and routes the changed nets: setup went from -0.671 to -0.437 ns and hold at the fast corner from -0.125 to +0.111 ns in the flow's extraction.
+The design is not signed off. The RTL at this commit arms each transfer receiver only once its request synchronizer holds a sampled request (run rtl-16), and the placement stage fixes the spare groups, a scan flop in each, on a 50 um lattice before global placement instead of dropping them on the placed logic (run flow-40). That layout has been built to global routing only: no overflow, every cell within 55.0 um of a spare flop, setup met at every endpoint but one flow-only `scan_en` path, and hold -0.148 ns at the fast corner before the repair on the routed database (flow-40). Its routing, repair, sign-off and respin have not been run. Every other layout and sign-off figure below is of the base at commit a3bf76c, whose receivers took the synchronizer's reset value for a low request and whose spare groups were dropped on the placed logic on a 45 um lattice. That base, with `STATUS.BUSY` held through the hand-off to the drains (run rtl-14) and a scan flop in every spare group on a 45 um lattice (runs flow-31 to flow-34), was laid out in runs flow-35 to flow-38. Global routing left 92 overflow units in the neighbor manager (flow-36), and 244 signal nets were routed more than 2.5 times their half-perimeter, 87 of them in `u_nbr` (flow-37). On the routed database the repair stage's setup repair stopped with RSZ-0074 whenever it could buffer or remove buffers, so it resizes, swaps pins and clones only (`ROUTE_SETUP_SKIP`); its first antenna round still had 74 router violations after 11 iterations, so the stage ends with its routing (`ROUTE_REPAIR_ANTENNA_ROUNDS = 0`). The last repair round (`route_eco`, run flow-38) then resizes, swaps pins and adds hold delay cells, and routes the changed nets: setup went from -0.671 to -0.437 ns and hold at the fast corner from -0.125 to +0.111 ns in the flow's extraction.
 
 The base at a3bf76c has had its whole sign-off (run flow-39, `make signoff SIGNOFF_FLAGS=--record`): SIGNOFF OPEN, not signed off. 25 groups pass, among them lock, bench, equiv, rtl, gatesim, crossings, lvs, drc, ir and routing. Four are open in `signoff/pending`: slack (setup -0.437 ns on one endpoint, `u_nbr/u_edge8/edge8_samples[20]`, behind a detoured net; hold met at every corner in both modes, least +0.008 ns), electrical (slew over 0.75 ns on 566 pins at the slow corner), antenna (166 nets) and clocks (`spare_flop_46` 1.960 ns from the port registers' mean). Scan shift, four-state reset, utilization and outline, spares (every cell within 52.0 um of a spare flop and 39.6 um of a spare gate, 6.08% of the cell area) and idle power pass; the clock tree misses (clk 5.875 ns insertion). The overflow behind these misses is not the power grid alone: global routing of the tree database without the middle of the channel strap at 570.32 um gives 60 overflow units against 92, with 25 still in that strap's column (flow-39, `flow/probes/`).
 
@@ -39,10 +39,10 @@ Changes since the freeze:
 | Outline | rectangle, 1.5:1, 45% at the first floorplan; die area at most 9,480,000 um2 | 3,770.07 x 2,513.38 um (9,475,687 um2), 45.1% at the first floorplan; on the final database the die and core match the floorplan, the 9 SRAMs are inside the core, and cell and core utilization are 49.9% and 60.4% with the SRAMs | rtl-02; `make check-utilization` on the final databases of flow-37, flow-38 and flow-39 (in `make signoff`) |
 | Scan | 8 clk chains and 1 pclk chain, clk chains within 10% | 3,875 or 3,876 flops in each clk chain with the spare flops, 119 in the pclk chain; the shift simulation passes on the final netlist (4,132 shift cycles at 40 ns) | `make scan-sim` on the final netlists of flow-37, flow-38 and flow-39 |
 | Reset, four-state | no control output unknown after reset | none unknown at 679 samples of the synthesized netlist | `make reset-sim`, flow-37, flow-38 and flow-39 |
-| Spare cells | inverters, NAND2, NOR2, muxes, buffers and scan flops; at least 2% of cell area; every cell within 60 um | present base, final database (after the repair on the routed database): 2,061 groups, each with every kind and a scan flop on a clock leaf and in a chain, on a 45 um lattice, 6.08% of the cell area, farthest cell 39.6 um from a spare gate and 52.0 um from a spare flop: passes (flow-39 and flow-38, and the same before `route_eco` on flow-37); after placement 8.11%, 39.6 and 51.6 um (flow-35). flow-28's base had a flop in one group in four and its farthest cell 110.0 um from one; `make check-spares` fails at 108.9 um on that kind of placement (flow-31) | `make check-spares` in `make signoff`, flow-39; on the final databases of flow-38 and flow-37; flow-35, bb59caf; flow-31 |
+| Spare cells | inverters, NAND2, NOR2, muxes, buffers and scan flops; at least 2% of cell area; every cell within 60 um | flow at this commit, to global routing: 1,699 groups, each with a scan flop, fixed on a 50 um lattice before global placement, 5.12% of the cell area, farthest cell 46.4 um from a spare gate and 55.0 um from a spare flop: passes (flow-40; 54.3 um after placement). a3bf76c's base, final database (after the repair on the routed database): 2,061 groups, each with every kind and a scan flop on a clock leaf and in a chain, on a 45 um lattice, 6.08% of the cell area, farthest cell 39.6 um from a spare gate and 52.0 um from a spare flop: passes (flow-39 and flow-38, and the same before `route_eco` on flow-37); after placement 8.11%, 39.6 and 51.6 um (flow-35). flow-28's base had a flop in one group in four and its farthest cell 110.0 um from one; `make check-spares` fails at 108.9 um on that kind of placement (flow-31) | `make check-spares` on the placed and globally routed databases, flow-40; in `make signoff`, flow-39; on the final databases of flow-38 and flow-37; flow-35, bb59caf; flow-31 |
 | Idle power | at most 15% of full load | present base, final database: 12.6% (35.581 of 282.806 mW of standard cells, typical corner, sign-off's slow-corner parasitics, 93.4% of registers annotated): passes (flow-38; flow-37 read the same to 0.002 mW). flow-28's base: 11.9% | `make check-idle-power` on the final databases of flow-38 and flow-37; flow-28, dd2557a |
 | Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | present base, final database with sign-off's slow-corner parasitics (flow-38, as on flow-37): clk 5.875 ns insertion at `u_nbr/intra16_right_column[21]`, 2.440 ns skew without derates, 2.802 ns path skew, over 31,019 sinks: all misses; on its tree database with placement parasitics it read 3.920, 0.390 and 1.620 ns (flow-36), so the detoured routes of the neighbor manager add about 2 ns; pclk 1.239 ns and 0.021 ns pass. flow-28's base: 4.228, 0.876 and 1.090 ns; three trees missed the insertion delay with placement parasitics at the tree stage (cts-05 to cts-07, best 3.951 ns) | `make check-clock-tree` on the final databases of flow-38 and flow-37; flow-36, d7b96e9; flow-28, dd2557a; cts-05 to cts-07 |
-| Global routing | no overflow on met1 to met4 | present base: 92 overflow units (met1 28, met2 5, met3 58, met4 1), one to four at each of 71 gcells, nearly all on neighbor-manager nets: a miss (flow-36, `GRT_ALLOW_CONGESTION = 1` since 60f2eca). 74 of them lie in the four gcell columns that hold a met4 strap in that area; global routing of the same tree database without the middle of the channel strap at 570.32 um gives 60 units, 25 of them still in that strap's column (flow-39, `flow/probes/strap_grt.tcl`). After detailed routing, 244 signal nets run more than 2.5 times their half-perimeter (87 in `u_nbr`, worst 5,023 um for 921 um), by a script that was not committed (flow-37). flow-28's base: no overflow (flow-27, flow-29) | flow-36, d7b96e9 and 60f2eca; flow-37; flow-39, a3bf76c; flow-27, 4cf00f5; flow-29 |
+| Global routing | no overflow on met1 to met4 | flow at this commit: no overflow (flow-40), as with flow-28's spare groups on the same RTL (flow-41). a3bf76c's base: 92 overflow units (met1 28, met2 5, met3 58, met4 1), one to four at each of 71 gcells, nearly all on neighbor-manager nets: a miss (flow-36, `GRT_ALLOW_CONGESTION = 1` since 60f2eca). 74 of them lie in the four gcell columns that hold a met4 strap in that area; global routing of the same tree database without the middle of the channel strap at 570.32 um gives 60 units, 25 of them still in that strap's column (flow-39, `flow/probes/strap_grt.tcl`). After detailed routing, 244 signal nets run more than 2.5 times their half-perimeter (87 in `u_nbr`, worst 5,023 um for 921 um), by a script that was not committed (flow-37). flow-28's base: no overflow (flow-27, flow-29) | flow-40 and flow-41; flow-36, d7b96e9 and 60f2eca; flow-37; flow-39, a3bf76c; flow-27, 4cf00f5; flow-29 |
 | Respin | at most 30 gates by ECO, proved against the patched RTL, no change through li1 | present base (whole sign-off, eco-12, on eco-11's layout): 25 cells changed and 15 spares used, no cell added, removed, moved or resized; equiv 6 of 6, rtl 7 of 7, gatesim, crossings, LVS and DRC pass; slack and clock misses as the base's (setup -0.437 ns on one endpoint, hold met); li1 changes on 58 nets in the frozen check and 3 li1 polygons in the layer comparison, 170 antenna nets (the base's 166 and four ECO 2 nets), 581 slew pins at the slow corner (the base's 566 and 15 ECO 2 pins) and 273.3 fF on `spare_flop_1441_sdfrtp_1/Q` are misses. flow-37's base: the same misses with that base's figures (eco-10). flow-28's base: 47 nets and 9 polygons in li1, 21 antenna nets | `make eco-signoff`, eco-12, a3bf76c; eco-11, 15570e7; eco-10, 5806d5a; eco-07, 6f119b1 |
 | Detailed routing | no router marker, no antenna violation | present base: the routing stage converges to no router violation in 93 minutes and its antenna round (3,825 diodes) leaves 151 antenna nets of 1,445 (flow-36); the repair stage routes its 982 changed nets to no violation and now ends there, since its first antenna round (973 diodes) had 74 violations left after 11 iterations, the last 17 minutes on one thread; the last repair round (`route_eco`) routes its changed nets to no violation (flow-38); sign-off reads 166 nets over the antenna ratio (a miss), and its routing group finds no broken rule (6 items pass) (flow-39, as on flow-37). flow-28's base: 19 antenna nets after the repair stage's two rounds | flow-36, d7b96e9 and 60f2eca; `make signoff`, flow-39 and flow-37; flow-38; flow-28, dd2557a |
 | Core clock at ss, 1.60 V, 100 C | 12.345 ns | present base: missed by 0.437 ns on 1 endpoint in `u_nbr` at sign-off's slow corner (`make signoff`, flow-39, as `signoff run --only` read it in flow-38); at the stages: -0.282 ns after placement repair (flow-35) and after the tree, -0.572 ns with global-routing parasitics (flow-36), -1.970 ns on the routed database, -1.087 ns after its repair without buffering, -0.671 ns after the repair's routing (flow-37, as sign-off read it there), -0.437 ns after `route_eco` (flow-38). flow-28's base met it: +0.245 ns | `make signoff`, flow-39 and flow-37; `signoff run --only`, flow-38; flow-35, bb59caf; flow-36, d7b96e9; flow-28, dd2557a |
@@ -74,7 +74,7 @@ Open items stand in `signoff/pending`.
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | test inputs and expected outputs written by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and the project's own Tcl stages; `flow/probes/` holds probes on the flow's databases that no stage or CI runs (`make -f flow/probes/probe.mk strap-grt PROBE_CUT=1 PROBE_OUT=folder`; run flow-39 ran `strap_grt.tcl` through a make file that was not committed, and `probe.mk` was written after it and has not been run on a tree database) |
+| `flow/` | ORFS synthesis settings and the project's own Tcl stages; `flow/probes/` holds probes on the flow's databases that no stage or CI runs: global routing of the placed database (`make -f flow/probes/probe.mk place-grt`, runs flow-40 and flow-41) and of the tree database with or without the middle of a channel strap (`strap-grt PROBE_CUT=1`; run flow-39 ran `strap_grt.tcl` through a make file that was not committed, and this target has not been run on a tree database) |
 | `scripts/` | the project's own checks: floorplan, kept constants, scan shift and four-state reset simulation, utilization and outline, spares, clock tree and idle power, SRAM derates and the base-layer comparison |
 | `eco/` | the respin's changes as patches to the sources, and the make targets that apply them to a copy |
 | `signoff/` | the sign-off configuration, its locked limits and the open items |
@@ -101,7 +101,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
     make eco-gds ECO="1 2"      # the respin's GDS
     make eco-signoff ECO="1 2"  # sign-off of the respin from the patched copy
 
-A rebuild from an empty build folder of the present base took, at 12 threads (14 in the routing stages): synthesis 8 minutes, floorplan to grid under 1, placement 28, repair 88 (run flow-35), clock tree 46, global routing 48 and detailed routing 181 with its antenna round (run flow-36), the repair on the routed database about 60 without antenna rounds (48 to its routing, whose closing steps then took 11), `route_eco` 52 (run flow-38), fill 4 and the GDS 1 (runs flow-37 and flow-38). `signoff run` with `--record` took 3 h 54 min beside the respin's sign-off, 14,033 s of it in drc (run flow-39; drc alone took 2 h 25 min on flow-37's GDS), and the project's checks followed it in about 20 minutes; the respin's `make eco-signoff` took 3 h 19 min beside it (run eco-12). So `make signoff` from an empty build folder takes about 11 hours: it does not fit the five hours planned, nor one eight-hour session. Synthesis through detailed routing (about 6 h 40 min) can run in one session and the repair stages and sign-off (about 4 h 30 min) in the next, since each stage reruns only when its inputs change. On flow-28's base, which had no spare flop lattice, the same took 3 h 10 min from the routed database.
+With the spare groups fixed before global placement, synthesis took 4 minutes, placement 13, repair 36, the clock tree 16 and global routing 13 at 12 threads (run flow-40). A rebuild from an empty build folder of a3bf76c's base took, at 12 threads (14 in the routing stages): synthesis 8 minutes, floorplan to grid under 1, placement 28, repair 88 (run flow-35), clock tree 46, global routing 48 and detailed routing 181 with its antenna round (run flow-36), the repair on the routed database about 60 without antenna rounds (48 to its routing, whose closing steps then took 11), `route_eco` 52 (run flow-38), fill 4 and the GDS 1 (runs flow-37 and flow-38). `signoff run` with `--record` took 3 h 54 min beside the respin's sign-off, 14,033 s of it in drc (run flow-39; drc alone took 2 h 25 min on flow-37's GDS), and the project's checks followed it in about 20 minutes; the respin's `make eco-signoff` took 3 h 19 min beside it (run eco-12). So `make signoff` from an empty build folder takes about 11 hours: it does not fit the five hours planned, nor one eight-hour session. Synthesis through detailed routing (about 6 h 40 min) can run in one session and the repair stages and sign-off (about 4 h 30 min) in the next, since each stage reruns only when its inputs change. On flow-28's base, which had no spare flop lattice, the same took 3 h 10 min from the routed database.
 
 Each flow stage saves a database in `build/flow/results` and reruns only when the checksum of its inputs changes. The project's own checks are described in `scripts/README.rst` and can be run one by one (`make scan-sim`, `reset-sim`, `check-utilization`, `check-spares`, `check-clock-tree`, `check-idle-power`).
 
