@@ -63,7 +63,7 @@ Spare area                                 6.78% placed,   8.11% placed,        
 
 ``make check-spares`` passed on the placed and on the globally routed database (45.4 and 46.4 um from a spare gate). ``make check-clock-tree`` fails on the tree database, as on every earlier base: 3.858 ns against 3.5 ns and a path skew of 0.891 ns against 0.6 ns. A global-routing probe on the placed database (``make -f flow/probes/probe.mk place-grt``, 4 threads) also found no overflow (met1 55.4%, met2 46.0%, met3 42.3%), as it did for flow-41's placement. Run flow-41 laid flow-28's spare groups out on the same RTL beside this run, as the layout that would list the 60 um target as a miss.
 
-Detailed routing with ``flow/drt.tcl``'s antenna round taking the spacing rules off (run flow-41) was started on this run's global routing.
+Detailed routing at 14 threads, with ``flow/drt.tcl``'s antenna round taking the spacing rules off (run flow-41), reached no router violation in 65 minutes (155,955 violations after the first pass, 88,544 after the first optimization iteration), and the stage kept that routing (``5_2_route_first.odb``). Its antenna check found 1,459 nets over the ratio, and the round put in 3,795 diodes without a stop in its global routing. The router then went from 73,599 violations to 78 after ten iterations, and the eleventh had run for more than ten minutes when this record was written, so the stage had not ended. A clean clone of 6219523 passed ``.ci/run`` with an empty HOME in 4,093 s, at low priority beside the router.
 
 Not done
 --------

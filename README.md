@@ -6,7 +6,7 @@
 
 The picture shows the final GDS of run flow-37 (`flow/layout_image.py`): the north and south SRAM rows with their keep-out rings, the levels column at the east end, and the routed spine between them.
 
-The design is not signed off. The RTL at this commit arms each transfer receiver only once its request synchronizer holds a sampled request (run rtl-16), and the placement stage fixes the spare groups, a scan flop in each, on a 50 um lattice before global placement instead of dropping them on the placed logic (run flow-40). That layout has been built to global routing only: no overflow, every cell within 55.0 um of a spare flop, setup met at every endpoint but one flow-only `scan_en` path, and hold -0.148 ns at the fast corner before the repair on the routed database (flow-40). Its routing, repair, sign-off and respin have not been run. Every other layout and sign-off figure below is of the base at commit a3bf76c, whose receivers took the synchronizer's reset value for a low request and whose spare groups were dropped on the placed logic on a 45 um lattice. That base, with `STATUS.BUSY` held through the hand-off to the drains (run rtl-14) and a scan flop in every spare group on a 45 um lattice (runs flow-31 to flow-34), was laid out in runs flow-35 to flow-38. Global routing left 92 overflow units in the neighbor manager (flow-36), and 244 signal nets were routed more than 2.5 times their half-perimeter, 87 of them in `u_nbr` (flow-37). On the routed database the repair stage's setup repair stopped with RSZ-0074 whenever it could buffer or remove buffers, so it resizes, swaps pins and clones only (`ROUTE_SETUP_SKIP`); its first antenna round still had 74 router violations after 11 iterations, so the stage ends with its routing (`ROUTE_REPAIR_ANTENNA_ROUNDS = 0`). The last repair round (`route_eco`, run flow-38) then resizes, swaps pins and adds hold delay cells, and routes the changed nets: setup went from -0.671 to -0.437 ns and hold at the fast corner from -0.125 to +0.111 ns in the flow's extraction.
+The design is not signed off. The RTL at this commit arms each transfer receiver only once its request synchronizer holds a sampled request (run rtl-16), and the placement stage fixes the spare groups, a scan flop in each, on a 50 um lattice before global placement instead of dropping them on the placed logic (run flow-40). That layout has been built through global routing, and its detailed routing reached no router violation before its antenna round, which had not ended when this commit landed (flow-40). At global routing it has no overflow, every cell within 55.0 um of a spare flop, setup met at every endpoint but one flow-only `scan_en` path, and hold -0.148 ns at the fast corner before the repair on the routed database (flow-40). Its routing, repair, sign-off and respin have not been run, and the respin's layout script (`eco/eco2_layout.tcl`) names cells and nets of a3bf76c's base, on which it runs. Every other layout and sign-off figure below is of the base at commit a3bf76c, whose receivers took the synchronizer's reset value for a low request and whose spare groups were dropped on the placed logic on a 45 um lattice. That base, with `STATUS.BUSY` held through the hand-off to the drains (run rtl-14) and a scan flop in every spare group on a 45 um lattice (runs flow-31 to flow-34), was laid out in runs flow-35 to flow-38. Global routing left 92 overflow units in the neighbor manager (flow-36), and 244 signal nets were routed more than 2.5 times their half-perimeter, 87 of them in `u_nbr` (flow-37). On the routed database the repair stage's setup repair stopped with RSZ-0074 whenever it could buffer or remove buffers, so it resizes, swaps pins and clones only (`ROUTE_SETUP_SKIP`); its first antenna round still had 74 router violations after 11 iterations, so the stage ends with its routing (`ROUTE_REPAIR_ANTENNA_ROUNDS = 0`). The last repair round (`route_eco`, run flow-38) then resizes, swaps pins and adds hold delay cells, and routes the changed nets: setup went from -0.671 to -0.437 ns and hold at the fast corner from -0.125 to +0.111 ns in the flow's extraction.
 
 The base at a3bf76c has had its whole sign-off (run flow-39, `make signoff SIGNOFF_FLAGS=--record`): SIGNOFF OPEN, not signed off. 25 groups pass, among them lock, bench, equiv, rtl, gatesim, crossings, lvs, drc, ir and routing. Four are open in `signoff/pending`: slack (setup -0.437 ns on one endpoint, `u_nbr/u_edge8/edge8_samples[20]`, behind a detoured net; hold met at every corner in both modes, least +0.008 ns), electrical (slew over 0.75 ns on 566 pins at the slow corner), antenna (166 nets) and clocks (`spare_flop_46` 1.960 ns from the port registers' mean). Scan shift, four-state reset, utilization and outline, spares (every cell within 52.0 um of a spare flop and 39.6 um of a spare gate, 6.08% of the cell area) and idle power pass; the clock tree misses (clk 5.875 ns insertion). The overflow behind these misses is not the power grid alone: global routing of the tree database without the middle of the channel strap at 570.32 um gives 60 overflow units against 92, with 25 still in that strap's column (flow-39, `flow/probes/`).
 
@@ -111,4 +111,4 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the model's self-tests, `signoff run signoff/imd_engine.toml --only lock,design,bench,coverage,mutants`, the design and bench groups at `LANES` 16 (`make lanes16-bench`) and on each fault in `tb/faults` (`make lanes16-fault`), the flow through stitched, legalized global placement with its checks (no illegal SRAM, no unconnected supply, no unconstrained endpoint, no constraint that matches nothing), the comparison of the sign-off's supply feed points with the power grid, the kept-constant check, the floorplan check and `signoff run --early` on the placed database. Coverage is part of the function checks, so it runs in CI from the RTL freeze on. The function checks and the `LANES` 16 runs run beside the flow, which uses 12 threads. A run from a clean checkout of commit 7705d79 with an empty HOME took 28 minutes, beside a routing run of the flow; one of commit bb59caf, whose placement takes twice as long with the spare flops, took 50 minutes at low priority beside the flow (run flow-35); one of commit f2ad640, with the `LANES` 16 runs, took 26 minutes with an empty HOME and nothing beside it (run rtl-15).
+It runs the model's self-tests, `signoff run signoff/imd_engine.toml --only lock,design,bench,coverage,mutants`, the design and bench groups at `LANES` 16 (`make lanes16-bench`) and on each fault in `tb/faults` (`make lanes16-fault`), the flow through stitched, legalized global placement with its checks (no illegal SRAM, no unconnected supply, no unconstrained endpoint, no constraint that matches nothing), the comparison of the sign-off's supply feed points with the power grid, the kept-constant check, the floorplan check and `signoff run --early` on the placed database. Coverage is part of the function checks, so it runs in CI from the RTL freeze on. The function checks and the `LANES` 16 runs run beside the flow, which uses 12 threads. A run from a clean checkout of commit 7705d79 with an empty HOME took 28 minutes, beside a routing run of the flow; one of commit bb59caf, whose placement takes twice as long with the spare flops, took 50 minutes at low priority beside the flow (run flow-35); one of commit f2ad640, with the `LANES` 16 runs, took 26 minutes with an empty HOME and nothing beside it (run rtl-15); one of commit 6219523, with the spare groups fixed before placement, took 68 minutes at low priority beside the detailed router at 14 threads (run flow-40).
