@@ -168,7 +168,7 @@ A write to ``ID`` or ``STATUS`` is ignored and completes without error. An acces
 Configuration and status transfers
 ----------------------------------
 
-The APB side sends ``CTRL`` to the core over and over, each time by a four-phase handshake: it loads a payload register from ``CTRL`` in the cycle that raises its request, waits for the synchronized acknowledge, drops the request, and waits for the acknowledge to fall. The core copies the payload when it sees the synchronized request rise. A written ``CTRL`` value reaches the core's copy at most 14 ``pclk`` cycles plus 9 ``clk`` cycles after the end of the write's access cycle. If a core reset falls inside that time, the same bound counts from the later of the end of the access cycle and the release of the core's reset synchronizer. ``T8X8_EN`` takes effect at the next pair that starts after that, and ``ENABLE`` at the next header (see Source stream). A pair starts when the engine begins to process it, not when its header is accepted.
+The APB side sends ``CTRL`` to the core over and over, each time by a four-phase handshake: it loads a payload register from ``CTRL`` in the cycle that raises its request, waits for the synchronized acknowledge, drops the request, and waits for the acknowledge to fall. The core copies the payload when it sees the synchronized request rise. A written ``CTRL`` value reaches the core's copy at most 14 ``pclk`` cycles plus 9 ``clk`` cycles after the end of the write's access cycle. If a core reset falls inside that time, the same bound counts from the later of the end of the access cycle and the release of the core's reset synchronizer. ``T8X8_EN`` takes effect at the next pair that starts after that, and ``ENABLE`` at the next header (see Source stream); ``src_ready`` at a header follows a change of the core's copy two ``clk`` cycles later. A pair starts when the engine begins to process it, not when its header is accepted.
 
 Status flows the other way in the same manner, with the core as sender.
 
