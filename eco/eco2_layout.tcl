@@ -1,14 +1,15 @@
 # ECO 2: CTRL.FRAME_FORCE from spare cells
 
-# The anchors are synthesis nets of the base layout. Each is checked against the pin that the
-# patch needs before anything is connected, so a layout whose repair rebuffered one stops here.
-eco_expect u_apb/_606_ A u_apb/_300_
-eco_expect u_apb/_606_ B u_apb/ctrl_enable
-eco_expect u_apb/_441_ B u_apb/ctrl_enable
-eco_expect u_apb/_441_ C u_apb/_197_
+# The anchors are synthesis nets of the base layout, as synthesis names them from the RTL of
+# commit b271eda on. Each is checked against the pin that the patch needs before anything is
+# connected, so a layout whose repair rebuffered one stops here.
+eco_expect u_apb/_607_ A u_apb/_300_
+eco_expect u_apb/_607_ B u_apb/ctrl_enable
+eco_expect u_apb/_442_ B u_apb/ctrl_enable
+eco_expect u_apb/_442_ C u_apb/_196_
 eco_expect {u_apb/cfg_payload\[0\]$_DFFE_PP_} DE u_apb/cfg_send
-eco_expect u_core_link/_64_ A u_core_link/_28_
-eco_expect u_core_link/_64_ B cfg_enable
+eco_expect u_core_link/_65_ A u_core_link/_28_
+eco_expect u_core_link/_65_ B cfg_enable
 # In u_seq, t8x8_enable loads from nand(nand(_2370_, t8x8_enable), nand(_2373_, cfg_t8x8)), where
 # _2373_ is the pair-start load and _2370_ its inverse (synthesis at commit a43c095 and later).
 eco_expect u_seq/_5585_ A u_seq/_2373_
@@ -172,10 +173,10 @@ eco_connect spare_apb_0_sdfrtp_1 D $ctrl_next
 eco_connect spare_apb_0_sdfrtp_1 RESET_B $apb_reset
 
 # Add the bit to the CTRL read term of PRDATA[1]
-# The CTRL word decode _197_ needs no address-known term, because the a21oi's B1 carries it.
+# The CTRL word decode _196_ needs no address-known term, because the a21oi's B1 carries it.
 eco_connect spare_apb_0_inv_2 A $status_term
 eco_connect spare_apb_0_inv_2 Y $status_term_high
-eco_connect spare_apb_0_a21oi_2 A1 [eco_net u_apb/_197_]
+eco_connect spare_apb_0_a21oi_2 A1 [eco_net u_apb/_196_]
 eco_connect spare_apb_0_a21oi_2 A2 $ctrl_frame_force
 eco_connect spare_apb_0_a21oi_2 B1 $status_term_high
 eco_connect spare_apb_0_a21oi_2 Y $status_ctrl_term
@@ -316,3 +317,8 @@ eco_connect spare_seq_1_mux2_1 A0 $decide
 eco_connect spare_seq_1_mux2_1 S $frame_force
 eco_connect spare_seq_1_mux2_1 X $decide_gated
 puts "eco2: [llength $readers] u_seq pins moved from decide_field to [$decide_gated getName]"
+
+# The sequencer copy's flop stands by t8x8_enable and the decision mux by its unit group's
+# centre, 1.3 mm apart on the placed base of run flow-42; on a3bf76c's base the flop alone drove
+# that way, 273 fF at the slow corner (run eco-12).
+eco2_repeat $frame_force spare_seq_1_mux2_1 S frame_force
