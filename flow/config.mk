@@ -113,8 +113,12 @@ export GRT_CONGESTION_ITERATIONS = 50
 # in the gcell column at x = 565.8 um, so the stage again ends with the overflow reported and the
 # detailed router resolves it. The no-overflow target is listed as missed.
 export GRT_ALLOW_CONGESTION = 1
-# Antenna diodes at global routing (0: layer jumpers only)
-export GRT_ANTENNA_DIODES = 0
+# Antenna diodes at global routing (0: layer jumpers only). With jumpers alone, the routing stage's
+# antenna round on the base with spare groups fixed before placement found 1,459 nets, put 3,795
+# diodes in and was still rerouting after ten iterations (run flow-40); with diodes here, five
+# rounds put 9,131 diodes in, legalized, and left 57 nets over the ratio with its 30% margin at
+# global routing (run flow-42).
+export GRT_ANTENNA_DIODES = 1
 # Gate area given to each SRAM input, which its LEF leaves out
 export SRAM_GATE_AREA = 0.06
 # Detailed routing runs on more threads than the other stages, pinned for repeatable results.

@@ -52,8 +52,8 @@ global_route {*}$route_args
 # Repair antennas
 estimate_parasitics -global_routing
 report_stage grt_before_antennas
-# Diodes are left to a later pass. Their legalization inside repair_antennas failed on 70 diodes
-# (DPL-0036) with a search that it does not let the flow widen.
+# With GRT_ANTENNA_DIODES at 0 only layer jumpers go in here, and the routing stage's antenna
+# round puts the diodes in.
 if {$::env(GRT_ANTENNA_DIODES)} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 } else {
