@@ -22,11 +22,24 @@ eco_expect u_seq/_5586_ Y [[eco_pin_net {u_seq/t8x8_enable$_DFFE_PN0P_} D] getNa
 
 # Find the read term of PRDATA bit 1
 # Its a21oi gives ~((scratch_n & status_n) | read_off), with active-low hit terms on A1 and A2.
-set read_gate NULL
-foreach iterm [[eco_pin_net {u_apb/apb_prdata\[1\]$_DFF_PN0_} D] getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set read_gate [$iterm getInst]
+# The trace passes the buffers and delay cells that the repair stages put before the flop (a
+# wire buffer, clkbuf_2, on the base of run flow-42).
+proc eco2_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
     }
+    return NULL
+}
+set read_gate [eco2_driver [eco_pin_net {u_apb/apb_prdata\[1\]$_DFF_PN0_} D]]
+for {set depth 0} {$depth < 8 && $read_gate ne "NULL"
+                   && [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[0-9a-z]*_[0-9]+$} [[$read_gate getMaster] getName]]} {incr depth} {
+    puts "eco2: PRDATA bit 1 passes [$read_gate getName] ([[$read_gate getMaster] getName])"
+    set read_gate [eco2_driver [[$read_gate findITerm A] getNet]]
+}
+if {$read_gate eq "NULL"} {
+    error "eco2: PRDATA bit 1 has no driver"
 }
 if {![string match sky130_fd_sc_hd__a21oi_* [[$read_gate getMaster] getName]]} {
     error "eco2: PRDATA bit 1 comes from [[$read_gate getMaster] getName], not an a21oi"
