@@ -67,7 +67,7 @@ Layout picture: ``runs/imd_engine_routed.png``, made by ``make flow-picture`` fr
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` from 17:39, on the build folder above (every stage sum equal, no stage ran again). For its first 35 minutes the respin's layout (below) ran beside it. Groups as they ended:
+``make signoff SIGNOFF_FLAGS=--record`` from 17:39, on the build folder above (every stage sum equal, no stage ran again). For its first 35 minutes the respin's layout (below) ran beside it. ``signoff run`` took 73 minutes, drc ending after 71. Verdict: SIGNOFF FAIL, 23 groups passed; failed rtl, drc and slack; open antenna, clocks and electrical. Groups as they ended:
 
 ===========================  ===================================================================
 Group                        Result
@@ -95,9 +95,10 @@ antenna                      OPEN: 37 nets, worst ``u_nbr/phase_above[159]`` on 
                              against 400; 22 of them into the SRAM wrappers
 clocks                       OPEN: ``spare_flop_1638_sdfrtp_1`` 0.622 ns after the mean of the
                              615 port registers at slow in func (5 over 0.5 ns); shift passes
-macros, routing, ir,          not ended when this record was written
-drc, exceptions, levels,
-goals, faults, record
+routing, macros, ir, goals   PASS (routing 6 of 6, macros 11 of 11, ir 2 of 2, goals 2 of 2)
+drc                          FAIL: 1 npc.2 marker (npc spacing under 0.27 um), edge pair at
+                             x = 638.225 and 638.48 um, y = 937.495 to 937.634 um (below)
+levels, faults, record       N/A; record wrote 20 figures to ``runs/signoff.csv``
 ===========================  ===================================================================
 
 The project's checks, run by hand with the sign-off's slow-corner parasitics once its parasitics group had ended (the same commands that ``make signoff`` runs after ``signoff run``):
@@ -108,6 +109,8 @@ The project's checks, run by hand with the sign-off's slow-corner parasitics onc
 - ``check-idle-power``: PASS, 12.5% (34.566 of 277.537 mW).
 - ``scan-sim``: PASS, 9 chains (3,830 to 3,831 and 119 flops).
 - ``reset-sim``: PASS (above).
+
+The drc marker lies between ``u_nbr/u_search_edge/_7213__8199``, a tie cell (``conb_1``) that the repair's ``repair_tie_fanout`` added, and ``u_nbr/u_search_edge/_7212_`` (``o21ai_0``) to its right, in a flipped row. On the tree database a free site stood between them (tie at 637.56 um, the gate at 639.40 um), as the tie cells' placement padding asks; on the global-routing database they abut (637.10 and 638.48 um), with ``ANTENNA_2279`` beside the gate. The legalization inside ``repair_antennas`` at global routing, which puts diodes in since 49fca96, runs without that padding. The marker's two edges are 0.255 um apart, at the boundary between the two cells; the kit's deck finds no other marker.
 
 Against the earlier bases:
 
@@ -138,6 +141,7 @@ Respin on this base
 Not done
 --------
 
-- The rtl group on this layout, and the drc group if it had not ended when this was landed.
+- The rtl group on this layout (run again alone with ``signoff run --only rtl --out build/signoff/rtl42`` from 19:04, not ended when this record was written).
+- The drc marker: the padding that the tie cells keep, set in the global-routing stage before its diodes go in, then the stages after it and sign-off again.
 - The respin's routing, GDS and sign-off on this base.
 - Antenna rounds in the repair stages, and the slew on the long nets with diodes.

@@ -6,19 +6,19 @@ imd_engine,bench_idle_start_ns,453761
 imd_engine,bench_load_end_ns,436599
 imd_engine,bench_load_start_ns,91927
 imd_engine,bench_pair_cycles,3490
-imd_engine,cell_area_um2,2.88767e+06
+imd_engine,cell_area_um2,2.85911e+06
 imd_engine,core_area_um2,8.70384e+06
 imd_engine,die_area_um2,9.47562e+06
-imd_engine,excepted_endpoints,5006
+imd_engine,excepted_endpoints,5038
 imd_engine,exceptions,9
-imd_engine,hold_slack_ns,0.008014
+imd_engine,hold_slack_ns,0.120052
 imd_engine,max_delays_ns,12.345
 imd_engine,period_ns,12.345
-imd_engine,power_mw,317.542
-imd_engine,setup_slack_ns,-0.436787
-imd_engine,synth_cells,219362
-imd_engine,timed_endpoints,187398
-imd_engine,wire_length_um,1.61697e+07
+imd_engine,power_mw,313.965
+imd_engine,setup_slack_ns,0.186146
+imd_engine,synth_cells,219443
+imd_engine,timed_endpoints,186162
+imd_engine,wire_length_um,1.55683e+07
 imd_engine_eco,bench_busy_pairs,80
 imd_engine_eco,bench_busy_reads,95150
 imd_engine_eco,bench_idle_end_ns,493265

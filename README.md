@@ -6,7 +6,7 @@
 
 The picture shows the final GDS of run flow-42 (`flow/layout_image.py`): the north and south SRAM rows with their keep-out rings, the levels column at the east end, and the routed spine between them.
 
-The design is not signed off. The base at this commit is the RTL that arms each transfer receiver only once its request synchronizer holds a sampled request (run rtl-16), laid out with the spare groups, a scan flop in each, fixed on a 50 um lattice before global placement and with antenna diodes put in at global routing (run flow-42, from an empty build folder with the flow files of 49fca96). Global routing leaves no overflow, the router reaches no violation, and every cell of the final database is within 55.0 um of a spare flop and 47.2 um of a spare gate. Its whole sign-off (`make signoff SIGNOFF_FLAGS=--record`, flow-42) met the core clock in every mode and corner: setup +0.186 ns at the slow corner in func (`u_pred/u_recon_lanes/command1[22]` to `operands2[40]`), hold +0.120 ns at fast. Its electrical (392 slew pins at the slow corner, 271 of them antenna diode pins), antenna (37 nets) and clocks (`spare_flop_1638` 0.622 ns from the port registers' mean) groups are open in `signoff/pending`, and each of those figures and the clock tree (4.444 ns insertion, 1.120 ns skew, 1.388 ns path skew) is worse than flow-28's base (131 pins, 19 nets, 0.576 ns; 4.228, 0.876 and 1.090 ns) though far better than a3bf76c's. Its rtl group did not run: its Yosys read was stopped by the machine's out-of-memory killer while the respin's layout ran beside the sign-off, and it has not been run again. Its slack group failed only on the pending row of a3bf76c's setup miss, since removed. Its macros, routing, ir, drc, exceptions, levels, goals, faults and record groups had not ended when this commit landed, so the run's verdict is not known.
+The design is not signed off. The base at this commit is the RTL that arms each transfer receiver only once its request synchronizer holds a sampled request (run rtl-16), laid out with the spare groups, a scan flop in each, fixed on a 50 um lattice before global placement and with antenna diodes put in at global routing (run flow-42, from an empty build folder with the flow files of 49fca96). Global routing leaves no overflow, the router reaches no violation, and every cell of the final database is within 55.0 um of a spare flop and 47.2 um of a spare gate. Its whole sign-off (`make signoff SIGNOFF_FLAGS=--record`, flow-42) met the core clock in every mode and corner: setup +0.186 ns at the slow corner in func (`u_pred/u_recon_lanes/command1[22]` to `operands2[40]`), hold +0.120 ns at fast. Its electrical (392 slew pins at the slow corner, 271 of them antenna diode pins), antenna (37 nets) and clocks (`spare_flop_1638` 0.622 ns from the port registers' mean) groups are open in `signoff/pending`, and each of those figures and the clock tree (4.444 ns insertion, 1.120 ns skew, 1.388 ns path skew) is worse than flow-28's base (131 pins, 19 nets, 0.576 ns; 4.228, 0.876 and 1.090 ns) though far better than a3bf76c's. The run's verdict is SIGNOFF FAIL, with 23 groups passed, among them bench, equiv, gatesim, crossings, lvs, routing, ir and goals, and three failed. drc finds one npc.2 marker, where a tie cell abuts an `o21ai_0`: the diode legalization at global routing closed the free site that the tie cells' padding keeps, and that marker is now a pending row (`imd_engine:drc`), its fix not yet run. rtl did not run: its Yosys read was stopped by the machine's out-of-memory killer while the respin's layout ran beside the sign-off. slack failed only on the pending row of a3bf76c's setup miss, since removed. It was run again alone (`signoff run --only rtl`) after the sign-off, and had not ended when this commit landed.
 
 The last layout signed off as a whole before this one is the base at a3bf76c (run flow-39, SIGNOFF OPEN): its receivers take the synchronizer's reset value for a low request, so after a core reset that cuts a `CTRL` transfer its core copies the value from before the write, and its spare groups were dropped on the placed logic on a 45 um lattice. It missed setup by 0.437 ns behind the neighbor manager's detoured nets, with 566 slew pins, 166 antenna nets and 92 global-routing overflow units. Its GDS is not the one that this commit builds.
 
@@ -52,7 +52,7 @@ Changes since the freeze:
 | Equivalence with the RTL | the final netlist matches the RTL | synthesized netlist: every register paired, 208 of 88,245 compare points resting on 20,000 random cycles | `signoff --only rtl` on the synthesis of a98a81b (rtl-13) |
 | Static IR drop | 3% (the grid is sized for 1.5%) | 0.90% on VDD, 0.93% on VSS with the 300 um met4 pitch (OpenROAD's analysis on flow-16's tree database); sign-off read 0.76% on flow-12's GDS with the old grid | flow-17 |
 | Sign-off timing and electrical | no negative slack in either mode at any corner; Liberty's and the constraints' limits | setup +0.186 ns at slow in func, +3.381 ns at typical; hold +0.120 ns at fast, +0.226 ns at typical and +0.481 ns at slow, in both modes: passes (the slack group failed only on a3bf76c's stale pending row); slew over 0.75 ns on 392 pins at the slow corner (worst `u_lvl_buf/g_queue[0].g_entry[2].stored_address[1]` D at 1.359 ns; 271 of them antenna diode pins) and 30 at typical, none at fast, a miss; no capacitance or fanout miss; `spare_flop_1638` arrives 0.622 ns after the mean of the port registers in func (at most 0.5 ns; 5 of 615 over), a miss; shift passes. a3bf76c's base: -0.437 ns, 566 slew pins, 1.960 ns. flow-28's base: +0.245 and +0.088 ns, 131 slew pins, `spare_flop_0` 0.576 ns | `make signoff`, flow-42; flow-39; flow-28, dd2557a |
-| LVS, DRC | no short, open or misplaced pin; the kit's decks clean | lvs passes (11 items), drc had not ended when this commit landed (flow-42). a3bf76c's base and the respin on it: both pass (flow-39, eco-12). flow-28's base: both passed | `make signoff`, flow-42; flow-39; `make eco-signoff`, eco-12; flow-28, dd2557a |
+| LVS, DRC | no short, open or misplaced pin; the kit's decks clean | lvs passes (11 items); drc finds 1 npc.2 marker between a tie cell and the `o21ai_0` beside it, a miss (listed in `signoff/pending`), every other rule passes (flow-42). a3bf76c's base and the respin on it: both pass (flow-39, eco-12). flow-28's base: both passed | `make signoff`, flow-42; flow-39; `make eco-signoff`, eco-12; flow-28, dd2557a |
 
 Open items stand in `signoff/pending`.
 
@@ -101,7 +101,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
     make eco-gds ECO="1 2"      # the respin's GDS
     make eco-signoff ECO="1 2"  # sign-off of the respin from the patched copy
 
-From an empty build folder at 12 threads (14 in the routing stages), run flow-42 took: synthesis 4.5 minutes, floorplan to grid under 1, placement 14.5, repair 30, the clock tree 13, global routing 11 with its five diode rounds, detailed routing 60 with its antenna round, the repair on the routed database 23, `route_eco` 20, fill 2 and the GDS under 1, so about 3 hours to GDS. On a3bf76c's base, without diodes at global routing, detailed routing took 181 minutes (run flow-36), and `signoff run` with `--record` took 3 h 54 min beside the respin's sign-off, 14,033 s of it in drc (run flow-39; drc alone took 2 h 25 min on flow-37's GDS); the respin's `make eco-signoff` took 3 h 19 min beside it (run eco-12). The base's flow and sign-off and the respin's layout and sign-off do not all fit one eight-hour session; each stage reruns only when its inputs change, so they can span sessions that keep the build folder.
+From an empty build folder at 12 threads (14 in the routing stages), run flow-42 took: synthesis 4.5 minutes, floorplan to grid under 1, placement 14.5, repair 30, the clock tree 13, global routing 11 with its five diode rounds, detailed routing 60 with its antenna round, the repair on the routed database 23, `route_eco` 20, fill 2 and the GDS under 1, so about 3 hours to GDS. `signoff run` with `--record` then took 73 minutes (drc ended after 71), the respin's layout beside it for its first 35, and the project's checks followed it. On a3bf76c's base, without diodes at global routing, detailed routing took 181 minutes (run flow-36), and `signoff run` with `--record` took 3 h 54 min beside the respin's sign-off, 14,033 s of it in drc (run flow-39; drc alone took 2 h 25 min on flow-37's GDS); the respin's `make eco-signoff` took 3 h 19 min beside it (run eco-12). The base's flow and sign-off and the respin's layout and sign-off do not all fit one eight-hour session; each stage reruns only when its inputs change, so they can span sessions that keep the build folder.
 
 Each flow stage saves a database in `build/flow/results` and reruns only when the checksum of its inputs changes. The project's own checks are described in `scripts/README.rst` and can be run one by one (`make scan-sim`, `reset-sim`, `check-utilization`, `check-spares`, `check-clock-tree`, `check-idle-power`).
 
