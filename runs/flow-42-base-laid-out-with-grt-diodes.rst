@@ -81,7 +81,10 @@ sdc, constrained, grid
 rtl                          ERROR, not judged: the Yosys read of the RTL (``read_slang``) was
                              killed by the kernel's out-of-memory killer (19.5 GB resident, with
                              the sign-off's own process at 16.5 GB and the respin's router
-                             beside it); not run again in this record
+                             beside it); run again alone after the sign-off
+                             (``signoff run --only rtl --out build/signoff/rtl42``, 1,815 s):
+                             PASS, 7 of 7, 215 of 88,257 compare points resting on 20,000
+                             random cycles
 slack                        FAIL on one item: the pending row of a3bf76c's setup miss matched
                              nothing. Every mode and corner meets setup and hold: setup +0.186 ns
                              at slow in func (``u_pred/u_recon_lanes/command1[22]`` to
@@ -141,7 +144,6 @@ Respin on this base
 Not done
 --------
 
-- The rtl group on this layout (run again alone with ``signoff run --only rtl --out build/signoff/rtl42`` from 19:04, not ended when this record was written).
 - The drc marker: the padding that the tie cells keep, set in the global-routing stage before its diodes go in, then the stages after it and sign-off again.
 - The respin's routing, GDS and sign-off on this base.
 - Antenna rounds in the repair stages, and the slew on the long nets with diodes.

@@ -6,7 +6,7 @@
 
 The picture shows the final GDS of run flow-42 (`flow/layout_image.py`): the north and south SRAM rows with their keep-out rings, the levels column at the east end, and the routed spine between them.
 
-The design is not signed off. The base at this commit is the RTL that arms each transfer receiver only once its request synchronizer holds a sampled request (run rtl-16), laid out with the spare groups, a scan flop in each, fixed on a 50 um lattice before global placement and with antenna diodes put in at global routing (run flow-42, from an empty build folder with the flow files of 49fca96). Global routing leaves no overflow, the router reaches no violation, and every cell of the final database is within 55.0 um of a spare flop and 47.2 um of a spare gate. Its whole sign-off (`make signoff SIGNOFF_FLAGS=--record`, flow-42) met the core clock in every mode and corner: setup +0.186 ns at the slow corner in func (`u_pred/u_recon_lanes/command1[22]` to `operands2[40]`), hold +0.120 ns at fast. Its electrical (392 slew pins at the slow corner, 271 of them antenna diode pins), antenna (37 nets) and clocks (`spare_flop_1638` 0.622 ns from the port registers' mean) groups are open in `signoff/pending`, and each of those figures and the clock tree (4.444 ns insertion, 1.120 ns skew, 1.388 ns path skew) is worse than flow-28's base (131 pins, 19 nets, 0.576 ns; 4.228, 0.876 and 1.090 ns) though far better than a3bf76c's. The run's verdict is SIGNOFF FAIL, with 23 groups passed, among them bench, equiv, gatesim, crossings, lvs, routing, ir and goals, and three failed. drc finds one npc.2 marker, where a tie cell abuts an `o21ai_0`: the diode legalization at global routing closed the free site that the tie cells' padding keeps, and that marker is now a pending row (`imd_engine:drc`), its fix not yet run. rtl did not run: its Yosys read was stopped by the machine's out-of-memory killer while the respin's layout ran beside the sign-off; it was run again alone (`signoff run --only rtl`) after the sign-off, and had not ended when this commit landed. slack failed only on the pending row of a3bf76c's setup miss, since removed.
+The design is not signed off. The base at this commit is the RTL that arms each transfer receiver only once its request synchronizer holds a sampled request (run rtl-16), laid out with the spare groups, a scan flop in each, fixed on a 50 um lattice before global placement and with antenna diodes put in at global routing (run flow-42, from an empty build folder with the flow files of 49fca96). Global routing leaves no overflow, the router reaches no violation, and every cell of the final database is within 55.0 um of a spare flop and 47.2 um of a spare gate. Its whole sign-off (`make signoff SIGNOFF_FLAGS=--record`, flow-42) met the core clock in every mode and corner: setup +0.186 ns at the slow corner in func (`u_pred/u_recon_lanes/command1[22]` to `operands2[40]`), hold +0.120 ns at fast. Its electrical (392 slew pins at the slow corner, 271 of them antenna diode pins), antenna (37 nets) and clocks (`spare_flop_1638` 0.622 ns from the port registers' mean) groups are open in `signoff/pending`, and each of those figures and the clock tree (4.444 ns insertion, 1.120 ns skew, 1.388 ns path skew) is worse than flow-28's base (131 pins, 19 nets, 0.576 ns; 4.228, 0.876 and 1.090 ns) though far better than a3bf76c's. The run's verdict is SIGNOFF FAIL, with 23 groups passed, among them bench, equiv, gatesim, crossings, lvs, routing, ir and goals, and three failed. drc finds one npc.2 marker, where a tie cell abuts an `o21ai_0`: the diode legalization at global routing closed the free site that the tie cells' padding keeps, and that marker is now a pending row (`imd_engine:drc`), its fix not yet run. rtl did not run: its Yosys read was stopped by the machine's out-of-memory killer while the respin's layout ran beside the sign-off; run again alone after the sign-off (`signoff run --only rtl`, flow-42), it passes 7 of 7 items, with 215 of 88,257 compare points resting on 20,000 random cycles. slack failed only on the pending row of a3bf76c's setup miss, since removed.
 
 The last layout signed off as a whole before this one is the base at a3bf76c (run flow-39, SIGNOFF OPEN): its receivers take the synchronizer's reset value for a low request, so after a core reset that cuts a `CTRL` transfer its core copies the value from before the write, and its spare groups were dropped on the placed logic on a 45 um lattice. It missed setup by 0.437 ns behind the neighbor manager's detoured nets, with 566 slew pins, 166 antenna nets and 92 global-routing overflow units. Its GDS is not the one that this commit builds.
 
