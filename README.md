@@ -49,7 +49,7 @@ Changes since the freeze:
 | Floorplan, pins, layers, scan flops, SRAM keep-outs | the plan's rows and column, pin sides, met1 to met4, scan flops only, a met1 and met2 ring at every SRAM side | all pass | `make flow-check`, flow-19, e10416d |
 | Constraints before routing | `signoff --early` | lock, exceptions, constrained, sdc and placement pass | `make flow-early`, flow-19, e10416d |
 | Kept rounding constants | three tie-cell constants and a class tag after synthesis | 30 tie cells and 2 tag flops | `make kept-constants`, flow-19, e10416d |
-| Equivalence with the RTL | the final netlist matches the RTL | synthesized netlist: every register paired, 208 of 88,245 compare points resting on 20,000 random cycles | `signoff --only rtl` on the synthesis of a98a81b (rtl-13) |
+| Equivalence with the RTL | the final netlist matches the RTL | final netlist: rtl passes 7 of 7, 215 of 88,257 compare points resting on 20,000 random cycles; equiv (final against synthesized netlist) 6 of 6 | `signoff run --only rtl` and `make signoff`, flow-42 |
 | Static IR drop | 3% (the grid is sized for 1.5%) | 0.90% on VDD, 0.93% on VSS with the 300 um met4 pitch (OpenROAD's analysis on flow-16's tree database); sign-off read 0.76% on flow-12's GDS with the old grid | flow-17 |
 | Sign-off timing and electrical | no negative slack in either mode at any corner; Liberty's and the constraints' limits | setup +0.186 ns at slow in func, +3.381 ns at typical; hold +0.120 ns at fast, +0.226 ns at typical and +0.481 ns at slow, in both modes: passes (the slack group failed only on a3bf76c's stale pending row); slew over 0.75 ns on 392 pins at the slow corner (worst `u_lvl_buf/g_queue[0].g_entry[2].stored_address[1]` D at 1.359 ns; 271 of them antenna diode pins) and 30 at typical, none at fast, a miss; no capacitance or fanout miss; `spare_flop_1638` arrives 0.622 ns after the mean of the port registers in func (at most 0.5 ns; 5 of 615 over), a miss; shift passes. a3bf76c's base: -0.437 ns, 566 slew pins, 1.960 ns. flow-28's base: +0.245 and +0.088 ns, 131 slew pins, `spare_flop_0` 0.576 ns | `make signoff`, flow-42; flow-39; flow-28, dd2557a |
 | LVS, DRC | no short, open or misplaced pin; the kit's decks clean | lvs passes (11 items); drc finds 1 npc.2 marker between a tie cell and the `o21ai_0` beside it, a miss (listed in `signoff/pending`), every other rule passes (flow-42). a3bf76c's base and the respin on it: both pass (flow-39, eco-12). flow-28's base: both passed | `make signoff`, flow-42; flow-39; `make eco-signoff`, eco-12; flow-28, dd2557a |
