@@ -145,5 +145,7 @@ Not done
 --------
 
 - The drc marker: the padding that the tie cells keep, set in the global-routing stage before its diodes go in, then the stages after it and sign-off again.
-- The respin's routing, GDS and sign-off on this base.
+- The respin's sign-off on this base.
 - Antenna rounds in the repair stages, and the slew on the long nets with diodes.
+
+The respin's layout ran again alone after the sign-off (run eco-13, 19:06 to 20:01, at its default 2 threads): the same edits and choices, 62 nets touched, the router from 257 violations to none in four iterations, every instance kept its master, place and orientation, and ``scripts/count_eco_gates.py`` passed (30 cells changed, 20 spares used). Its own antenna check counts 40 nets, 3 more than the base's 37. ``make eco-gds`` streamed its GDS in 26 s. Its sign-off (``make eco-signoff``) has not been run.

@@ -83,3 +83,4 @@ rtl-16,working copy after a652c25 (receivers armed by sync_filled; cdc_reset end
 flow-40,b271eda RTL with the spare groups fixed before global placement (50 um lattice; released at repair) from an empty build folder at 12 threads,detailed routing (antenna round not ended at landing),-1.813,-1.813,-0.148,0,,2934911,synth 209 s place 776 s (two earlier tries stopped: chains stitched before the spares had clocks; DPL-0011 padding on 1691 tie cells) repair 2150 s (-0.144 ns; an earlier try stopped on a resized fixed spare flop over a tap) cts 965 s grt 765 s: no overflow (met1 59.1% met2 50.4% met3 43.5%); the only setup miss at cts and grt is scan_en to spare_apb_1_sdfrtp_1/SCE on pclk (flow-only; sign-off holds scan_en); otherwise -0.019 ns at cts and met at grt; check-spares PASS placed 6.78% 45.4/54.3 um and at grt 5.12% 46.4/55.0 um with 1699 flops; clk tree on the tree database 3.858/0.349/0.891 ns; place-grt probe 0 overflow; drt at 14 threads: 0 router violations in 65 min (155955 then 88544); 1459 antenna nets; 3795 diodes with the rules off (no GRT-0183); 78 violations after 10 reroute iterations and the 11th over 10 min at landing; clean-clone .ci/run of 6219523 passed in 4093 s at low priority
 flow-41,b271eda with dd2557a's spares.tcl and place.tcl (a flop in one group in four; groups after global placement) in a worktree at 12/14 threads beside flow-40,detailed routing (stopped),0.457,0.000,-0.002,0,,2871689,place 1253 s repair about 25 min (-0.128 ns) cts 484 s (-0.010 ns; clk tree 3.804/0.327/0.887 ns) grt 571 s: no overflow; check-spares FAIL 105.9 um from a spare flop (3.58% and 56.1 um to a gate pass); drt: 0 router violations in 47 min then GRT-0183 heap underflow in the antenna round's global routing after GRT-0273 took the rule off a trunk net; the round with the spacing rules off ran through on the first routing (3768 diodes); drt with that fix restarted and stopped when flow-40 was chosen
 flow-42,b271eda RTL; flow files of 49fca96 (spare groups fixed before placement; antenna diodes at global routing) from an empty build folder at 12/14 threads,sign-off,0.186,0.000,0.120,0,,2964053,synth 269 s place 869 s repair 1775 s (-0.144 ns) cts 804 s grt 678 s (jumpers-only grt 628 s beside it; diode rounds 2972 to 57 nets with 9131 diodes; -1.863 ns flow-only scan_en; clk +0.240 ns; hold -0.142 ns) drt 3612 s (first routing 38 min to 0; 283 antenna nets; 853 diodes; 31 nets) route_repair 1380 s (372 hold buffers; 36 antenna nets) route_eco 1172 s (clk +0.186 ns; hold +0.120 ns; 37 antenna nets) final 98 s gds 26 s; make signoff: setup +0.186 ns slow func hold +0.120 ns fast; electrical open 392 slew pins slow (271 diode pins) 30 typical; antenna open 37 nets; clocks open spare_flop_1638 0.622 ns; lvs pass; rtl ERROR (yosys OOM-killed) then PASS 7 of 7 alone (signoff run --only rtl; 215 of 88257 points on random cycles); drc FAIL 1 npc.2 (tie conb_1 abutting o21ai_0 after diode legalization at grt); routing macros ir goals PASS; SIGNOFF FAIL 23 passed; check-spares PASS 5.07% 47.2/55.0 um; check-clock-tree FAIL 4.444/1.120/1.388 ns; idle power 12.5%; scan-sim and reset-sim PASS; utilization 49.4%/60.1%; eco-layout: edits made (62 nets; wire buffer before PRDATA[1] now traced) then stopped in detailed routing at 17.5 GB
+eco-13,patched copy of this commit (make eco-synth) on flow-42 6_final.odb,eco route and GDS (sign-off not run),,,,,,,"make eco-layout ECO=""1 2"" alone at 2 threads: 62 nets touched; router 257 then 22 9 0; count_eco_gates PASS 30 cells changed 20 spares; 40 antenna nets in its check (base 37); make eco-gds 26 s; an earlier try beside the sign-off was stopped at 17.5 GB and one before it stopped on the wire buffer before PRDATA[1] (script now traces through buffers)"

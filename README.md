@@ -10,7 +10,7 @@ The design is not signed off. The base at this commit is the RTL that arms each 
 
 The last layout signed off as a whole before this one is the base at a3bf76c (run flow-39, SIGNOFF OPEN): its receivers take the synchronizer's reset value for a low request, so after a core reset that cuts a `CTRL` transfer its core copies the value from before the write, and its spare groups were dropped on the placed logic on a 45 um lattice. It missed setup by 0.437 ns behind the neighbor manager's detoured nets, with 566 slew pins, 166 antenna nets and 92 global-routing overflow units. Its GDS is not the one that this commit builds.
 
-The respin (both ECOs) has been laid out and signed off as a whole only on the base at a3bf76c (run eco-12, on the layout of run eco-11): SIGNOFF OPEN, 24 groups passed, among them equiv, rtl, gatesim, crossings, goals (no cell added, removed, moved or resized), LVS and DRC. The respin's layout script (`eco/eco2_layout.tcl`) now names the cells and nets of the netlist at this commit; the script that ran on a3bf76c's base is the one at that commit. On the placed database of flow-42 both ECOs run through without routing (30 cells changed, 20 spares used, `count_eco_gates` PASS). On flow-42's final database `make eco-layout` ran its edits (62 nets touched) and was stopped in its detailed routing, which had reached 17.5 GB beside the sign-off, to keep the sign-off within the machine's memory. The respin's GDS and sign-off on this base have not been run.
+The respin (both ECOs) has been laid out and signed off as a whole only on the base at a3bf76c (run eco-12, on the layout of run eco-11): SIGNOFF OPEN, 24 groups passed, among them equiv, rtl, gatesim, crossings, goals (no cell added, removed, moved or resized), LVS and DRC. The respin's layout script (`eco/eco2_layout.tcl`) now names the cells and nets of the netlist at this commit; the script that ran on a3bf76c's base is the one at that commit. On the placed database of flow-42 both ECOs run through without routing (30 cells changed, 20 spares used, `count_eco_gates` PASS). On flow-42's final database `make eco-layout` routes the 62 touched nets to no router violation, with 30 cells changed, 20 spares used (`count_eco_gates` PASS) and 40 antenna nets in its own check, 3 more than the base's 37, and `make eco-gds` streams its GDS (run eco-13). The respin's sign-off on this base has not been run.
 
 ## RTL freeze
 
@@ -43,7 +43,7 @@ Changes since the freeze:
 | Idle power | at most 15% of full load | final database: 12.5% (34.566 of 277.537 mW of standard cells, typical corner, sign-off's slow-corner parasitics, 94.5% of registers annotated): passes. a3bf76c's base: 12.6%; flow-28's base: 11.9% | `make check-idle-power` on the final database of flow-42; flow-38; flow-28, dd2557a |
 | Clock tree at ss | 3.5 ns insertion, 0.6 ns skew | final database with sign-off's slow-corner parasitics: clk 4.444 ns insertion at `u_nbr/phase_available[4]`, 1.120 ns skew without derates, 1.388 ns path skew, over 30,661 sinks: all misses, and worse than flow-28's base (4.228, 0.876 and 1.090 ns); on its tree database with placement parasitics it read 3.858, 0.349 and 0.891 ns (flow-40); pclk 1.244 ns and 0.025 ns pass. a3bf76c's base: 5.875, 2.440 and 2.802 ns; three trees missed the insertion delay with placement parasitics at the tree stage (cts-05 to cts-07, best 3.951 ns) | `make check-clock-tree` on the final database of flow-42; flow-40; flow-38; flow-28, dd2557a; cts-05 to cts-07 |
 | Global routing | no overflow on met1 to met4 | no overflow (met1 59.1%, met2 50.4%, met3 43.5% of capacity before the antenna rounds; flow-40, and the same in flow-42). a3bf76c's base: 92 overflow units, nearly all on neighbor-manager nets: a miss (flow-36, `GRT_ALLOW_CONGESTION = 1` since 60f2eca). flow-28's base: no overflow (flow-27, flow-29) | flow-40 and flow-42; flow-36, d7b96e9; flow-27, 4cf00f5; flow-29 |
-| Respin | at most 30 gates by ECO, proved against the patched RTL, no change through li1 | on this base: not laid out to a routed database yet; without routing on flow-42's placed database 30 cells changed and 20 spares used (22 cells for ECO 2), no cell added, removed, moved or resized. a3bf76c's base (whole sign-off, eco-12, on eco-11's layout): 25 cells changed and 15 spares used; equiv 6 of 6, rtl 7 of 7, gatesim, crossings, LVS and DRC pass; li1 changes on 58 nets in the frozen check and 3 li1 polygons in the layer comparison, 170 antenna nets, 581 slew pins and 273.3 fF on the sequencer copy's flop output are misses. flow-28's base: 47 nets and 9 polygons in li1, 21 antenna nets | `make eco-layout ECO_ROUTE=0`, flow-42; `make eco-signoff`, eco-12, a3bf76c; eco-07, 6f119b1 |
+| Respin | at most 30 gates by ECO, proved against the patched RTL, no change through li1 | on this base (layout and GDS, eco-13; sign-off not run): 30 cells changed and 20 spares used (22 cells for ECO 2), no cell added, removed, moved or resized, routed to no router violation, 40 antenna nets in the layout script's check (the base's 37 and 3 more). a3bf76c's base (whole sign-off, eco-12, on eco-11's layout): 25 cells changed and 15 spares used; equiv 6 of 6, rtl 7 of 7, gatesim, crossings, LVS and DRC pass; li1 changes on 58 nets in the frozen check and 3 li1 polygons in the layer comparison, 170 antenna nets, 581 slew pins and 273.3 fF on the sequencer copy's flop output are misses. flow-28's base: 47 nets and 9 polygons in li1, 21 antenna nets | `make eco-layout` and `make eco-gds`, eco-13; `make eco-signoff`, eco-12, a3bf76c; eco-07, 6f119b1 |
 | Detailed routing | no router marker, no antenna violation | the routing stage's first routing reaches no violation in 38 minutes and its antenna round takes 283 antenna nets to 31 with 853 diodes, routing to no violation in 15 minutes, after global routing's five rounds put 9,131 diodes in; both repair stages route their changed nets to no violation and run no antenna round; sign-off reads 37 nets over the antenna ratio (a miss, worse than flow-28's 19). a3bf76c's base: 166 antenna nets (flow-39) | flow-42, 49fca96; `make signoff`, flow-42; flow-39; flow-28, dd2557a |
 | Core clock at ss, 1.60 V, 100 C | 12.345 ns | met: +0.186 ns at sign-off's slow corner in func (`u_pred/u_recon_lanes/command1[22]` to `operands2[40]`); at the stages: -0.144 ns after placement repair, met at global routing but for the flow-only `scan_en` path that sign-off holds constant, +0.186 ns after both repair stages on the routed database in the flow's extraction. a3bf76c's base: missed by 0.437 ns (flow-39); flow-28's base: +0.245 ns | `make signoff`, flow-42; flow-39; flow-28, dd2557a |
 | Floorplan, pins, layers, scan flops, SRAM keep-outs | the plan's rows and column, pin sides, met1 to met4, scan flops only, a met1 and met2 ring at every SRAM side | all pass | `make flow-check`, flow-19, e10416d |
@@ -111,4 +111,4 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the model's self-tests, `signoff run signoff/imd_engine.toml --only lock,design,bench,coverage,mutants`, the design and bench groups at `LANES` 16 (`make lanes16-bench`) and on each fault in `tb/faults` (`make lanes16-fault`), the flow through stitched, legalized global placement with its checks (no illegal SRAM, no unconnected supply, no unconstrained endpoint, no constraint that matches nothing), the comparison of the sign-off's supply feed points with the power grid, the kept-constant check, the floorplan check and `signoff run --early` on the placed database. Coverage is part of the function checks, so it runs in CI from the RTL freeze on. The function checks and the `LANES` 16 runs run beside the flow, which uses 12 threads. A run from a clean checkout of commit 7705d79 with an empty HOME took 28 minutes, beside a routing run of the flow; one of commit bb59caf, whose placement takes twice as long with the spare flops, took 50 minutes at low priority beside the flow (run flow-35); one of commit f2ad640, with the `LANES` 16 runs, took 26 minutes with an empty HOME and nothing beside it (run rtl-15); one of commit 6219523, with the spare groups fixed before placement, took 68 minutes at low priority beside the detailed router at 14 threads (run flow-40).
+It runs the model's self-tests, `signoff run signoff/imd_engine.toml --only lock,design,bench,coverage,mutants`, the design and bench groups at `LANES` 16 (`make lanes16-bench`) and on each fault in `tb/faults` (`make lanes16-fault`), the flow through stitched, legalized global placement with its checks (no illegal SRAM, no unconnected supply, no unconstrained endpoint, no constraint that matches nothing), the comparison of the sign-off's supply feed points with the power grid, the kept-constant check, the floorplan check and `signoff run --early` on the placed database. Coverage is part of the function checks, so it runs in CI from the RTL freeze on. The function checks and the `LANES` 16 runs run beside the flow, which uses 12 threads. A run from a clean checkout of commit 7705d79 with an empty HOME took 28 minutes, beside a routing run of the flow; one of commit bb59caf, whose placement takes twice as long with the spare flops, took 50 minutes at low priority beside the flow (run flow-35); one of commit f2ad640, with the `LANES` 16 runs, took 26 minutes with an empty HOME and nothing beside it (run rtl-15); one of commit 6219523, with the spare groups fixed before placement, took 68 minutes at low priority beside the detailed router at 14 threads (run flow-40). One of commit ce4db62, with diodes at global routing in the flow settings, took 19 minutes with an empty HOME beside the respin's router at 2 threads (run flow-42).
